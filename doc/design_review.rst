@@ -1,0 +1,201 @@
+Ivrea-SRL design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the statement of work and the plan. They worked concrete
+cases through it by reading and arithmetic, recomputed its budgets, and
+reported only faults that they could show with a failing case (R1 to R12). A
+second review of the corrected plan, made in the same way, found cases 1 to 5.
+The plan and this specification have been corrected for every finding. Each
+row names the test or run that covers it. The status column is updated from
+the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The read path had six registers (input, arbitration, bank request,
+       SRAM, half select, output). Counted as the pass-through is counted,
+       that is 6 cycles, and the planned reserve stage would have made 7.
+     - serious
+     - The arbitration register drives the SRAM inputs. The latency is 5
+       cycles, and a bank request register is the reserve that would make 6.
+     - ``+test=latency`` (``FIGURE read_latency_max_cycles`` and the table
+       per port and bank), placed timing of the arbiter to farthest-bank path
+       in the first placement
+     - not run yet
+   * - R2
+     - Three tasks of one new state in one set arrive back to back. The first
+       misses and writes way w in L2 while the second holds the old tags in L1
+       and the third reads them in L0. Both miss again, so the state gets
+       three ways and three loads, and a task whose victim was w can issue
+       with the extent of another state.
+     - serious
+     - The L2 tag write is forwarded into the L1 compare, an L0 read of the
+       written set is replayed, and L2 checks the state flops again before it
+       acts.
+     - ``model/murphi/lookup_pipeline.m`` with these bypasses only,
+       ``+test=lookup_hazards`` (three same-set tasks of a new state, and a
+       second state whose victim is the written way)
+     - not run yet
+   * - R3
+     - Six misses to distinct states while AXI is slow. The engine holds one
+       load and the 4-entry FIFO four, so the sixth load had no place and
+       caused no stall, and its task waited for ever.
+     - serious
+     - The load FIFO is 8 deep, as deep as the wait buffer, and a full FIFO
+       stalls L2.
+     - ``+test=load_pressure``, with an assertion that the FIFO never
+       overflows
+     - not run yet
+   * - R4
+     - A task hits a loading entry in L2 in the cycle its load ends. It enters
+       the wait buffer after the entry's only wake-up, never issues, and the
+       count never returns to zero.
+     - serious
+     - A waiting task is issuable whenever its entry is no longer loading,
+       evaluated in every cycle.
+     - ``model/murphi/task_protocol.m``, ``+test=lookup_hazards`` (hit swept
+       from two cycles before to two cycles after the end of the load)
+     - not run yet
+   * - R5
+     - A load fails with three tasks waiting. The entry was made invalid at
+       count 3, and the next miss in the set took it as a victim. The old
+       frees then drove the new count to zero under a running task, and the
+       failed extent's granules leaked until the map was full.
+     - serious
+     - Entries are FREE, LOADING, READY or FAILED. A victim has count zero
+       and is not loading. A failed entry never hits and returns its granules
+       at count zero.
+     - ``+test=load_errors``, with an assertion that the granules in use
+       equal the sum of the live extents
+     - not run yet
+   * - R6
+     - The centre column was given the tag RAMs, the control units and the
+       DMA, about 28,000 cells, in about fourteen times too little room.
+     - serious
+     - Regions are sized from their cells at 52%, and the distances are
+       derived again (farthest bank about 180 um from the arbiter).
+     - first placement (utilization per region, layout picture, placed
+       arbiter to farthest-bank path)
+     - not run yet
+   * - R7
+     - The reclaim candidate comes from a pipelined recency tree some cycles
+       old. A hit takes its count from 0 to 1 while the allocator reclaims it
+       on the old answer, and the new load overwrites registers in use.
+     - serious
+     - At commit the reclaim checks the candidate's present state and count
+       and any L1 or L2 hit on it, and is dropped otherwise.
+     - ``model/murphi/lookup_pipeline.m`` with reclaim,
+       ``+test=lookup_hazards`` (a hit on the least recently used zero-count
+       entry in the cycle a reclaim picks it)
+     - not run yet
+   * - R8
+     - The core raises the APB acknowledge with read data, the slave's
+       synchroniser catches it, and the core is then reset. Data and
+       acknowledge clear, and the slave completes with zero data and OKAY.
+     - serious
+     - The core's read-data holding register has no reset.
+     - ``+test=reset_core`` (a core reset in each cycle of a read of a
+       non-zero register: the value or PSLVERR, never zero with OKAY)
+     - not run yet
+   * - R9
+     - The count rules disagreed at zero. A stray free meeting a hit on an
+       idle entry left count 0 under a running task, and an issue from the
+       wait buffer could cancel a real free.
+     - minor
+     - A free is valid only if the count is non-zero at the start of the
+       cycle. The count rises only in L2, never at issue from the wait buffer.
+     - ``+test=lookup_hazards`` (a stray free in the cycle of a hit, a
+       wait-buffer issue in the cycle of a free), counts checked against the
+       reference model
+     - not run yet
+   * - R10
+     - The pass-through stage crosses about 210 um, beyond the plan's bound
+       of 160 um for any stage. It still closes in about 400 ps at the slow
+       corner.
+     - minor
+     - The bound is corrected and the span stated.
+     - first placement (placed timing from stage one to stage two)
+     - not run yet
+   * - R11
+     - The allocator's search for every run length and its recency tree come
+       to at least 11,000 cells against 8,000 planned, with the hold buffers
+       of the RAM inputs on top.
+     - minor
+     - The allocator is carried at 12,000 cells and the total at about
+       51,000 before buffers. The outline is sized from the first synthesis.
+     - first synthesis (cells per module, ``NUM_BANKS`` set from it)
+     - not run yet
+   * - R12
+     - A hand-built trunk leaves the branches behind clock gates unbalanced
+       (84 ps with 72 gates on this kit), and the ungated pass-through
+       registers, which are port registers, fall outside the 62.5 ps
+       port-skew window.
+     - minor
+     - Clock tree synthesis builds and balances every branch below the centre
+       trunk. Port-register skew is measured at every corner.
+     - first clock tree run (port-register skew at the slow and fast
+       corners)
+     - not run yet
+   * - 1
+     - A miss in L2 waits for a run, and the only reclaim candidate is the
+       least recently used entry, which the next task in L1 hits. The hit
+       blocks the reclaim and the waiting miss blocks the task, so the
+       pipeline deadlocks.
+     - serious
+     - If the candidate's only use is the hit in L1, the reclaim proceeds and
+       the L1 task is sent back to L0, where it looks its state up again and
+       misses.
+     - ``model/murphi/lookup_pipeline.m`` (deadlock check),
+       ``+test=lookup_hazards``
+     - not run yet
+   * - 2
+     - A load fails on one beat while other reads of it are still
+       outstanding. The entry leaves LOADING at once, reaches count zero and
+       releases its granules, and a new load allocated there is overwritten
+       by the late beats.
+     - serious
+     - A load ends only when every read issued for it has returned and every
+       taken beat has been written. Only then does the entry leave LOADING.
+     - ``model/murphi/task_protocol.m``, ``+test=load_errors``
+     - not run yet
+   * - 3
+     - The copy command carried a source address with no stated base. Read as
+       absolute, the data loaded depends on the program alone and not on
+       ``state_ptr``, the lookup key, so one program cannot serve several
+       states and a state's key does not name its data.
+     - minor
+     - The source is a byte offset from ``state_ptr * 256``, with a 32-bit
+       wrap.
+     - ``+test=load_pressure``, every loaded register checked against the
+       reference model
+     - not run yet
+   * - 4
+     - Two copies of one load write overlapping registers. Their reads are
+       outstanding on different IDs and the interconnect returns the later
+       copy's data first, so the earlier copy's data is left in the
+       registers.
+     - serious
+     - A copy whose destination meets the span of earlier copies with reads
+       outstanding waits until those reads have landed.
+     - ``+test=load_pressure`` (overlapping copies with responses reordered
+       across IDs)
+     - not run yet
+   * - 5
+     - State in memory behind a ``state_ptr`` changes, and entries that hold
+       the old contents keep hitting. Only a core reset discards them.
+     - serious
+     - A write to CONTROL.INVALIDATE clears the ``current`` bit of every
+       entry in one cycle. Later lookups miss old entries, which return
+       their granules at count zero.
+     - ``+test=lookup_hazards`` (invalidate against tasks in the queue, the
+       pipeline, the wait buffer and issued), ``+test=apb_regs``
+     - not run yet

@@ -1,0 +1,408 @@
+Ivrea-SRL interface
+===================
+
+This is what is seen at the ports and registers of ``ivrea_srl``. All ports
+except the APB slave are in the ``clk`` domain. Every valid/ready pair
+transfers in a cycle in which both are high at the rising edge of its clock,
+and a source holds its payload stable while valid is high and ready is low.
+The behaviour inside the block is described in the Ivrea-SRL specification.
+
+Ports
+-----
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ====  =====  ==============================================
+port             dir   width  function
+===============  ====  =====  ==============================================
+``clk``          in    1      core clock, 1.25 ns
+``rst_n``        in    1      core reset, active low, asynchronous
+``pclk``         in    1      APB clock, 10 ns, asynchronous to ``clk``
+``presetn``      in    1      APB reset, active low, asynchronous
+``scan_en``      in    1      0 in the ``func`` mode, 1 in ``shift``
+``scan_in``      in    9      chain inputs, chains 0 to 7 on ``clk``, chain
+                              8 on ``pclk``
+``scan_out``     out   9      chain outputs, same chains
+===============  ====  =====  ==============================================
+
+Task link
+~~~~~~~~~
+
+===================  ====  =====  ===========================================
+port                 dir   width  function
+===================  ====  =====  ===========================================
+``task_in_valid``    in    1      a task is offered
+``task_in_ready``    out   1      the task queue has room (registered)
+``task_in_data``     in    64     task word
+``task_out_valid``   out   1      a task is issued
+``task_out_ready``   in    1      the issue is taken
+``task_out_id``      out   12     ``task_id`` of the task word
+``task_out_base``    out   13     first register of the task's state
+``task_out_entry``   out   7      table entry, ``{set, way}``, to be freed
+``task_out_error``   out   1      the state failed to load
+``task_free_valid``  in    1      a free, taken in every cycle
+``task_free_entry``  in    7      entry to be freed
+===================  ====  =====  ===========================================
+
+=========  ===============  =======================================================
+bits       field            meaning
+=========  ===============  =======================================================
+[63:52]    ``task_id``      returned on ``task_out_id``
+[51:48]    ``granules_m1``  size of the state in 32-register granules, less 1
+[47:24]    ``program_ptr``  load program address in 256-byte units
+[23:0]     ``state_ptr``    state address in 256-byte units, the lookup key
+=========  ===============  =======================================================
+
+``state_ptr[4:0]`` selects the set and ``state_ptr[23:5]`` is the tag.
+``task_out_base`` is ``base_granule * 32``. A free carries the
+``task_out_entry`` of an issued task and has no ready.
+
+AXI read master
+~~~~~~~~~~~~~~~
+
+==================  ====  =====  ============================================
+port                dir   width  function
+==================  ====  =====  ============================================
+``axi_arvalid``     out   1      read address valid
+``axi_arready``     in    1      read address ready
+``axi_araddr``      out   32     byte address
+``axi_arid``        out   5      ID, 0 to 31
+``axi_arlen``       out   8      beats less 1, at most 15
+``axi_arsize``      out   3      always ``3'b100`` (16 bytes)
+``axi_arburst``     out   2      always ``2'b01`` (INCR)
+``axi_rvalid``      in    1      read data valid
+``axi_rready``      out   1      read data ready (registered)
+``axi_rdata``       in    128    read data
+``axi_rid``         in    5      ID of the beat
+``axi_rresp``       in    2      response, OKAY is ``2'b00``
+``axi_rlast``       in    1      last beat of a burst
+==================  ====  =====  ============================================
+
+Read ports (N = 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ====  =====  ================================================
+port             dir   width  function
+===============  ====  =====  ================================================
+``rpN_valid``    in    1      read request
+``rpN_ready``    out   1      the port's request queue has room (registered)
+``rpN_addr``     in    13     register number
+``rpN_rvalid``   out   1      read data valid, no back-pressure
+``rpN_rdata``    out   64     ``{reg[a | 1], reg[a & ~1]}``
+===============  ====  =====  ================================================
+
+Texture pass-through
+~~~~~~~~~~~~~~~~~~~~
+
+============  ====  =====  ==================================================
+port          dir   width  function
+============  ====  =====  ==================================================
+``tex_in``    in    272    texture return bus from the west
+``tex_out``   out   272    ``tex_in`` delayed by exactly two ``clk`` cycles
+============  ====  =====  ==================================================
+
+APB slave
+~~~~~~~~~
+
+=================  ====  =====  ==============================================
+port               dir   width  function
+=================  ====  =====  ==============================================
+``apb_psel``       in    1      APB3 select
+``apb_penable``    in    1      access phase
+``apb_pwrite``     in    1      write
+``apb_paddr``      in    12     byte address, word aligned
+``apb_pwdata``     in    32     write data
+``apb_prdata``     out   32     read data, valid with ``apb_pready``
+``apb_pready``     out   1      access ends
+``apb_pslverr``    out   1      access failed, valid with ``apb_pready``
+=================  ====  =====  ==============================================
+
+Task link
+---------
+
+A task is taken when ``task_in_valid`` and ``task_in_ready`` are high.
+``task_in_ready`` is a register output. It is low in reset and when the
+16-entry queue is full. Tasks are looked up in arrival order, and a task whose
+state is resident issues in the order it arrived relative to other hits.
+Tasks that waited for a load issue ahead of new hits, in their own arrival
+order, so the issue order is not the arrival order in general.
+
+Sustained hits issue one task per cycle while ``task_out_ready`` is high. A
+task issued with ``task_out_error`` set carries the entry and base of a state
+whose contents are undefined, and it must still be freed.
+
+Every issued task takes one reference on ``task_out_entry``, and the execution
+side returns it with exactly one free of that entry. The count is updated by
+the free in one cycle, so a task issued in the cycle after a free already sees
+the new count.
+
+Copy commands
+-------------
+
+A load program is 16 commands of 128 bits at byte address
+``program_ptr * 256``, fetched as one 16-beat burst. Beat ``i`` is command
+``i``.
+
+==========  ===============  =================================================
+bits        field            meaning
+==========  ===============  =================================================
+[31:0]      ``src_offset``   byte offset from ``state_ptr * 256``, a multiple
+                             of 16
+[44:32]     ``dest_offset``  register offset from the state's first register,
+                             a multiple of 4
+[55:48]     ``length_m1``    beats less 1 (1 to 256 beats of 4 registers)
+[63]        ``last``         last command of the program
+others                       ignored
+==========  ===============  =================================================
+
+Beat ``i`` of a copy is read from byte address
+``state_ptr * 256 + src_offset + 16 * i``, modulo 2\ :sup:`32`, and written to
+the four registers from ``base_granule * 32 + dest_offset + 4 * i``. Register
+``k`` of the four takes ``rdata[32 * k + 31 : 32 * k]``. The program ends at
+the first command with ``last`` set, or after command 15.
+
+A load fails, and no further command of it is issued, when
+
+* a beat of the program or of a copy returns ``rresp`` other than OKAY,
+* a command has ``src_offset[3:0]`` or ``dest_offset[1:0]`` non-zero,
+* ``dest_offset + 4 * (length_m1 + 1)`` exceeds ``(granules_m1 + 1) * 32``.
+
+A failing command issues no read. A load ends, with or without an error, only
+when every read issued for it has returned its last beat and every beat taken
+has been written into the store.
+
+AXI use
+-------
+
+Only the read channels are used. Every burst is INCR with 16-byte beats, has
+at most 16 beats and never crosses a 4 KB boundary. The program fetch is one
+burst of 16 beats. A copy is split into as many bursts as these rules need.
+Each ID carries at most one outstanding burst, so at most 32 bursts are
+outstanding. IDs are chosen freely by the block. Beats of different IDs may be
+interleaved, and the beats of one ID must arrive in order with ``axi_rlast``
+on the last. ``axi_rready`` is low in reset and while the store's write lane
+is full. ``axi_arvalid`` is low in reset. The interconnect shares ``rst_n``,
+so reads outstanding at a core reset are dropped on both sides.
+
+Read ports
+----------
+
+A request is taken when ``rpN_valid`` and ``rpN_ready`` are high.
+``rpN_ready`` is a register output driven from the fill level of the port's
+4-entry queue. It is low in reset. A port takes one request per cycle while
+it is ready.
+
+Every request returns exactly one ``rpN_rvalid`` cycle with ``rpN_rdata``, in
+request order, and there is no back-pressure. Register ``a`` returns
+``{reg[a | 1], reg[a & ~1]}``. Without a bank conflict the data is sampled 5
+cycles after the request: a request sampled at edge ``t`` returns
+``rpN_rvalid`` sampled at edge ``t + 5``, for every port and every bank. Each
+conflict round on a bank adds at most 4 cycles. ``rpN_rvalid`` is low in
+reset.
+
+Register ``a`` lives in bank ``(a >> 1) % NUM_BANKS``, at row
+``(a >> 1) / NUM_BANKS``. Registers at or beyond ``NUM_BANKS * 512`` return
+zero with the usual latency and are counted in RANGE_READ_COUNT. With 16 banks
+every register number is in range.
+
+Registers
+---------
+
+Registers are 32 bits at word-aligned byte offsets. Reads of write-only bits
+and of unused bits return 0. Every access takes a round trip through the
+core, so an access ends with ``apb_pready`` some ``pclk`` cycles after its
+access phase begins.
+
+==========  ====================  ==========  =================================================
+offset      name                  access      content
+==========  ====================  ==========  =================================================
+``0x000``   ID                    RO          ``32'h5352_4C01``
+``0x004``   CONFIG                RO          [4:0] ``NUM_BANKS``, [15:8] entries less 1
+                                              (127), [23:16] wait buffer depth (8)
+``0x008``   CONTROL               WO          [0] INVALIDATE, write 1 to invalidate every
+                                              entry; reads 0
+``0x00C``   STATUS                RO          [8:0] granules in use, [16] DMA busy,
+                                              [24:20] wait buffer fill
+``0x010``   ENTRY_SELECT          RW          [6:0] entry shown in ENTRY_INFO
+``0x014``   ENTRY_INFO            RO          [7:0] count, [9:8] state (0 FREE, 1 LOADING,
+                                              2 READY, 3 FAILED), [10] current,
+                                              [23:16] base granule, [27:24] ``granules_m1``
+``0x020``   HIT_COUNT             RO, W clr   hits in L2, on READY or LOADING entries
+``0x024``   MISS_COUNT            RO, W clr   misses that allocated an entry
+``0x028``   ISSUE_COUNT           RO, W clr   tasks issued, with or without error
+``0x02C``   FREE_COUNT            RO, W clr   valid frees
+``0x030``   STRAY_FREE_COUNT      RO, W clr   dropped frees
+``0x034``   LOAD_COUNT            RO, W clr   loads ended
+``0x038``   LOAD_ERROR_COUNT      RO, W clr   loads failed
+``0x03C``   RANGE_READ_COUNT      RO, W clr   out-of-range reads of all ports
+``0x040``   STALL_COUNT           RO, W clr   cycles in which L2 held a task back
+==========  ====================  ==========  =================================================
+
+With 16 banks CONFIG reads ``32'h0008_7F10``. The counters are 32 bits and
+wrap. A write of any value to a counter clears it. RANGE_READ_COUNT can rise by
+up to 4 in one cycle. Any other offset reads 0 and ends with PSLVERR.
+
+Collisions and their outcome
+----------------------------
+
+Task path
+~~~~~~~~~
+
+=================================================  ==================================================
+case                                               outcome
+=================================================  ==================================================
+an L2 increment and a valid free on one entry in   the count is unchanged
+one cycle
+a free to an entry whose count is zero at the      the free is dropped and counted in
+start of the cycle (a stray free)                  STRAY_FREE_COUNT, and a hit in the same cycle
+                                                   raises the count to 1
+an issue from the wait buffer and a free on one    the free decrements the count, the issue does not
+entry in one cycle                                 change it
+a hit on a LOADING entry in the cycles around the  the task issues exactly once, after the load has
+end of its load                                    ended, with ``task_out_error`` set if the load
+                                                   failed
+a hit on a READY entry that a reclaim has picked   the hit wins, the reclaim is dropped and the
+                                                   allocator picks again
+the reclaim that a waiting miss needs, with its    the reclaim proceeds, the task in L1 is looked up
+only use a hit by the task right behind it         again and misses, so its state is loaded again
+back-to-back tasks of one new state                one allocation and one load, every task waits for
+                                                   that load
+a task whose entry's count is 255                  L2 holds the task until a free lowers the count
+a free for an entry that is LOADING                valid if the count is non-zero, and the entry
+                                                   stays LOADING; no correct use sends one
+=================================================  ==================================================
+
+Invalidate
+~~~~~~~~~~
+
+INVALIDATE takes effect in one core cycle, before the APB write ends with
+``apb_pready``.
+
+=================================================  ==================================================
+tasks                                              outcome
+=================================================  ==================================================
+in the queue, or entering the block after the      miss on old entries and load their state again
+write has ended
+in L0 or L1, or reaching L2, while the write is    hit or miss, free order; a task reaching L2 in or
+in flight                                          after the cycle of the invalidate misses
+waiting for a load                                 unaffected; the load finishes and they issue
+                                                   normally
+issued                                             unaffected; their frees are valid and old entries
+                                                   return their granules at count zero
+a miss in L2 in the cycle of the invalidate        the new entry is current
+=================================================  ==================================================
+
+Integration rules
+~~~~~~~~~~~~~~~~~
+
+Tasks with equal ``state_ptr`` must carry equal ``program_ptr`` and
+``granules_m1``. If they differ, the values of the task that missed are used,
+and every task that hits that entry gets that extent and those contents.
+
+Frees for tasks issued before a core reset must not arrive after it. The core
+reset sets every count to zero, so such a free is dropped as stray if its
+entry is still unused, but it would take a reference from a new task if the
+entry has been allocated again.
+
+Load engine
+~~~~~~~~~~~
+
+=================================================  ==================================================
+case                                               outcome
+=================================================  ==================================================
+copies of one load whose destinations overlap      the later copy waits until the earlier copy's reads
+                                                   have landed, so the registers hold what program
+                                                   order gives
+copies of one load whose destinations are          their reads may be outstanding together and land
+disjoint                                           in any order
+a load fails with reads outstanding                the entry stays LOADING until every outstanding
+                                                   read has returned and every taken beat has been
+                                                   written, and only then becomes FAILED; its
+                                                   granules are released later at count zero
+beats of a failing load                            written or not, free order; the contents of a
+                                                   failed state are undefined
+=================================================  ==================================================
+
+Store
+~~~~~
+
+=================================================  ==================================================
+case                                               outcome
+=================================================  ==================================================
+two or more ports on one bank in one cycle         round robin per bank; each request waits at most
+                                                   4 cycles per round, and every port keeps its own
+                                                   request order
+the write lane and a port on one bank              the write lane takes part in the round robin like
+                                                   a port
+the write lane and a port on one pair              the order is the grant order, and the read returns
+                                                   the old or the new data, free order; the lookup
+                                                   issues no task before its load has ended, so
+                                                   correct use never reads a loading state
+two halves of one write beat                       written in the same cycle or in different cycles,
+                                                   free order
+a read of a register beyond the store              returns zero with the usual latency and adds 1 to
+                                                   RANGE_READ_COUNT
+=================================================  ==================================================
+
+Registers
+~~~~~~~~~
+
+=================================================  ==================================================
+case                                               outcome
+=================================================  ==================================================
+a counter read in a cycle in which it counts       the value before that cycle's increment
+a counter write in a cycle in which it counts      the counter is 0 afterwards
+ENTRY_INFO read while the entry changes            the entry as it was in the cycle the read was
+                                                   taken in the core
+=================================================  ==================================================
+
+Resets
+------
+
+A core reset alone clears the ``clk`` domain. Counts, entry states and the
+occupancy map are cleared. Tags and store contents are kept but unreachable,
+because every entry is FREE. An APB reset alone clears the APB slave only.
+
+=================================  ===========================================
+port                               during its domain's reset
+=================================  ===========================================
+``task_in_ready``, ``rpN_ready``,  low, nothing is taken
+``axi_rready``
+``task_out_valid``,                low
+``axi_arvalid``, ``rpN_rvalid``
+``task_free_valid``                ignored
+``apb_pready``                     low during the APB reset; during a core
+                                   reset every access ends at once with
+                                   PSLVERR
+``tex_out``                        keeps passing ``tex_in``, neither stage is
+                                   reset
+=================================  ===========================================
+
+The minimum lengths are 10 ``clk`` cycles low for ``rst_n`` and 4 ``pclk``
+cycles low for ``presetn``. They are derived in the Ivrea-SRL specification,
+"Minimum reset lengths". Either reset may come alone or with the other, in
+any order, and an access may start in the first cycle after each reset ends.
+
+A reset at each point of an APB access has this outcome:
+
+===============================  ================================  ================================
+point of the access              core reset                        APB reset
+===============================  ================================  ================================
+setup phase, or access phase     PSLVERR once the slave sees the   the access is abandoned and
+before the request reaches the   core reset; a write does not      never reaches the core
+core                             take effect
+the core performs the access or  PSLVERR; the access may have      the core completes the access (a
+its acknowledge is on its way    been performed before the reset,  write takes effect) and closes
+                                 whose clearing then overrides it  the handshake by itself
+the slave has seen the           the access ends normally, a read  the access is abandoned on the
+acknowledge                      returns the value read            APB side; a write has taken
+                                                                   effect
+after the access has ended       no effect on it                   no effect on it
+===============================  ================================  ================================
+
+A read never ends with OKAY and data other than the register's value, because
+the core's read-data holding register is not reset. With both resets the
+access is abandoned, and whatever it did in the core is cleared. After a core
+reset the slave serves accesses normally once its synchronised copy of the
+reset has fallen, two or three ``pclk`` edges after ``rst`` falls.

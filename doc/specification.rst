@@ -1,0 +1,707 @@
+Ivrea-SRL specification
+=======================
+
+Ivrea-SRL is the shared-register loader of one GPU core. It takes tasks from the
+tile scheduler, looks up the register state that each task needs, loads missing
+state from memory over AXI into a banked register store, and issues a task once
+its state is resident. Four execution-cluster read ports read the store through
+a crossbar with per-bank arbitration. The 272-bit texture return bus crosses
+the block in two fixed register stages. Configuration, status and event
+counters sit behind an APB slave.
+
+The block is one flat level in ASAP7 with 16 single-port bank RAMs
+(``fakeram_256x64``), 4 two-port tag RAMs (``fakeregfile_32x46``) and about
+51,000 standard cells. The core clock ``clk`` runs at 800 MHz and the APB clock
+``pclk`` at 100 MHz, asynchronous to it. Ports, the task word, the copy command
+and the registers are defined in the interface specification, which also gives
+the outcome of every collision seen at the ports.
+
+Block structure
+---------------
+
+A task enters the 16-entry task queue and passes the three-stage lookup
+pipeline. A hit on a resident state issues the task at once. A miss allocates
+granules in the store, writes the tag and sends a load request to the load
+engine (DMA), which fetches the state's load program and copies the state from
+memory into the store. Tasks that wait for a load are held in an 8-entry wait
+buffer and issue when the load ends. A free from the execution side returns one
+reference on the entry that a task was issued with.
+
+=====================  ===================================================  =======
+unit                   function                                             cells
+=====================  ===================================================  =======
+``srl_task_queue``     16-entry task FIFO                                   2,000
+``srl_lookup``         tag RAMs, lookup pipeline, issue decision, wait      6,000
+                       buffer, entry states
+``srl_refcount``       128 counts of 8 bits, one-cycle read-modify-write    4,000
+``srl_alloc``          256-bit occupancy map, run search, recency, reclaim  12,000
+``srl_dma``            load FIFO, program fetch, copy commands, 32 reads    8,000
+                       outstanding, write beats
+``srl_store``          port queues, bank arbitration, bank RAMs, two-level  14,000
+                       read crossbar, write lane
+``srl_feedthrough``    two register stages of 272 bits                      600
+``srl_apb``            APB slave and its side of the crossing (``pclk``)    4,000
+``srl_regs``           registers and counters (``clk``)
+=====================  ===================================================  =======
+
+The cell counts are estimates. They total about 51,000 before the hold buffers
+on the RAM inputs, with about 11,500 flip-flops. SRAMs, clock gates and
+synchronisers are used only through the wrappers ``srl_bank_ram``,
+``srl_tag_ram``, ``srl_clock_gate``, ``srl_sync`` and ``srl_reset_sync``.
+
+``NUM_BANKS`` sets the store size. It is even, from 12 to 16, and 16 is
+planned. The value is set from the first synthesis so that the block comes
+nearest 50,000 cells. Every figure below is for 16 banks.
+
+Lookup and issue
+----------------
+
+The table has 32 sets of 4 ways (128 entries). The set index is
+``state_ptr[4:0]`` and the tag is ``state_ptr[23:5]``. The entry index is
+``{set, way}``. Each way of the table is one tag RAM, whose word holds the tag,
+the base granule and ``granules_m1`` of the entry. The entry state, the
+``current`` bit, the reference count and the last-use stamp of every entry are
+kept in flip-flops, because the RAMs are not reset.
+
+=====  ============================================================
+stage  work
+=====  ============================================================
+L0     the queue head's set is read from the four tag RAMs
+L1     the four tags are compared with the head's tag
+L2     hit or miss is decided, the count is updated, the task is
+       issued, put into the wait buffer, or held
+=====  ============================================================
+
+A hit is a tag match on an entry that is READY or LOADING and whose
+``current`` bit is set.
+
+* A hit on a READY entry increments the count and issues the task with the
+  entry's base register (``base_granule * 32``).
+* A hit on a LOADING entry increments the count and puts the task into the wait
+  buffer. This is the reader stall on writes in flight, applied to tasks whose
+  state is still loading.
+* A miss takes a victim way in the set. The victim must have count zero and
+  must not be LOADING. A FREE way is taken first, otherwise the least recently
+  used of the READY, FAILED or non-current ways. If the victim still holds
+  granules, they are released. The miss then allocates a run of
+  ``granules_m1 + 1`` granules, writes the tag, marks the entry LOADING with
+  count 1 and ``current`` set, queues a load request and puts the task into the
+  wait buffer.
+
+Hits issue one task per cycle. A waiting task becomes issuable whenever its
+entry is no longer LOADING, which is evaluated in every cycle, so a task that
+enters the buffer in the cycle its load ends still issues. Issuable waiting
+tasks go out in arrival order, ahead of new hits. A task whose entry failed to
+load issues with ``task_out_error`` set.
+
+L2 holds its task back when the wait buffer is full, the load FIFO is full, the
+set has no victim, the entry's count is 255, no run of granules is free, or the
+issue register is still occupied. Each such cycle is counted in STALL_COUNT.
+
+Three bypasses keep back-to-back tasks of one set consistent. The tag written
+by L2 is forwarded into the L1 compare. An L0 read of the set that L2 writes in
+the same cycle is replayed. L2 reads the state flip-flops again before it acts,
+which also catches an entry reclaimed after L1. With these, tasks of one new
+state that arrive back to back cause exactly one allocation and one load.
+
+Reference counts
+~~~~~~~~~~~~~~~~
+
+The count of an entry rises only in L2, on a hit or on the miss that allocates
+it, and falls only by a free. A free is valid only if the count is non-zero at
+the start of the cycle. Otherwise it is dropped and counted in
+STRAY_FREE_COUNT. An increment and a valid free on one entry in one cycle leave
+the count unchanged. An issue from the wait buffer does not change the count.
+The read-modify-write of a count (select, 8-bit add or subtract, zero detect,
+write enable) completes in one cycle, so a free is seen by the L2 decision of
+the next cycle.
+
+Entry states
+~~~~~~~~~~~~
+
+=========  ======================================================  ==========
+state      meaning                                                 can hit
+=========  ======================================================  ==========
+FREE       holds no granules                                       no
+LOADING    granules allocated, load in progress                    if current
+READY      loaded                                                  if current
+FAILED     load failed, granules held until the count is zero      no
+=========  ======================================================  ==========
+
+A load that ends turns LOADING into READY or FAILED. A FAILED entry, and a
+READY entry whose ``current`` bit is clear, returns its granules and becomes
+FREE when its count reaches zero, or at once if the count is already zero.
+
+Invalidate
+~~~~~~~~~~
+
+A write of 1 to CONTROL.INVALIDATE clears the ``current`` bit of every entry in
+one cycle, the cycle in which the register write takes effect in the core.
+Tasks that reach L2 in that cycle or later do not hit the old entries and load
+their state again. Tasks already waiting or issued are not affected. A LOADING
+entry finishes its load and its waiting tasks issue normally. Old entries
+return their granules when their counts reach zero. This is the only way to
+discard cached state without a reset.
+
+Allocation and reclaim
+----------------------
+
+The occupancy map holds one bit per 32-register granule, 256 bits for 16 banks.
+Granule ``g`` covers registers ``g * 32`` to ``g * 32 + 31``. With fewer banks
+the granules at or beyond ``NUM_BANKS * 16`` are marked used at reset and never
+change. A background pipeline keeps, for every run length from 1 to 16, the
+lowest free start, so that L2 reads a ready answer. A change of the map makes
+the answers invalid for a fixed number of cycles, during which a miss that
+needs a run waits.
+
+When no run fits, the least recently used entry that is READY, FAILED or
+non-current and has count zero is reclaimed. Its granules return to the map and
+the search runs again. Recency is a last-use stamp per entry, compared in a
+pipelined tree, so the candidate can be some cycles old. At commit the reclaim
+checks the candidate's present state and count and any hit on it in L1 or L2,
+and is dropped if either shows a use.
+
+One exception avoids a deadlock. If L2 waits for a run and the only use of the
+reclaim candidate is a hit by the task in L1, the reclaim proceeds and that
+task is sent back to L0 before it advances. It then looks its state up again
+and misses. Without this rule the task in L1 holds the candidate, the miss in
+L2 waits for the candidate, and neither moves.
+
+The granules in use always equal the sum of the extents of the entries that
+are not FREE. STATUS reports this sum.
+
+Load engine
+-----------
+
+Load requests from L2 wait in an 8-entry FIFO inside ``srl_dma``. A request
+carries the entry, ``program_ptr``, ``state_ptr``, the base granule and
+``granules_m1``. Every pending load keeps its missing task in the wait buffer,
+and a full FIFO stalls L2, so the FIFO never overflows.
+
+A load first fetches its program as one 16-beat INCR burst of 128-bit beats at
+byte address ``program_ptr * 256``. Beat ``i`` is copy command ``i``. The
+commands run in order until the first one with its last bit set, or after
+command 15. Each copy reads ``length_m1 + 1`` beats from byte address
+``state_ptr * 256 + src_offset`` (32-bit wrap) and writes them to registers
+from ``base_granule * 32 + dest_offset``, four registers per beat. The command
+format is given in the interface specification, "Copy commands".
+
+A copy is split into INCR bursts of at most 16 beats that never cross a 4 KB
+boundary. Each of the 32 AXI IDs carries at most one outstanding burst, so at
+most 32 bursts are outstanding. Every data beat (four registers, pairs ``p``
+and ``p + 1`` with ``p`` even) is passed to the store's write lane, and
+``axi_rready`` follows the write lane's ready through a register.
+
+A copy whose destination range meets the span from the lowest to the highest
+register of earlier copies of the same load that still have reads outstanding
+waits until those reads have landed. Overlapping copies therefore leave the
+contents that program order gives, while disjoint copies overlap in flight.
+
+A load fails on any of these:
+
+* ``rresp`` other than OKAY on any beat of the program or of a copy,
+* ``src_offset`` not a multiple of 16 bytes, or ``dest_offset`` not a multiple
+  of 4,
+* a copy whose destination runs beyond ``(granules_m1 + 1) * 32`` registers.
+
+A failing command is not issued, and no later command of the load is issued.
+
+A load ends when every read issued for it has returned its last beat and every
+accepted write beat has been written into the banks (the store reports this as
+``wr_idle``). Only then does the engine report the end with the entry and the
+error flag, and only then does the entry leave LOADING. A failed load therefore
+never releases granules that reads still in flight would write. The program
+fetch of the next load may overlap the end of the current one only within this
+rule. LOAD_COUNT and LOAD_ERROR_COUNT count the loads that ended and failed.
+
+Register store and read crossbar
+--------------------------------
+
+Register ``a`` belongs to pair ``p = a[12:1]``, held in bank
+``p % NUM_BANKS`` at row ``p / NUM_BANKS``. A read returns the aligned pair
+``{reg[a | 1], reg[a & ~1]}``. Pairs at or beyond ``NUM_BANKS * 256`` read
+zero and are counted per port in RANGE_READ_COUNT.
+
+Each read port has a 4-entry request queue next to the arbiter, and
+``rpN_ready`` is registered from its fill level. In every cycle each bank is
+granted to one of its five requesters (four ports and the write lane) in round
+robin, so a requester waits at most four cycles for a bank. Requests of one
+port are served in order and its responses return in request order. Read data
+returns through a two-level crossbar. Each half of the store (banks 0 to 7 in
+the west, 8 to 15 in the east, ``NUM_BANKS / 2`` each for fewer banks) selects
+the granted bank for every port, and the port output register selects the
+half.
+
+====  ====================================================  ===================
+edge  register                                              place
+====  ====================================================  ===================
+0     port input                                            east edge
+1     arbitration and request, driving the SRAM inputs      just east of the
+                                                            control units
+2     SRAM read                                             bank
+3     half select                                           the half's part of
+                                                            the band
+4     port output, selecting the half                       east edge
+====  ====================================================  ===================
+
+Latency is counted from the edge that samples ``rpN_valid`` to the edge that
+samples ``rpN_rvalid``, as for the two pass-through registers. Without a bank
+conflict it is therefore 5 cycles for every port and every bank, against the
+limit of 6. A bank request register in the pair channel is held in reserve for
+placed timing and would make the latency 6 for every bank. Each conflict round
+adds at most 4 cycles.
+
+The write lane takes one beat at a time. It writes pair ``p`` to bank
+``p % NUM_BANKS`` and pair ``p + 1`` to bank ``(p + 1) % NUM_BANKS`` in the
+same row. Because ``NUM_BANKS`` is even, the two halves always go to one even
+and one odd bank. Each half has its own queue and competes for its bank like a
+port, so the two halves may be written in different cycles. ``wr_idle`` is
+high when no accepted beat is left unwritten.
+
+Texture pass-through
+--------------------
+
+``tex_in`` is registered at the west end of the central band and again at the
+east end, and leaves on ``tex_out`` exactly two cycles later. The bus has no
+qualifier that the block can see, so its registers are neither reset nor
+gated. The stage between them crosses about 210 um (see "Stage budgets").
+
+Configuration and the APB crossing
+----------------------------------
+
+The registers and counters live in the ``clk`` domain (``srl_regs``). The APB
+slave (``srl_apb``, ``pclk`` domain) passes one access at a time across a
+four-phase handshake.
+
+#. The slave raises ``req`` with address, write data and direction, and holds
+   them while ``req`` is high.
+#. The core sees ``req`` through a two-flop synchroniser, performs the access,
+   and raises ``ack`` with the read data and error flag held.
+#. The slave sees ``ack`` through its own synchroniser, completes the APB
+   access and drops ``req``.
+#. The core sees ``req`` low and drops ``ack``. The slave starts no new request
+   until its synchronised ``ack`` is low.
+
+The held buses need no synchroniser because the level that qualifies them
+passes two flops after they have settled. The core's read-data holding register
+has no reset, so that an acknowledge already on its way to the slave when the
+core is reset still returns the value read.
+
+The slave also sees a synchronised copy of the core reset. While it is high,
+every access ends at once with PSLVERR, including one that was waiting for
+``ack`` when the reset began.
+
+Clocks and resets
+-----------------
+
+=========  ========  ============  ================================
+clock      period    uncertainty   use
+=========  ========  ============  ================================
+``clk``    1.25 ns   40 ps setup   every unit except the APB slave
+``pclk``   10 ns     300 ps setup  APB slave
+=========  ========  ============  ================================
+
+Hold uncertainty is 8 ps on both clocks. In the ``shift`` mode both clocks run
+at 10 ns. The clocks are asynchronous to each other, and only the request and
+acknowledge handshake, the core-reset copy and the reset pins cross between
+them.
+
+Both reset pins are active low and asynchronous. Each is synchronised in its
+own domain by ``srl_reset_sync``, two flip-flops that sample the pin as data
+and drive an active-high reset (``rst`` for ``clk``, ``prst`` for ``pclk``).
+Every other register uses a synchronous reset from these, because no scan
+flip-flop of the kit has an asynchronous reset. Registers behind a clock gate
+see the reset because ``rst`` forces the gate's enable. The synchronised reset
+asserts two edges after the pin falls and releases two edges after it rises.
+
+A core reset alone clears the whole ``clk`` domain: queue, lookup, counts,
+allocator map, DMA state and outstanding-read tracking, write lane, registers
+and counters. SRAM contents are kept. An APB reset alone clears the APB slave
+only. The core finishes any access it had already received and completes the
+handshake by itself. Either reset may be asserted alone or with the other, at
+any time, in any order. No port accepts a transfer while the logic behind it is
+in reset, and no port presents one. The outcome of each reset at every point of
+an APB access is given in the interface specification.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The pin is sampled asynchronously, so the first edge after it falls may miss
+it. A pin held low for ``N`` cycles of its clock is therefore seen low by at
+least ``N - 1`` edges, and the synchronised reset is high for at least
+``N - 1`` cycles.
+
+The core reset must clear:
+
+=======================================  ================================
+what                                     time needed with ``rst`` high
+=======================================  ================================
+every ``clk`` register with a reset,     1 cycle
+gated groups included
+the core side of the handshake (``req``  1 cycle
+synchroniser, ``ack``)
+the APB slave's copy of the core reset   more than one ``pclk`` period
+(two ``pclk`` flops)                     (10 ns) plus the flop's
+                                         aperture, so 9 cycles (11.25 ns)
+=======================================  ================================
+
+The slave's copy sets the length. ``rst`` must be high for at least 9 cycles,
+so ``rst_n`` must be low for at least 9 + 1 = **10 clk cycles** (12.5 ns).
+
+The APB reset must clear the slave and leave the handshake idle, so that an
+access in the first cycle after the reset is served without waiting:
+
+========================================  ==================================
+what                                      time needed with ``prst`` high
+========================================  ==================================
+every slave register (``req`` drops)      1 edge
+the core sees ``req`` low (up to 3        1 ``pclk`` period (8 ``clk``
+``clk`` edges), ends an access in         cycles)
+flight and drops ``ack``
+``ack`` low ahead of the slave's          1 edge
+synchroniser when ``prst`` falls
+========================================  ==================================
+
+``prst`` must be high for at least 3 cycles, so ``presetn`` must be low for at
+least 3 + 1 = **4 pclk cycles** (40 ns). This holds if the core ends a
+register access within 4 ``clk`` cycles of seeing ``req``, which leaves
+3 + 4 + 1 = 8 cycles from ``req`` low to ``ack`` low.
+
+Test
+----
+
+The block has full scan with mux-D flip-flops (SDFH), swapped in and stitched
+by the project's own scripts after placement. There are nine chains: chains 0
+to 7 on ``clk`` and chain 8 on ``pclk``, so no chain mixes clocks. With about
+11,400 ``clk`` flip-flops, a ``clk`` chain is about 1,430 flip-flops long, and
+the ``pclk`` chain holds the slave's roughly 100 flip-flops. ``scan_in`` and
+``scan_out`` are unconnected and tied to 0 in the RTL until the chains are
+stitched.
+
+===========  ===========  ==========================================
+mode         ``scan_en``  clocks
+===========  ===========  ==========================================
+``func``     0            ``clk`` 1.25 ns, ``pclk`` 10 ns
+``shift``    1            both 10 ns (100 MHz)
+===========  ===========  ==========================================
+
+Every register group of eight or more bits with a common load enable is
+clocked through an ``srl_clock_gate`` instance, whose integrated clock gate
+takes ``scan_en`` on its test enable, so every gated flip-flop shifts in the
+``shift`` mode. Gates are coarse, one per register bank or entry. Single bits,
+the pass-through stages and the SRAM clocks are not gated.
+
+Floorplan
+---------
+
+The outline and the region sizes below come from the estimated cell count.
+The outline is recomputed from the first synthesised cell area and fixed at
+RTL freeze. The RTL is not frozen yet, so every size in this section is
+provisional.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+=======================================  ===========================  ==========
+item                                     arithmetic                   area (um2)
+=======================================  ===========================  ==========
+16 bank RAMs, 16.72 x 42.0 um            16 x 702.2                   11,236
+4 tag RAMs, 6.08 x 16.8 um               4 x 102.1                    409
+2 um halos                               16 x 250.9 + 4 x 107.5       4,444
+standard cells, about 7,900 um2 at 52%   7,900 / 0.52                 15,200
+core                                                                  31,300
+=======================================  ===========================  ==========
+
+A halo adds ``4 * (w + h) + 16`` um2 to a macro of ``w`` by ``h``. For a 3:2
+rectangle the width is ``sqrt(31,300 * 1.5)`` = 217 um and the height 144 um.
+Macros take 37% of the outline, and 51% with their halos. The standard-cell
+area rests on about 0.3 um2 of placement area per cell at 52%.
+
+The macros fix the outline as well. The banks sit in two rows of eight, flush
+with the north and south edges. Each row is split into a west and an east
+quadrant of two mirrored pairs, and in a pair the pin edges face a 10 um
+channel.
+
+* Width: four pairs of 16.72 + 10 + 16.72 = 43.44 um, 4 um of halos between
+  the two pairs of each quadrant and a centre column of 35 um give
+  4 x 43.44 + 2 x 4 + 35 = 217 um.
+* Height: two rows of 42 um, their 2 um halos and a central band of 56 um give
+  2 x 42 + 2 x 2 + 56 = 144 um.
+
+The south row is placed unflipped and the north row mirrored about the
+horizontal axis, so that the address, enable and clock pins (near one end of
+each macro's pin edge) sit next to the band and the read data pins sit
+farther out in the channel.
+
+Regions
+~~~~~~~
+
+The space left for standard cells is the band (217 x 56 = 12,150 um2), the
+north and south columns (2 x 31 x 44 = 2,730 um2 inside their halos) and the
+pair channels (8 x 6 x 42 = 2,020 um2 inside their halos), less the tag RAMs
+with their halos (840 um2). That is about 16,000 um2 for 15,200 um2 of
+placement area, so every region is nearly full and the band is mostly control
+logic. Each region is sized from its cells at about 0.3 um2 a cell.
+
+===============================  ================================  =======  ==========
+region                           holds                             cells    area (um2)
+===============================  ================================  =======  ==========
+band middle (about 140 um of     tag RAMs (two by two at the       28,000   8,400
+its length) and south column     south edge of the band middle),
+                                 queue, lookup, counts,
+                                 allocator, APB
+north side of the band's         DMA                               8,000    2,400
+middle third and north column
+band just east of the control    port queues, arbiter              4,000    1,200
+units
+band ends and pair channels      half selects, write-lane          10,600   3,200
+                                 registers, port registers at the
+                                 east end, pass-through stages at
+                                 both ends
+===============================  ================================  =======  ==========
+
+The control units face the task link and APB pins on the south edge, and the
+DMA faces the AXI pins on the north edge. A pair channel holds the hold
+buffers of the RAMs' inputs and the write-lane registers of both of its banks,
+and the reserve bank request register if it is needed.
+
+Farthest-bank path
+~~~~~~~~~~~~~~~~~~
+
+The arbiter sits about 188 um from the west edge, in the band just east of the
+control units. The farthest bank is the outer bank of the west quadrant, whose
+channel lies about 22 um from the west edge. The request path therefore runs
+about 166 um along the band and about 15 um into the channel, about 180 um in
+all. The read data of the west half is selected in the west part of the band,
+within about 50 um of every west bank, and the half-select register is then
+about 170 um from the port output registers at the east edge. Apart from the
+pass-through, no stage crosses more than about 180 um.
+
+Wires at the cuts
+~~~~~~~~~~~~~~~~~
+
+At either cut beside the centre column these horizontal wires pass:
+
+=====================================================  =====
+signals                                                wires
+=====================================================  =====
+pass-through bus                                       272
+read data of one half, 4 ports x 64                    256
+bank requests of one half, 8 x (row 8, enable, write)  80
+bank grants of one half, 8 x 3                         24
+write lane (128 data, row, valids)                     140
+total                                                  about 770
+=====================================================  =====
+
+The band offers 56 / 0.048 = 1,166 horizontal tracks on M4 and
+56 / 0.064 = 875 on M6, 2,041 in all. Taking about two thirds of them for
+through wires after the power straps and the band's own connections leaves
+about 1,390 tracks, so the cut is filled to about 55%. A flat crossbar would
+need about 1,000 wires at the cut.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+=====  ==============================================  =====  ======
+edge   ports                                           pins   layers
+=====  ==============================================  =====  ======
+west   ``tex_in``                                      272    M4, M6
+east   ``rp0_*`` to ``rp3_*`` (4 x 80), ``tex_out``    592    M4, M6
+north  ``axi_*``                                       190    M5, M7
+south  task link, free, APB, clocks, resets, scan      213    M5, M7
+=====  ==============================================  =====  ======
+
+The east and west pins sit within the band's height. At every second track
+the band's 56 um holds 583 pins on M4 and 437 on M6, 1,020 places for 592
+pins. The north and south pins sit in the centre column's 35 um, which holds
+364 pins on M5 and 273 on M7 at every second track. Each pin group is ordered
+by bit within its port, and the ports of one edge are in the order of the port
+table in the interface specification.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails under the cell rows, M5 and M6 straps, and M8 and
+M9 straps. The RAMs have their own grids, which join their M4 supply pins
+through M5. Sign-off feeds each rail at assumed bumps on the M9 straps, one per
+rail in every 50 x 50 um, which gives about 12 bumps per rail on the outline.
+
+Static drop must stay within 3% of the supply on each rail, 21 mV at the
+typical supply of 0.7 V. The grid is sized for an average of about
+1.1 W/mm2, about 34 mW on 0.0313 mm2. Of this the macros take
+16 x 1.2 + 4 x 0.3 = 20.4 mW. At 0.7 V the block draws about 49 mA per rail,
+about 4 mA per bump. The 21 mV are allotted as follows when the straps are
+sized:
+
+=====================================  ==========
+part of the grid                       allotment
+=====================================  ==========
+M8 and M9 straps from the bumps        4 mV
+M5 and M6 straps and the macro grids   7 mV
+M1 and M2 rails and their via stacks   10 mV
+=====================================  ==========
+
+The cell power is taken from the workload run on the routed netlist, so the
+drop is known only from the first routed run. The macro powers are assumed
+values, and the drop is an estimate until then.
+
+Timing targets
+--------------
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+fast corners, in both modes, with extracted parasitics and 5% on-chip
+variation on cells and nets. The SRAMs have a typical view only. Their
+instances are derated by 10%, which makes the clock to output 240 ps and the
+setup and hold 55 ps, and figures that rest on these views are estimates.
+SLVT cells make up at most 32% of all cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. Ports are driven
+by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+==========================  ===========  =======================================
+ports                       budget       left inside the block (period less
+                            (in, out)    budget and uncertainty)
+==========================  ===========  =======================================
+``task_*``                  440 ps       770 ps
+``axi_*``                   600 ps       610 ps
+``rp*``                     560 ps       650 ps
+``tex_*``                   625 ps       585 ps
+``apb_*``                   5 ns         4.7 ns
+``scan_*`` (``shift``)      5 ns         4.7 ns
+==========================  ===========  =======================================
+
+Every port has its register next to its pin, so that the path inside the
+block is a pin wire and a register. Port registers at all four edges must lie
+within the port-skew window of 5% of the period (62.5 ps) of the mean clock
+arrival at every corner.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+The long stages are estimated at the slow corner with 60 ps clock to output
+and 30 ps setup for a flip-flop and 1.1 ps/um for buffered wire on M4 to M7,
+with the 5% derate applied and the 40 ps setup uncertainty added.
+
+===================================  ========  ========  =========
+stage                                distance  estimate  slack
+===================================  ========  ========  =========
+arbitration register to the          180 um    400 ps    850 ps
+farthest bank (request, address,
+data, hold buffer, SRAM setup)
+SRAM read to the west half select    50 um     460 ps    790 ps
+(SRAM output, 8:1 bank select)
+half select to the port output       170 um    360 ps    890 ps
+register (2:1 half select)
+pass-through stage 1 to stage 2      210 um    400 ps    850 ps
+lookup L1 compare to L2 decision               900 ps    350 ps
+===================================  ========  ========  =========
+
+The read path closes with a wide margin, which is why the reserve bank request
+register is not planned. The lookup decision is the tightest stage, because
+the compare, the count read-modify-write and the allocator's answer all feed
+the issue decision in one cycle.
+
+Crossings
+~~~~~~~~~
+
+Every path between ``clk`` and ``pclk`` starts at a register and ends at a
+synchroniser or at a register that a synchronised level qualifies. Each keeps
+a bound of 1.25 ns (one core period) with ``set_max_delay
+-ignore_clock_latency`` and has its hold check removed, so that the held buses
+settle before the qualifying level has passed its two flip-flops. The reset
+pins end at the reset synchronisers. The clock tree starts from a trunk at the
+die centre, and clock tree synthesis builds and balances every branch below
+it, gated ones included. The SRAM clock pins are hung on the register tree
+after it is built.
+
+Verification plan
+-----------------
+
+The testbench is self-checking, is written from this specification and the
+interface specification, and checks the block against the transaction-level
+reference model (``srl_ref_model``) in its scoreboard. Its runs are:
+
+==========================  ========================================================
+run                         what it covers
+==========================  ========================================================
+``+test=workload``          sustained hits offered every cycle, with frees and
+                            reads, giving the activity for power
+``+test=latency``           every port to every bank without conflicts
+``+test=lookup_hazards``    back-to-back misses of one set, a victim that was just
+                            written, a hit on a loading entry around the end of its
+                            load, reclaim against a hit, the deadlock case,
+                            invalidate against tasks in flight, issue against free
+``+test=load_errors``       SLVERR on a program fetch and on a copy, misaligned
+                            offsets and a copy outside its allocation, each with
+                            tasks waiting and followed by a miss in the same set
+``+test=load_pressure``     more misses to distinct states than the wait buffer
+                            holds with long AXI latency, overlapping copies, 32
+                            outstanding reads
+``+test=reset_core``        core reset alone in mid-traffic, at its minimum length
+                            and in each cycle of an APB access, then an access in
+                            the first cycle after it
+``+test=reset_apb``         APB reset alone, the same cases
+``+test=reset_both``        both resets together from a random state at their
+                            minimum lengths
+``+test=apb_regs``          every register, unmapped offsets, counter read and clear
+                            against counting
+``+test=conflicts``         several ports and the write lane on one bank and on one
+                            pair, stray frees, out-of-range reads
+``+test=random +seed=1``    random tasks, frees, reads and APB accesses against the
+                            reference model
+``+test=random +seed=2``    the same with another seed
+==========================  ========================================================
+
+It prints these figures, which are judged against the specification's limits:
+
+====================================  =============================  ==========
+figure                                run                            limit
+====================================  =============================  ==========
+``FIGURE hit_issue_rate``             workload                       1.0
+``FIGURE read_latency_max_cycles``    latency, every port and bank,  at most 6
+                                      also printed as a table
+``FIGURE passthrough_cycles``         workload                       exactly 2
+``FIGURE refcount_update_cycles``     lookup_hazards, back-to-back   at most 1
+                                      issue and free
+====================================  =============================  ==========
+
+Assertions in the testbench hold that the load FIFO never overflows, that the
+granules in use equal the sum of the live extents, and that no port accepts or
+presents a transfer in reset.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol ahead of the RTL, at the smallest size at
+which requests collide. ``make model`` runs them.
+
+* ``task_protocol.m`` models the messages between the lookup, the load engine
+  and the execution side: load requests, read bursts, the end of a load,
+  issue and free. A message that a state does not expect is an error. It
+  checks that every task issues exactly once, with the error flag of its load,
+  that counts match the tasks issued and not freed, that no granule is
+  released while a read may write it, and that the system cannot deadlock.
+* ``lookup_pipeline.m`` models L0, L1 and L2 cycle by cycle with the tag table,
+  the entry states, the counts, the occupancy map and the wait buffer, and with
+  only the stalls and bypasses stated above. It checks that one state is
+  allocated once, that no task issues with another state's extent, that a
+  reclaimed entry has no user, and that the pipeline never deadlocks.
+
+Every counterexample that a model finds becomes a directed test in the
+testbench. The models' results, the sizes they use and what they leave out are
+recorded with them. Neither model had been run against this revision of the
+specification when it was written.
+
+Own checks
+~~~~~~~~~~
+
+The project's own scripts cover what the sign-off command does not measure: a
+scan shift simulation through every chain, a four-state reset simulation in
+Icarus in which no control output is unknown after reset, the SLVT share, the
+utilization of each region, the skew at port registers, and the floorplan
+rules (pin sides, macro orientation, keep-outs, chains and routing layers).
