@@ -209,10 +209,11 @@ every register number is in range.
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte offsets. Reads of write-only bits
-and of unused bits return 0. Every access takes a round trip through the
-core, so an access ends with ``apb_pready`` some ``pclk`` cycles after its
-access phase begins.
+Registers are 32 bits at word-aligned byte offsets. An access to an idle core
+ends after three wait states (``apb_pready`` is sampled high in the fourth
+cycle of the access phase). An access that follows at once waits longer, until
+the previous access's acknowledge has fallen. ``apb_prdata`` is 0 for writes
+and for failed accesses.
 
 ==========  ====================  ==========  =================================================
 offset      name                  access      content
@@ -222,7 +223,7 @@ offset      name                  access      content
                                               (127), [23:16] wait buffer depth (8)
 ``0x008``   CONTROL               WO          [0] INVALIDATE, write 1 to invalidate every
                                               entry; reads 0
-``0x00C``   STATUS                RO          [8:0] granules in use, [16] DMA busy,
+``0x00C``   STATUS                RO          [8:0] granules held by entries, [16] DMA busy,
                                               [24:20] wait buffer fill
 ``0x010``   ENTRY_SELECT          RW          [6:0] entry shown in ENTRY_INFO
 ``0x014``   ENTRY_INFO            RO          [7:0] count, [9:8] state (0 FREE, 1 LOADING,
@@ -239,9 +240,17 @@ offset      name                  access      content
 ``0x040``   STALL_COUNT           RO, W clr   cycles in which L2 held a task back
 ==========  ====================  ==========  =================================================
 
-With 16 banks CONFIG reads ``32'h0008_7F10``. The counters are 32 bits and
-wrap. A write of any value to a counter clears it. RANGE_READ_COUNT can rise by
-up to 4 in one cycle. Any other offset reads 0 and ends with PSLVERR.
+With 16 banks CONFIG reads ``32'h0008_7F10``. STATUS does not count the
+granules beyond the store that fewer banks leave unused. DMA busy is high while
+a load runs or waits in the load FIFO.
+
+The counters are 32 bits and wrap. A write of any value to a counter clears
+it. An event is counted at the end of the cycle after it occurs.
+RANGE_READ_COUNT can rise by up to 4 in one cycle.
+
+Reads of unused bits and of CONTROL return 0. A write to ID, CONFIG, STATUS or
+ENTRY_INFO is ignored and ends without error. An access to any other offset,
+or with ``apb_paddr[1:0]`` not zero, has no effect and ends with PSLVERR.
 
 Collisions and their outcome
 ----------------------------
@@ -384,25 +393,50 @@ cycles low for ``presetn``. They are derived in the Ivrea-SRL specification,
 "Minimum reset lengths". Either reset may come alone or with the other, in
 any order, and an access may start in the first cycle after each reset ends.
 
-A reset at each point of an APB access has this outcome:
+A core reset meets an APB access with these outcomes. The slave sees the core
+reset through two ``pclk`` flip-flops, and at the minimum length it always
+sees it.
 
-===============================  ================================  ================================
-point of the access              core reset                        APB reset
-===============================  ================================  ================================
-setup phase, or access phase     PSLVERR once the slave sees the   the access is abandoned and
-before the request reaches the   core reset; a write does not      never reaches the core
-core                             take effect
-the core performs the access or  PSLVERR; the access may have      the core completes the access (a
-its acknowledge is on its way    been performed before the reset,  write takes effect) and closes
-                                 whose clearing then overrides it  the handshake by itself
-the slave has seen the           the access ends normally, a read  the access is abandoned on the
-acknowledge                      returns the value read            APB side; a write has taken
-                                                                   effect
-after the access has ended       no effect on it                   no effect on it
-===============================  ================================  ================================
+=========================================  ==========================================
+point of the access                        outcome
+=========================================  ==========================================
+setup phase while the slave sees the core  the access ends at once, without wait
+reset                                      states, with PSLVERR, and has no effect
+request raised, acknowledge not yet seen   PSLVERR with read data 0. The request is
+by the slave                               still held when the core leaves reset, so
+                                           the core may perform it after the reset
+                                           and a write may take effect then. An
+                                           effect from before the reset is cleared
+                                           by it
+acknowledge seen by the slave              the access ends normally, and a read
+                                           returns the value read before the reset
+access already ended                       no effect
+=========================================  ==========================================
 
-A read never ends with OKAY and data other than the register's value, because
-the core's read-data holding register is not reset. With both resets the
-access is abandoned, and whatever it did in the core is cleared. After a core
-reset the slave serves accesses normally once its synchronised copy of the
-reset has fallen, two or three ``pclk`` edges after ``rst`` falls.
+An APB reset meets an access with these outcomes.
+
+=========================================  ==========================================
+point of the access                        outcome
+=========================================  ==========================================
+setup phase                                the access is abandoned and never reaches
+                                           the core
+request raised (from the end of the setup  the access is abandoned on the APB side.
+phase on)                                  The core performs it, so a write takes
+                                           effect, and it closes the handshake by
+                                           itself
+access already ended                       no effect
+an access held on the bus through the      served after the reset ends
+reset
+=========================================  ==========================================
+
+During an APB reset ``apb_pready`` is low and nothing is accepted. With both
+resets the access is abandoned, and whatever it did in the core is cleared by
+the core reset. A read never ends with OKAY and a value that the register did
+not hold, because the core's read-data holding register is not reset.
+
+After a core reset the slave serves accesses normally once its copy of the
+reset has fallen, two or three ``pclk`` edges after ``rst`` falls. If it had
+dropped a request for the reset, its next request waits a further three
+``pclk`` cycles and for a late acknowledge to fall. After an APB reset of at
+least the minimum length, an access in the first cycle raises its request at
+once.

@@ -156,10 +156,13 @@ needs a run waits.
 
 When no run fits, the least recently used entry that is READY, FAILED or
 non-current and has count zero is reclaimed. Its granules return to the map and
-the search runs again. Recency is a last-use stamp per entry, compared in a
-pipelined tree, so the candidate can be some cycles old. At commit the reclaim
-checks the candidate's present state and count and any hit on it in L1 or L2,
-and is dropped if either shows a use.
+the search runs again. Recency is counted in allocations. Every use of an
+entry stamps it with the number of allocations made so far (6 bits), and
+entries last used 16 or more allocations ago count as equally old. Among
+equally old candidates the lowest entry index is taken. The stamps are
+compared in a tree with two register stages, so the candidate is two cycles
+old. At commit the reclaim checks the candidate's present state and count and
+any hit on it in L1 or L2, and is dropped if either shows a use.
 
 One exception avoids a deadlock. If L2 waits for a run and the only use of the
 reclaim candidate is a hit by the task in L1, the reclaim proceeds and that
@@ -178,19 +181,25 @@ carries the entry, ``program_ptr``, ``state_ptr``, the base granule and
 ``granules_m1``. Every pending load keeps its missing task in the wait buffer,
 and a full FIFO stalls L2, so the FIFO never overflows.
 
-A load first fetches its program as one 16-beat INCR burst of 128-bit beats at
-byte address ``program_ptr * 256``. Beat ``i`` is copy command ``i``. The
-commands run in order until the first one with its last bit set, or after
-command 15. Each copy reads ``length_m1 + 1`` beats from byte address
+Loads run one at a time, in the order of the FIFO. A load first fetches its
+program as one 16-beat INCR burst of 128-bit beats at byte address
+``program_ptr * 256``, always on AXI ID 0. Beat ``i`` is copy command ``i``. A
+command is decoded and checked in two cycles as soon as its beat has arrived,
+so the first copy can start before the whole program is in. The commands run
+in order until the first one with its last bit set, or after command 15. Each
+copy reads ``length_m1 + 1`` beats from byte address
 ``state_ptr * 256 + src_offset`` (32-bit wrap) and writes them to registers
 from ``base_granule * 32 + dest_offset``, four registers per beat. The command
 format is given in the interface specification, "Copy commands".
 
 A copy is split into INCR bursts of at most 16 beats that never cross a 4 KB
-boundary. Each of the 32 AXI IDs carries at most one outstanding burst, so at
-most 32 bursts are outstanding. Every data beat (four registers, pairs ``p``
-and ``p + 1`` with ``p`` even) is passed to the store's write lane, and
-``axi_rready`` follows the write lane's ready through a register.
+boundary. Each burst takes the lowest free AXI ID. Each of the 32 IDs carries
+at most one outstanding burst, so at most 32 bursts are outstanding. A table
+per ID holds the destination of its next beat, so beats of different IDs may
+arrive interleaved. Every data beat (four registers, pairs ``p`` and ``p + 1``
+with ``p`` even) passes through a 2-entry buffer to the store's write lane.
+``axi_rready`` is the registered space in that buffer. A beat whose ID has no
+outstanding burst is taken and dropped.
 
 A copy whose destination range meets the span from the lowest to the highest
 register of earlier copies of the same load that still have reads outstanding
@@ -204,15 +213,19 @@ A load fails on any of these:
   of 4,
 * a copy whose destination runs beyond ``(granules_m1 + 1) * 32`` registers.
 
-A failing command is not issued, and no later command of the load is issued.
+A failing command issues no read, and no later command of the load is issued.
+A beat with an error response is not written. Beats of the same load that
+return without error are written, so the contents of a failed state are
+undefined.
 
 A load ends when every read issued for it has returned its last beat and every
-accepted write beat has been written into the banks (the store reports this as
-``wr_idle``). Only then does the engine report the end with the entry and the
-error flag, and only then does the entry leave LOADING. A failed load therefore
-never releases granules that reads still in flight would write. The program
-fetch of the next load may overlap the end of the current one only within this
-rule. LOAD_COUNT and LOAD_ERROR_COUNT count the loads that ended and failed.
+accepted write beat has been written into the banks. The engine waits for
+three cycles with no read outstanding and no beat in its own registers, so
+that the last beat has reached the store's queues, and then for the store's
+``wr_idle``. Only then does it report the end with the entry and the error
+flag, and only then does the entry leave LOADING. A failed load therefore
+never releases granules that reads still in flight would write. LOAD_COUNT and
+LOAD_ERROR_COUNT count the loads that ended and failed.
 
 Register store and read crossbar
 --------------------------------
@@ -254,9 +267,14 @@ adds at most 4 cycles.
 The write lane takes one beat at a time. It writes pair ``p`` to bank
 ``p % NUM_BANKS`` and pair ``p + 1`` to bank ``(p + 1) % NUM_BANKS`` in the
 same row. Because ``NUM_BANKS`` is even, the two halves always go to one even
-and one odd bank. Each half has its own queue and competes for its bank like a
-port, so the two halves may be written in different cycles. ``wr_idle`` is
-high when no accepted beat is left unwritten.
+and one odd bank. Each half has its own 2-entry queue and competes for its
+bank like a port, so the two halves may be written in different cycles. The
+write lane is ready when both queues have room. ``wr_idle`` is high when no
+accepted beat is left unwritten.
+
+A read port decodes bank, half and row before its input register. An
+out-of-range request takes no bank. It passes the pipeline with a zero result
+and the usual latency.
 
 Texture pass-through
 --------------------
@@ -273,23 +291,36 @@ The registers and counters live in the ``clk`` domain (``srl_regs``). The APB
 slave (``srl_apb``, ``pclk`` domain) passes one access at a time across a
 four-phase handshake.
 
-#. The slave raises ``req`` with address, write data and direction, and holds
-   them while ``req`` is high.
-#. The core sees ``req`` through a two-flop synchroniser, performs the access,
-   and raises ``ack`` with the read data and error flag held.
-#. The slave sees ``ack`` through its own synchroniser, completes the APB
-   access and drops ``req``.
-#. The core sees ``req`` low and drops ``ack``. The slave starts no new request
-   until its synchronised ``ack`` is low.
+#. At the end of the setup phase the slave raises ``req`` with address, write
+   data and direction, and holds them while ``req`` is high.
+#. The core sees ``req`` through a two-flop synchroniser, performs the access
+   in the next cycle and raises ``ack`` with the read data and error flag
+   held.
+#. The slave sees ``ack`` through its own two flip-flops, drops ``req`` and
+   ends the access with ``apb_pready``.
+#. The core sees ``req`` low and drops ``ack``. The slave starts no new
+   request until its synchronised ``ack`` is low.
 
-The held buses need no synchroniser because the level that qualifies them
-passes two flops after they have settled. The core's read-data holding register
-has no reset, so that an acknowledge already on its way to the slave when the
-core is reset still returns the value read.
+An access to an idle core therefore ends after three wait states. An access
+that follows at once waits longer, until the previous acknowledge has fallen.
+The held buses need no synchroniser, because the level that qualifies them
+passes two flip-flops after they have settled. The core's read-data holding
+register has no reset, so that an acknowledge already on its way to the slave
+when the core is reset still returns the value read.
 
-The slave also sees a synchronised copy of the core reset. While it is high,
-every access ends at once with PSLVERR, including one that was waiting for
-``ack`` when the reset began.
+The slave also sees the core reset through two flip-flops of its own. While
+that copy is high, every access ends at once with PSLVERR and read data 0,
+including one that was waiting for ``ack`` when the reset began. A request
+dropped this way is still held when a short core reset ends, so the core may
+perform it and acknowledge it late. The slave therefore waits three ``pclk``
+cycles after dropping a request for a core reset, and then for ``ack`` to be
+low, before it raises the next request. Neither of the slave's synchronisers
+is reset, so after an APB reset the slave still sees an acknowledge that the
+core holds high.
+
+Events reach the counters through one register stage, which keeps the counters
+off the lookup's paths. An event is therefore counted at the end of the cycle
+after it occurs.
 
 Clocks and resets
 -----------------
@@ -347,25 +378,31 @@ the APB slave's copy of the core reset   more than one ``pclk`` period
 
 The slave's copy sets the length. ``rst`` must be high for at least 9 cycles,
 so ``rst_n`` must be low for at least 9 + 1 = **10 clk cycles** (12.5 ns).
+At 8 cycles ``rst`` can be high for only 7 cycles (8.75 ns), which can fall
+between two ``pclk`` edges. The slave would then miss the reset, and an access
+waiting at that time would be performed after the reset and end normally.
 
 The APB reset must clear the slave and leave the handshake idle, so that an
-access in the first cycle after the reset is served without waiting:
+access in the first cycle after the reset starts its request at once:
 
 ========================================  ==================================
 what                                      time needed with ``prst`` high
 ========================================  ==================================
 every slave register (``req`` drops)      1 edge
-the core sees ``req`` low (up to 3        1 ``pclk`` period (8 ``clk``
-``clk`` edges), ends an access in         cycles)
-flight and drops ``ack``
-``ack`` low ahead of the slave's          1 edge
-synchroniser when ``prst`` falls
+the core sees ``req`` low (up to 3        less than 1 ``pclk`` period
+``clk`` edges, two flops and the
+aperture) and drops ``ack`` at the next
+edge, 4 ``clk`` cycles (5 ns) in all
+the slave's two ``ack`` flip-flops pass   2 edges
+the low level
 ========================================  ==================================
 
-``prst`` must be high for at least 3 cycles, so ``presetn`` must be low for at
-least 3 + 1 = **4 pclk cycles** (40 ns). This holds if the core ends a
-register access within 4 ``clk`` cycles of seeing ``req``, which leaves
-3 + 4 + 1 = 8 cycles from ``req`` low to ``ack`` low.
+The first edge of ``prst`` drops ``req``. ``ack`` is low 5 ns later, well
+before the second edge, which samples it into the first flip-flop, and the
+third edge passes it to the second. ``prst`` must be high for these 3 edges,
+so ``presetn`` must be low for at least 3 + 1 = **4 pclk cycles** (40 ns).
+A shorter APB reset is still safe, because the slave waits for ``ack`` to be
+low, but the first access after it then waits.
 
 Test
 ----
