@@ -222,7 +222,7 @@ offset      name                  access      content
 ``0x004``   CONFIG                RO          [4:0] ``NUM_BANKS``, [15:8] entries less 1
                                               (127), [23:16] wait buffer depth (8)
 ``0x008``   CONTROL               WO          [0] INVALIDATE, write 1 to invalidate every
-                                              entry; reads 0
+                                              entry, reads 0
 ``0x00C``   STATUS                RO          [8:0] granules held by entries, [16] DMA busy,
                                               [24:20] wait buffer fill
 ``0x010``   ENTRY_SELECT          RW          [6:0] entry shown in ENTRY_INFO
@@ -258,29 +258,41 @@ Collisions and their outcome
 Task path
 ~~~~~~~~~
 
-=================================================  ==================================================
-case                                               outcome
-=================================================  ==================================================
-an L2 increment and a valid free on one entry in   the count is unchanged
-one cycle
-a free to an entry whose count is zero at the      the free is dropped and counted in
-start of the cycle (a stray free)                  STRAY_FREE_COUNT, and a hit in the same cycle
-                                                   raises the count to 1
-an issue from the wait buffer and a free on one    the free decrements the count, the issue does not
-entry in one cycle                                 change it
-a hit on a LOADING entry in the cycles around the  the task issues exactly once, after the load has
-end of its load                                    ended, with ``task_out_error`` set if the load
-                                                   failed
-a hit on a READY entry that a reclaim has picked   the hit wins, the reclaim is dropped and the
-                                                   allocator picks again
-the reclaim that a waiting miss needs, with its    the reclaim proceeds, the task in L1 is looked up
-only use a hit by the task right behind it         again and misses, so its state is loaded again
-back-to-back tasks of one new state                one allocation and one load, every task waits for
-                                                   that load
-a task whose entry's count is 255                  L2 holds the task until a free lowers the count
-a free for an entry that is LOADING                valid if the count is non-zero, and the entry
-                                                   stays LOADING; no correct use sends one
-=================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - An L2 increment and a valid free on one entry in one cycle.
+     - The count is unchanged.
+   * - A free to an entry whose count is zero at the start of the cycle (a
+       stray free).
+     - The free is dropped and counted in STRAY_FREE_COUNT. A hit on the entry
+       in the same cycle still raises the count to 1.
+   * - An issue from the wait buffer and a free on one entry in one cycle.
+     - The free lowers the count. The issue does not change it.
+   * - A hit on a LOADING entry in the cycles around the end of its load.
+     - The task issues exactly once, after the load has ended, with
+       ``task_out_error`` set if the load failed.
+   * - A hit on an entry that a reclaim has picked.
+     - The hit wins. The reclaim is dropped and the allocator picks again.
+   * - A free and a reclaim of one entry in one cycle.
+     - A reclaimed entry has count zero, so the free is stray and is dropped.
+   * - A miss waits for a run, and the only use of the reclaim candidate is a
+       hit by the task in L1.
+     - The reclaim proceeds. The task in L1 is looked up again, misses and
+       loads its state again.
+   * - Back-to-back tasks of one new state.
+     - One allocation and one load. Every task waits for that load.
+   * - A task whose entry has count 255.
+     - L2 holds the task until a free lowers the count.
+   * - A free for an entry that is LOADING.
+     - The free is valid if the count is non-zero, and the entry stays LOADING.
+       Correct use never sends one, because no task of the entry has issued.
+   * - ``task_out_ready`` low with a task issued.
+     - The issue register holds the task, and L2 and the wait buffer hold
+       theirs.
 
 Invalidate
 ~~~~~~~~~~
@@ -288,19 +300,24 @@ Invalidate
 INVALIDATE takes effect in one core cycle, before the APB write ends with
 ``apb_pready``.
 
-=================================================  ==================================================
-tasks                                              outcome
-=================================================  ==================================================
-in the queue, or entering the block after the      miss on old entries and load their state again
-write has ended
-in L0 or L1, or reaching L2, while the write is    hit or miss, free order; a task reaching L2 in or
-in flight                                          after the cycle of the invalidate misses
-waiting for a load                                 unaffected; the load finishes and they issue
-                                                   normally
-issued                                             unaffected; their frees are valid and old entries
-                                                   return their granules at count zero
-a miss in L2 in the cycle of the invalidate        the new entry is current
-=================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - tasks
+     - outcome
+   * - In the queue, or entering the block after the write has ended.
+     - They miss old entries and load their state again.
+   * - In L0 or L1 while the write is in flight.
+     - Hit or miss, free order. A task that reaches L2 in the cycle of the
+       invalidate or later misses.
+   * - Waiting for a load.
+     - Unaffected. The load finishes and they issue normally.
+   * - Issued.
+     - Unaffected. Their frees are valid, and old entries return their granules
+       at count zero.
+   * - A miss in L2 in the cycle of the invalidate.
+     - The entry it allocates is current.
 
 Integration rules
 ~~~~~~~~~~~~~~~~~
@@ -317,54 +334,65 @@ entry has been allocated again.
 Load engine
 ~~~~~~~~~~~
 
-=================================================  ==================================================
-case                                               outcome
-=================================================  ==================================================
-copies of one load whose destinations overlap      the later copy waits until the earlier copy's reads
-                                                   have landed, so the registers hold what program
-                                                   order gives
-copies of one load whose destinations are          their reads may be outstanding together and land
-disjoint                                           in any order
-a load fails with reads outstanding                the entry stays LOADING until every outstanding
-                                                   read has returned and every taken beat has been
-                                                   written, and only then becomes FAILED; its
-                                                   granules are released later at count zero
-beats of a failing load                            written or not, free order; the contents of a
-                                                   failed state are undefined
-=================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Copies of one load whose destinations overlap.
+     - The later copy waits until the reads of the earlier copies have landed,
+       so the registers hold what program order gives.
+   * - Copies of one load whose destinations are disjoint.
+     - Their reads may be outstanding together and land in any order.
+   * - A load fails with reads outstanding.
+     - The entry stays LOADING until every outstanding read has returned and
+       every taken beat has been written, and then becomes FAILED. Its granules
+       are released at count zero.
+   * - Beats of a failing load.
+     - A beat with an error response is not written. Other beats are written,
+       so the contents of a failed state are undefined.
+   * - A beat whose ``axi_rid`` has no burst outstanding.
+     - The beat is taken and dropped. A correct interconnect never sends one.
 
 Store
 ~~~~~
 
-=================================================  ==================================================
-case                                               outcome
-=================================================  ==================================================
-two or more ports on one bank in one cycle         round robin per bank; each request waits at most
-                                                   4 cycles per round, and every port keeps its own
-                                                   request order
-the write lane and a port on one bank              the write lane takes part in the round robin like
-                                                   a port
-the write lane and a port on one pair              the order is the grant order, and the read returns
-                                                   the old or the new data, free order; the lookup
-                                                   issues no task before its load has ended, so
-                                                   correct use never reads a loading state
-two halves of one write beat                       written in the same cycle or in different cycles,
-                                                   free order
-a read of a register beyond the store              returns zero with the usual latency and adds 1 to
-                                                   RANGE_READ_COUNT
-=================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Two or more ports on one bank in one cycle.
+     - Round robin per bank. A request waits at most 4 cycles per round, and
+       every port keeps its own request order.
+   * - The write lane and a port on one bank.
+     - The write lane takes part in the round robin like a port.
+   * - The write lane and a port on one pair.
+     - The order is the grant order, so the read returns the old or the new
+       data, free order. Correct use never reads a loading state, because its
+       tasks have not issued.
+   * - The two halves of one write beat.
+     - Written in the same cycle or in different cycles, free order.
+   * - A read of a register beyond the store.
+     - Zero with the usual latency, and RANGE_READ_COUNT rises by 1.
 
 Registers
 ~~~~~~~~~
 
-=================================================  ==================================================
-case                                               outcome
-=================================================  ==================================================
-a counter read in a cycle in which it counts       the value before that cycle's increment
-a counter write in a cycle in which it counts      the counter is 0 afterwards
-ENTRY_INFO read while the entry changes            the entry as it was in the cycle the read was
-                                                   taken in the core
-=================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - A counter read in a cycle in which the counter changes.
+     - The value before the change.
+   * - A counter write in a cycle in which the counter changes.
+     - The counter is 0 afterwards, and the event is lost.
+   * - An ENTRY_INFO read while the entry changes.
+     - The entry as it was in the cycle in which the core took the read.
 
 Resets
 ------
@@ -381,7 +409,7 @@ port                               during its domain's reset
 ``task_out_valid``,                low
 ``axi_arvalid``, ``rpN_rvalid``
 ``task_free_valid``                ignored
-``apb_pready``                     low during the APB reset; during a core
+``apb_pready``                     low during the APB reset. During a core
                                    reset every access ends at once with
                                    PSLVERR
 ``tex_out``                        keeps passing ``tex_in``, neither stage is
