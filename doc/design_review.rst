@@ -38,9 +38,9 @@ the runs.
        three ways and three loads, and a task whose victim was w can issue
        with the extent of another state.
      - serious
-     - The L2 tag write is forwarded into the L1 compare, an L0 read of the
-       written set is replayed, and L2 checks the state flops again before it
-       acts.
+     - The L2 tag write is forwarded into the L1 compare. A read on the edge
+       that writes the same set is corrected in L1 from a copy of the last tag
+       write. L2 checks the state flops again before it acts.
      - ``model/murphi/lookup_pipeline.m`` with these bypasses only,
        ``+test=lookup_hazards`` (three same-set tasks of a new state, and a
        second state whose victim is the written way)
@@ -91,8 +91,10 @@ the runs.
        old. A hit takes its count from 0 to 1 while the allocator reclaims it
        on the old answer, and the new load overwrites registers in use.
      - serious
-     - At commit the reclaim checks the candidate's present state and count
-       and any L1 or L2 hit on it, and is dropped otherwise.
+     - A reclaim commits only while L2 holds a miss that found no run, so no
+       hit in L2 can meet it, and it checks the candidate's present state and
+       count. A task in L1 that matched the candidate finds it FREE in L2 and
+       misses.
      - ``model/murphi/lookup_pipeline.m`` with reclaim,
        ``+test=lookup_hazards`` (a hit on the least recently used zero-count
        entry in the cycle a reclaim picks it)
@@ -151,9 +153,8 @@ the runs.
        blocks the reclaim and the waiting miss blocks the task, so the
        pipeline deadlocks.
      - serious
-     - If the candidate's only use is the hit in L1, the reclaim proceeds and
-       the L1 task is sent back to L0, where it looks its state up again and
-       misses.
+     - The reclaim does not wait for the task in L1. That task finds the
+       entry FREE when it reaches L2, misses and loads its state again.
      - ``model/murphi/lookup_pipeline.m`` (deadlock check),
        ``+test=lookup_hazards``
      - not run yet

@@ -228,7 +228,8 @@ offset      name                  access      content
 ``0x010``   ENTRY_SELECT          RW          [6:0] entry shown in ENTRY_INFO
 ``0x014``   ENTRY_INFO            RO          [7:0] count, [9:8] state (0 FREE, 1 LOADING,
                                               2 READY, 3 FAILED), [10] current,
-                                              [23:16] base granule, [27:24] ``granules_m1``
+                                              [23:16] base granule, [27:24] ``granules_m1``,
+                                              both 0 for a FREE entry
 ``0x020``   HIT_COUNT             RO, W clr   hits in L2, on READY or LOADING entries
 ``0x024``   MISS_COUNT            RO, W clr   misses that allocated an entry
 ``0x028``   ISSUE_COUNT           RO, W clr   tasks issued, with or without error
@@ -275,14 +276,15 @@ Task path
    * - A hit on a LOADING entry in the cycles around the end of its load.
      - The task issues exactly once, after the load has ended, with
        ``task_out_error`` set if the load failed.
-   * - A hit on an entry that a reclaim has picked.
-     - The hit wins. The reclaim is dropped and the allocator picks again.
+   * - A hit on the reclaim candidate in L2 before the reclaim commits.
+     - The count is no longer zero, so the reclaim is dropped and the
+       allocator picks again.
    * - A free and a reclaim of one entry in one cycle.
      - A reclaimed entry has count zero, so the free is stray and is dropped.
-   * - A miss waits for a run, and the only use of the reclaim candidate is a
-       hit by the task in L1.
-     - The reclaim proceeds. The task in L1 is looked up again, misses and
-       loads its state again.
+   * - A miss waits for a run, and the task in L1 matches the reclaim
+       candidate.
+     - The reclaim proceeds. The task in L1 finds the entry FREE in L2,
+       misses and loads its state again.
    * - Back-to-back tasks of one new state.
      - One allocation and one load. Every task waits for that load.
    * - A task whose entry has count 255.
@@ -392,7 +394,9 @@ Registers
    * - A counter write in a cycle in which the counter changes.
      - The counter is 0 afterwards, and the event is lost.
    * - An ENTRY_INFO read while the entry changes.
-     - The entry as it was in the cycle in which the core took the read.
+     - The entry as it was at least one cycle before the core took the read,
+       and several cycles before while granules are being released, free
+       order.
 
 Resets
 ------

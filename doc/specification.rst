@@ -94,15 +94,25 @@ enters the buffer in the cycle its load ends still issues. Issuable waiting
 tasks go out in arrival order, ahead of new hits. A task whose entry failed to
 load issues with ``task_out_error`` set.
 
-L2 holds its task back when the wait buffer is full, the load FIFO is full, the
-set has no victim, the entry's count is 255, no run of granules is free, or the
-issue register is still occupied. Each such cycle is counted in STALL_COUNT.
+L2 holds its task back when the wait buffer is full, the load request register
+is still occupied (the load FIFO is full), the set has no victim, the entry's
+count is 255, no run of granules is free, or the issue skid register is
+occupied. Each such cycle is counted in STALL_COUNT. A miss whose set has no
+FREE way first releases its victim's granules, which takes one held cycle, and
+then waits for the run search to settle. The issue register has a skid
+register behind it, so ``task_out_ready`` does not reach the L2 decision.
 
-Three bypasses keep back-to-back tasks of one set consistent. The tag written
-by L2 is forwarded into the L1 compare. An L0 read of the set that L2 writes in
-the same cycle is replayed. L2 reads the state flip-flops again before it acts,
-which also catches an entry reclaimed after L1. With these, tasks of one new
-state that arrive back to back cause exactly one allocation and one load.
+Three bypasses keep back-to-back tasks of one set consistent.
+
+* The tag that L2 writes is forwarded into the L1 compare of the same cycle.
+* A tag RAM read on the edge that writes the same set returns the old word.
+  A copy of the last tag write is kept, and L1 takes the way from it when set
+  and way agree.
+* L2 reads the state flip-flops again before it acts, so an entry that was
+  reclaimed or that left LOADING after L1 is judged by its present state.
+
+With these, tasks of one new state that arrive back to back cause exactly one
+allocation and one load.
 
 Reference counts
 ~~~~~~~~~~~~~~~~
@@ -154,21 +164,24 @@ lowest free start, so that L2 reads a ready answer. A change of the map makes
 the answers invalid for a fixed number of cycles, during which a miss that
 needs a run waits.
 
-When no run fits, the least recently used entry that is READY, FAILED or
-non-current and has count zero is reclaimed. Its granules return to the map and
-the search runs again. Recency is counted in allocations. Every use of an
-entry stamps it with the number of allocations made so far (6 bits), and
-entries last used 16 or more allocations ago count as equally old. Among
-equally old candidates the lowest entry index is taken. The stamps are
-compared in a tree with two register stages, so the candidate is two cycles
-old. At commit the reclaim checks the candidate's present state and count and
-any hit on it in L1 or L2, and is dropped if either shows a use.
+When a FREE way exists but no run fits, the least recently used entry in the
+whole table that is READY and current with count zero is reclaimed. Its
+granules return to the map and the search runs again. FAILED and non-current
+entries do not need this, because they are released by themselves as soon as
+their count is zero. Recency is counted in allocations. Every use of an entry
+(a hit or its allocation) stamps it with the number of allocations made so far
+(6 bits), and entries last used 16 or more allocations ago count as equally
+old. Among equally old candidates the lowest entry index is taken. The stamps
+are compared in a tree with two register stages, so the candidate is some
+cycles old, and the reclaim checks the candidate's present state and count
+when it commits.
 
-One exception avoids a deadlock. If L2 waits for a run and the only use of the
-reclaim candidate is a hit by the task in L1, the reclaim proceeds and that
-task is sent back to L0 before it advances. It then looks its state up again
-and misses. Without this rule the task in L1 holds the candidate, the miss in
-L2 waits for the candidate, and neither moves.
+A reclaim commits only while L2 holds a miss that found no run. No hit in L2
+can meet it, and it does not wait for the task in L1. If that task matched the
+candidate, it finds the entry FREE when it reaches L2 and misses, so it loads
+its state again. Were the reclaim to wait for that task instead, the task would
+wait for the miss ahead of it and the miss for the reclaim, and the pipeline
+would deadlock.
 
 The granules in use always equal the sum of the extents of the entries that
 are not FREE. STATUS reports this sum.
