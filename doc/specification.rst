@@ -727,24 +727,35 @@ presents a transfer in reset.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models check the protocol ahead of the RTL, at the smallest size at
-which requests collide. ``make model`` runs them.
+Two Murphi models check the protocol at the smallest size at which requests
+collide: one set of two ways, three states (one of them two granules long),
+three granules, three tasks, a wait buffer and a load FIFO of two each, and
+counts up to 2. ``make model`` runs them.
 
-* ``task_protocol.m`` models the messages between the lookup, the load engine
-  and the execution side: load requests, read bursts, the end of a load,
-  issue and free. A message that a state does not expect is an error. It
-  checks that every task issues exactly once, with the error flag of its load,
-  that counts match the tasks issued and not freed, that no granule is
-  released while a read may write it, and that the system cannot deadlock.
-* ``lookup_pipeline.m`` models L0, L1 and L2 cycle by cycle with the tag table,
-  the entry states, the counts, the occupancy map and the wait buffer, and with
-  only the stalls and bypasses stated above. It checks that one state is
-  allocated once, that no task issues with another state's extent, that a
-  reclaimed entry has no user, and that the pipeline never deadlocks.
+* ``task_protocol.m`` models the messages between the scheduler, the lookup,
+  the load engine and the execution side (task, hit, miss, reclaim, wait,
+  issue, free, load start, write, end and failure, invalidate). A message that
+  a state does not expect is an error.
+* ``lookup_pipeline.m`` models L0, L1 and L2 cycle by cycle with the tag RAM,
+  the entry flops, the counts, the occupancy map, the wait buffer and the load
+  FIFO, and with only the stalls and bypasses stated above.
+
+Both check that a granule belongs to at most one live entry and to exactly its
+own, that a count equals the tasks holding the entry, that a running task
+keeps its registers, that one state has at most one current live entry, and
+that every accepted task issues and is freed. The pipeline model also checks
+that the tag RAM agrees with the entry flops.
+
+The models leave out the AXI IDs, bursts and copy commands (a load writes its
+granules one at a time, in any order), the read ports and the APB crossing.
+Recency is reduced to the least recently used of the two ways. The pipeline
+model reaches the bypass outcomes by replaying an L0 read of a set being
+written and by sending the task in L1 back to L0 when a reclaim passes its
+hit. The RTL reaches the same outcomes with the copy of the last tag write and
+with the state check in L2.
 
 Every counterexample that a model finds becomes a directed test in the
-testbench. The models' results, the sizes they use and what they leave out are
-recorded with them. Neither model had been run against this revision of the
+testbench. Neither model had been run against this revision of the
 specification when it was written.
 
 Own checks
