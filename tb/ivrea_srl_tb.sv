@@ -1,0 +1,1151 @@
+module ivrea_srl_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import srl_ref_model_pkg::*;
+
+  // program kinds
+  localparam int KIND_NORMAL = 0;
+  localparam int KIND_OVERLAP = 1;
+  localparam int KIND_SOURCE_MISALIGNED = 2;
+  localparam int KIND_DEST_MISALIGNED = 3;
+  localparam int KIND_OUT_OF_RANGE = 4;
+  localparam int KIND_COPY_SLVERR = 5;
+  localparam int KIND_PROGRAM_SLVERR = 6;
+  localparam int KIND_LONG = 7;
+
+  localparam bit [23:0] PROGRAM_PTR_BASE = 24'hF0_0000;
+  localparam int DATA_LIMIT = 'h1_C000;
+  localparam int RESET_CORE_CYCLES = 10;
+  localparam int RESET_APB_CYCLES = 4;
+
+  typedef struct {
+    bit [23:0] state_ptr;
+    bit [23:0] program_ptr;
+    int granules;
+    int kind;
+    bit [31:0] region;
+  } state_t;
+
+  typedef struct {
+    int id;
+    longint due;
+  } free_t;
+
+  typedef struct {
+    int id;
+    int entry;
+  } explicit_free_t;
+
+  // clocks and resets
+  real clk_period_ns = 1.25;
+  real pclk_period_ns = 10.0;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // dut ports
+  logic         task_in_valid = 0;
+  logic         task_in_ready;
+  logic [63:0]  task_in_data = '0;
+  logic         task_out_valid;
+  logic         task_out_ready = 0;
+  logic [11:0]  task_out_id;
+  logic [12:0]  task_out_base;
+  logic [6:0]   task_out_entry;
+  logic         task_out_error;
+  logic         task_free_valid = 0;
+  logic [6:0]   task_free_entry = '0;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [31:0]  axi_araddr;
+  logic [4:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [4:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         rp_valid [4];
+  logic         rp_ready [4];
+  logic [12:0]  rp_addr [4];
+  logic         rp_rvalid [4];
+  logic [63:0]  rp_rdata [4];
+  logic [271:0] tex_in = '0;
+  logic [271:0] tex_out;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  ivrea_srl dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .task_in_valid (task_in_valid),
+    .task_in_ready (task_in_ready),
+    .task_in_data  (task_in_data),
+    .task_out_valid(task_out_valid),
+    .task_out_ready(task_out_ready),
+    .task_out_id   (task_out_id),
+    .task_out_base (task_out_base),
+    .task_out_entry(task_out_entry),
+    .task_out_error(task_out_error),
+    .task_free_valid(task_free_valid),
+    .task_free_entry(task_free_entry),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arid      (axi_arid),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rid       (axi_rid),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .rp0_valid     (rp_valid[0]),
+    .rp0_ready     (rp_ready[0]),
+    .rp0_addr      (rp_addr[0]),
+    .rp0_rvalid    (rp_rvalid[0]),
+    .rp0_rdata     (rp_rdata[0]),
+    .rp1_valid     (rp_valid[1]),
+    .rp1_ready     (rp_ready[1]),
+    .rp1_addr      (rp_addr[1]),
+    .rp1_rvalid    (rp_rvalid[1]),
+    .rp1_rdata     (rp_rdata[1]),
+    .rp2_valid     (rp_valid[2]),
+    .rp2_ready     (rp_ready[2]),
+    .rp2_addr      (rp_addr[2]),
+    .rp2_rvalid    (rp_rvalid[2]),
+    .rp2_rdata     (rp_rdata[2]),
+    .rp3_valid     (rp_valid[3]),
+    .rp3_ready     (rp_ready[3]),
+    .rp3_addr      (rp_addr[3]),
+    .rp3_rvalid    (rp_rvalid[3]),
+    .rp3_rdata     (rp_rdata[3]),
+    .tex_in        (tex_in),
+    .tex_out       (tex_out),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // helpers
+  logic read_flush = 0;
+
+  srl_axi_memory u_memory (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr (axi_araddr),
+    .arid   (axi_arid),
+    .arlen  (axi_arlen),
+    .arsize (axi_arsize),
+    .arburst(axi_arburst),
+    .rvalid (axi_rvalid),
+    .rready (axi_rready),
+    .rdata  (axi_rdata),
+    .rid    (axi_rid),
+    .rresp  (axi_rresp),
+    .rlast  (axi_rlast)
+  );
+
+  srl_apb_master u_apb (
+    .pclk   (pclk),
+    .presetn(presetn),
+    .psel   (apb_psel),
+    .penable(apb_penable),
+    .pwrite (apb_pwrite),
+    .paddr  (apb_paddr),
+    .pwdata (apb_pwdata),
+    .prdata (apb_prdata),
+    .pready (apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  srl_read_port u_read0 (
+    .clk    (clk),
+    .flush  (read_flush),
+    .valid  (rp_valid[0]),
+    .ready  (rp_ready[0]),
+    .address(rp_addr[0]),
+    .rvalid (rp_rvalid[0]),
+    .rdata  (rp_rdata[0])
+  );
+
+  srl_read_port u_read1 (
+    .clk    (clk),
+    .flush  (read_flush),
+    .valid  (rp_valid[1]),
+    .ready  (rp_ready[1]),
+    .address(rp_addr[1]),
+    .rvalid (rp_rvalid[1]),
+    .rdata  (rp_rdata[1])
+  );
+
+  srl_read_port u_read2 (
+    .clk    (clk),
+    .flush  (read_flush),
+    .valid  (rp_valid[2]),
+    .ready  (rp_ready[2]),
+    .address(rp_addr[2]),
+    .rvalid (rp_rvalid[2]),
+    .rdata  (rp_rdata[2])
+  );
+
+  srl_read_port u_read3 (
+    .clk    (clk),
+    .flush  (read_flush),
+    .valid  (rp_valid[3]),
+    .ready  (rp_ready[3]),
+    .address(rp_addr[3]),
+    .rvalid (rp_rvalid[3]),
+    .rdata  (rp_rdata[3])
+  );
+
+  // bench state
+  srl_memory memory;
+  srl_ref_model model;
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle;
+  longint cycle_limit = 200000;
+  int num_banks = 16;
+
+  state_t states[$];
+  int next_tag = 1;
+  bit set_touched[32];
+
+  // task link
+  bit [63:0] send_queue[$];
+  longint send_after[$];
+  bit id_reserved[4096];
+  int next_id = 1;
+  int task_valid_percent = 100;
+  bit presenting_queue;
+
+  // issue side
+  int ready_percent = 100;
+  bit ready_forced;
+  bit ready_forced_value;
+  bit previous_out_valid;
+  bit previous_out_ready;
+  bit [31:0] previous_out_payload;
+  longint entry_last_accept[128];
+  bit record_issues;
+  longint issue_cycles[$];
+  int issue_entries[$];
+  int issue_ids[$];
+  int issued_total;
+
+  // frees
+  bit auto_free = 1;
+  bit frees_suspended;
+  int free_delay_min = 4;
+  int free_delay_max = 40;
+  free_t free_schedule[$];
+  explicit_free_t explicit_frees[$];
+  int running[$];
+  int free_sent_total;
+
+  // background traffic
+  bit traffic_on;
+  int traffic_pool[$];
+  int traffic_task_percent = 50;
+  int traffic_read_percent = 0;
+  int traffic_tasks_sent;
+
+  // resets
+  bit core_reset_request;
+  int core_low_edges;
+  int core_high_edges;
+  bit core_reset_seen;
+  int apb_low_edges;
+  int apb_high_edges;
+  bit apb_reset_seen;
+  int core_resets_done;
+
+  // pass-through
+  logic [271:0] tex_sampled [8];
+  int passthrough_delay = -1;
+  int passthrough_checked;
+
+  // figures
+  int latency_table [4][16];
+
+  function automatic void push_read(int port, int address, int id);
+    case (port)
+      0: u_read0.push(address, id);
+      1: u_read1.push(address, id);
+      2: u_read2.push(address, id);
+      default: u_read3.push(address, id);
+    endcase
+  endfunction
+
+  function automatic int read_backlog(int port);
+    case (port)
+      0: return u_read0.backlog();
+      1: return u_read1.backlog();
+      2: return u_read2.backlog();
+      default: return u_read3.backlog();
+    endcase
+  endfunction
+
+  function automatic int read_last_latency(int port);
+    case (port)
+      0: return u_read0.last_latency;
+      1: return u_read1.last_latency;
+      2: return u_read2.last_latency;
+      default: return u_read3.last_latency;
+    endcase
+  endfunction
+
+  function automatic bit reads_idle();
+    return u_read0.idle() && u_read1.idle() && u_read2.idle() && u_read3.idle();
+  endfunction
+
+  function automatic void finish_bench();
+    $display("summary: %0d cycles, %0d tasks issued (%0d with error), %0d frees, %0d reads checked, %0d AXI bursts",
+             cycle, model.total_issues, model.total_errors_issued, free_sent_total,
+             u_read0.checked + u_read1.checked + u_read2.checked + u_read3.checked, u_memory.bursts_accepted);
+    if (srl_report::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", srl_report::errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // states and programs
+  function automatic bit [127:0] command_word(bit [31:0] source_offset, int destination, int beats, bit last);
+    bit [127:0] word = {srl_random::next(), srl_random::next()};
+    word[31:0] = source_offset;
+    word[44:32] = 13'(destination);
+    word[55:48] = 8'(beats - 1);
+    word[63] = last;
+    return word;
+  endfunction
+
+  function automatic bit [31:0] source_offset(int index, int region_offset);
+    return states[index].region + 32'(region_offset) - {states[index].state_ptr, 8'h00};
+  endfunction
+
+  // some copies straddle a 4 KB page so that the engine has to split them
+  function automatic int random_data_offset(int beats);
+    if (srl_random::chance(40)) begin
+      return srl_random::range(1, DATA_LIMIT / 4096 - 2) * 4096 - 16 * srl_random::range(1, beats);
+    end
+    return 16 * srl_random::range(0, (DATA_LIMIT - 16 * beats) / 16);
+  endfunction
+
+  function automatic void write_program(int index);
+    bit [127:0] words[16];
+    bit [31:0] program_base = {states[index].program_ptr, 8'h00};
+    int total = states[index].granules * 8;
+    int half = total / 2;
+    int count;
+    int done;
+    int beats;
+    int first;
+    int length;
+
+    foreach (words[i]) words[i] = {srl_random::next(), srl_random::next()};
+
+    case (states[index].kind)
+      KIND_NORMAL, KIND_LONG: begin
+        count = states[index].kind == KIND_LONG ? srl_random::range(8, total < 16 ? total : 16)
+                                                : srl_random::range(1, total < 4 ? total : 4);
+        done = 0;
+        for (int i = 0; i < count; i++) begin
+          beats = i == count - 1 ? total - done : srl_random::range(1, total - done - (count - 1 - i));
+          // a program of sixteen commands ends after the last one without its flag
+          words[i] = command_word(source_offset(index, random_data_offset(beats)), 4 * done, beats,
+                                  i == count - 1 && count < 16);
+          done += beats;
+        end
+      end
+      KIND_OVERLAP: begin
+        first = srl_random::range(0, total - 2);
+        length = srl_random::range(1, total - first);
+        words[0] = command_word(source_offset(index, random_data_offset(total)), 0, total, 0);
+        words[1] = command_word(source_offset(index, random_data_offset(length)), 4 * first, length, 0);
+        first = srl_random::range(first, first + length - 1);
+        length = srl_random::range(1, total - first);
+        words[2] = command_word(source_offset(index, random_data_offset(length)), 4 * first, length, 1);
+      end
+      KIND_SOURCE_MISALIGNED: begin
+        words[0] = command_word(source_offset(index, random_data_offset(half)), 0, half, 0);
+        words[1] = command_word(source_offset(index, int'(POISON_OFFSET) + 8), 4 * half, total - half, 0);
+        words[2] = command_word(source_offset(index, int'(POISON_OFFSET) + 'h1000), 4 * half, total - half, 1);
+      end
+      KIND_DEST_MISALIGNED: begin
+        words[0] = command_word(source_offset(index, random_data_offset(half)), 0, half, 0);
+        words[1] = command_word(source_offset(index, int'(POISON_OFFSET)), 4 * half + 2, 1, 0);
+        words[2] = command_word(source_offset(index, int'(POISON_OFFSET) + 'h1000), 4 * half, total - half, 1);
+      end
+      KIND_OUT_OF_RANGE: begin
+        words[0] = command_word(source_offset(index, random_data_offset(half)), 0, half, 0);
+        if (srl_random::chance(50)) begin
+          words[1] = command_word(source_offset(index, int'(POISON_OFFSET)), 4 * (total - 1), 2, 0);
+        end else begin
+          words[1] = command_word(source_offset(index, int'(POISON_OFFSET)), 'h1FFC, 1, 0);
+        end
+        words[2] = command_word(source_offset(index, int'(POISON_OFFSET) + 'h1000), 4 * half, total - half, 1);
+      end
+      KIND_COPY_SLVERR: begin
+        words[0] = command_word(source_offset(index, random_data_offset(half)), 0, half, 0);
+        words[1] = command_word(source_offset(index, int'(ERROR_OFFSET) + 16 * srl_random::range(0, 64)),
+                                4 * half, total - half, 1);
+      end
+      KIND_PROGRAM_SLVERR: begin
+        memory.add_error(program_base, program_base + 255);
+        words[0] = command_word(source_offset(index, int'(POISON_OFFSET)), 0, half, 0);
+        words[1] = command_word(source_offset(index, int'(POISON_OFFSET) + 'h1000), 4 * half, total - half, 1);
+      end
+      default: ;
+    endcase
+
+    foreach (words[i]) memory.write(program_base + 32'(16 * i), words[i]);
+  endfunction
+
+  function automatic int create_state(int set, int granules, int kind);
+    state_t state;
+    int index = states.size();
+    state.state_ptr = {19'(next_tag), 5'(set)};
+    state.program_ptr = PROGRAM_PTR_BASE + 24'(index);
+    state.granules = granules;
+    state.kind = kind;
+    state.region = REGION_BASE + REGION_SIZE * 32'(index);
+    next_tag++;
+    states.push_back(state);
+    model.register_program(state.program_ptr);
+    write_program(index);
+    return index;
+  endfunction
+
+  // a state that shares another state's program
+  function automatic int create_state_sharing(int set, int owner);
+    state_t state = states[owner];
+    int index = states.size();
+    state.state_ptr = {19'(next_tag), 5'(set)};
+    state.region = REGION_BASE + REGION_SIZE * 32'(index);
+    next_tag++;
+    states.push_back(state);
+    return index;
+  endfunction
+
+  function automatic bit expected_error(int index);
+    return states[index].kind >= KIND_SOURCE_MISALIGNED && states[index].kind <= KIND_PROGRAM_SLVERR;
+  endfunction
+
+  // task link
+  function automatic int allocate_id();
+    for (int tries = 0; tries < 4096; tries++) begin
+      int id = next_id;
+      next_id = next_id == 4094 ? 1 : next_id + 1;
+      if (!id_reserved[id] && !model.task_active(id)) return id;
+    end
+    srl_report::fail("no free task id");
+    return 4095;
+  endfunction
+
+  function automatic int send_task(int index, longint not_before = 0);
+    int id = allocate_id();
+    bit [63:0] word = {12'(id), 4'(states[index].granules - 1), states[index].program_ptr, states[index].state_ptr};
+    id_reserved[id] = 1;
+    set_touched[states[index].state_ptr[4:0]] = 1;
+    send_queue.push_back(word);
+    send_after.push_back(not_before);
+    return id;
+  endfunction
+
+  function automatic void remove_running(int id);
+    foreach (running[i]) begin
+      if (running[i] == id) begin
+        running.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void free_task(int id);
+    if (!model.task_issued_already(id)) begin
+      srl_report::fail($sformatf("bench tried to free task %0d before its issue", id));
+      return;
+    end
+    explicit_frees.push_back('{id: id, entry: model.tasks[id].entry});
+  endfunction
+
+  function automatic void drop_bench_traffic();
+    send_queue.delete();
+    send_after.delete();
+    foreach (id_reserved[i]) id_reserved[i] = 0;
+    free_schedule.delete();
+    explicit_frees.delete();
+    running.delete();
+    foreach (entry_last_accept[i]) entry_last_accept[i] = 0;
+    model.reset_core();
+  endfunction
+
+  // clk domain monitors and drivers
+  always @(posedge clk) begin
+    cycle++;
+    srl_report::cycle = cycle;
+    read_flush <= 0;
+
+    // core reset tracking
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 3) begin
+        drop_bench_traffic();
+        read_flush <= 1;
+        core_reset_seen = 1;
+      end
+    end else begin
+      core_high_edges++;
+      if (core_low_edges > 0) begin
+        core_low_edges = 0;
+      end
+    end
+
+    // no port takes or presents a transfer in reset
+    if ((!rst_n && core_low_edges >= 4) || (rst_n && core_reset_seen && core_high_edges <= 3)) begin
+      if (task_in_ready) srl_report::fail("task_in_ready high in core reset");
+      if (task_out_valid) srl_report::fail("task_out_valid high in core reset");
+      if (axi_arvalid) srl_report::fail("axi_arvalid high in core reset");
+      if (axi_rready) srl_report::fail("axi_rready high in core reset");
+      for (int port = 0; port < 4; port++) begin
+        if (rp_ready[port]) srl_report::fail($sformatf("rp%0d_ready high in core reset", port));
+        if (rp_rvalid[port]) srl_report::fail($sformatf("rp%0d_rvalid high in core reset", port));
+      end
+    end
+    if (rst_n && core_high_edges > 3) core_reset_seen = 0;
+
+    // task link
+    if (task_in_valid && task_in_ready) begin
+      model.task_accepted(task_in_data, cycle);
+      if (presenting_queue) begin
+        id_reserved[task_in_data[63:52]] = 0;
+        void'(send_queue.pop_front());
+        void'(send_after.pop_front());
+      end
+    end
+    if (task_in_valid && !task_in_ready && presenting_queue && send_queue.size() > 0) begin
+      task_in_valid <= 1;
+    end else if (rst_n && !core_reset_request && send_queue.size() > 0 && send_after[0] <= cycle
+                 && srl_random::chance(task_valid_percent)) begin
+      task_in_valid <= 1;
+      task_in_data <= send_queue[0];
+      presenting_queue = 1;
+    end else begin
+      task_in_valid <= 0;
+      task_in_data <= {srl_random::next()};
+      presenting_queue = 0;
+    end
+
+    // issue side
+    if (previous_out_valid && !previous_out_ready && rst_n && core_low_edges == 0) begin
+      if (!task_out_valid) srl_report::fail("task_out_valid dropped before task_out_ready");
+      else if ({task_out_id, task_out_base, task_out_entry} != previous_out_payload[31:0]) begin
+        srl_report::fail("task_out payload changed while waiting for task_out_ready");
+      end
+    end
+    previous_out_valid = task_out_valid;
+    previous_out_ready = task_out_ready;
+    previous_out_payload = {task_out_id, task_out_base, task_out_entry};
+
+    if (task_out_valid && task_out_ready) begin
+      automatic int id = int'(task_out_id);
+      automatic int entry = int'(task_out_entry);
+      if (model.task_active(id) && !model.task_issued_already(id)) begin
+        if (model.tasks[id].accepted_cycle < entry_last_accept[entry]) begin
+          srl_report::fail($sformatf("task %0d issued on entry %0d ahead of an earlier task of that entry", id, entry));
+        end
+        entry_last_accept[entry] = model.tasks[id].accepted_cycle;
+      end
+      model.task_issued(id, int'(task_out_base), entry, task_out_error, cycle);
+      issued_total++;
+      if (record_issues) begin
+        issue_cycles.push_back(cycle);
+        issue_entries.push_back(entry);
+        issue_ids.push_back(id);
+      end
+      if (model.task_issued_already(id)) begin
+        if (!task_out_error) running.push_back(id);
+        if (auto_free) free_schedule.push_back('{id: id, due: cycle + srl_random::range(free_delay_min, free_delay_max)});
+      end
+    end
+    task_out_ready <= ready_forced ? ready_forced_value : srl_random::chance(ready_percent);
+
+    // frees
+    task_free_valid <= 0;
+    if (rst_n && !core_reset_request && !frees_suspended) begin
+      if (explicit_frees.size() > 0) begin
+        automatic explicit_free_t request = explicit_frees.pop_front();
+        task_free_valid <= 1;
+        task_free_entry <= 7'(request.entry);
+        free_sent_total++;
+        if (request.id >= 0) begin
+          remove_running(request.id);
+          model.task_freed(request.id);
+        end else if (request.id == -1) begin
+          model.stray_free(request.entry);
+        end
+      end else begin
+        foreach (free_schedule[i]) begin
+          automatic int id = free_schedule[i].id;
+          if (free_schedule[i].due <= cycle && model.tasks[id].reads_outstanding == 0) begin
+            task_free_valid <= 1;
+            task_free_entry <= 7'(model.tasks[id].entry);
+            free_sent_total++;
+            remove_running(id);
+            model.task_freed(id);
+            free_schedule.delete(i);
+            break;
+          end
+        end
+      end
+    end
+
+    // background traffic
+    if (traffic_on && rst_n && !core_reset_request) begin
+      if (send_queue.size() < 3 && traffic_pool.size() > 0 && srl_random::chance(traffic_task_percent)) begin
+        void'(send_task(traffic_pool[srl_random::range(0, traffic_pool.size() - 1)]));
+        traffic_tasks_sent++;
+      end
+      if (traffic_read_percent > 0 && running.size() > 0) begin
+        for (int port = 0; port < 4; port++) begin
+          if (read_backlog(port) < 6 && srl_random::chance(traffic_read_percent)) begin
+            automatic int id = running[srl_random::range(0, running.size() - 1)];
+            automatic int registers = 32 * (int'(model.tasks[id].granules_m1) + 1);
+            push_read(port, model.tasks[id].base + srl_random::range(0, registers - 1), id);
+          end
+        end
+      end
+    end
+
+    // pass-through: tex_out must carry what was sampled two edges earlier
+    tex_sampled[cycle % 8] = tex_in;
+    if (cycle > 8) begin
+      if (tex_out != tex_sampled[(cycle - 2) % 8]) begin
+        srl_report::fail("tex_out is not tex_in of two cycles before");
+      end else begin
+        passthrough_checked++;
+      end
+      if (passthrough_delay < 0) begin
+        for (int delay = 1; delay < 8; delay++) begin
+          if (tex_out == tex_sampled[(cycle - delay) % 8]) begin
+            passthrough_delay = delay;
+            break;
+          end
+        end
+      end
+    end
+    tex_in <= {srl_random::next(), srl_random::next(), srl_random::next(), srl_random::next(), 16'(srl_random::next())};
+
+    // watchdog
+    if (cycle > cycle_limit) begin
+      srl_report::fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      finish_bench();
+    end
+    if (srl_report::errors >= srl_report::error_limit) begin
+      srl_report::info("too many errors");
+      finish_bench();
+    end
+  end
+
+  // pclk domain: pready stays low through the APB reset
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+      apb_reset_seen = 1;
+    end else begin
+      apb_high_edges++;
+      apb_low_edges = 0;
+    end
+    if (((!presetn && apb_low_edges >= 4) || (presetn && apb_reset_seen && apb_high_edges <= 3))
+        && apb_psel && apb_penable && apb_pready) begin
+      srl_report::fail("apb_pready high in APB reset");
+    end
+    if (presetn && apb_high_edges > 3) apb_reset_seen = 0;
+  end
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_issued(int timeout = 20000);
+    longint start = cycle;
+    while (send_queue.size() > 0 || model.pending_tasks() > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        srl_report::fail($sformatf("%0d tasks still waiting after %0d cycles", send_queue.size() + model.pending_tasks(),
+                                   timeout));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // every task issued and freed, reads answered, AXI quiet
+  task automatic wait_quiet(int timeout = 20000);
+    longint start = cycle;
+    wait_issued(timeout);
+    while (!reads_idle() || !u_memory.idle() || explicit_frees.size() > 0 || (auto_free && free_schedule.size() > 0)) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        srl_report::fail($sformatf("bench not quiet after %0d cycles", timeout));
+        finish_bench();
+      end
+    end
+    wait_cycles(24);
+  endtask
+
+  // APB access wrappers
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error);
+    bit aborted;
+    u_apb.access(0, address, 0, data, error, aborted);
+    if (aborted) srl_report::fail($sformatf("APB read of %03h aborted", address));
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, output bit error);
+    bit [31:0] unused;
+    bit aborted;
+    u_apb.access(1, address, data, unused, error, aborted);
+    if (aborted) srl_report::fail($sformatf("APB write of %03h aborted", address));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (error) srl_report::fail($sformatf("%s: read of %03h ended with PSLVERR", what, address));
+    else if (data != expected) srl_report::fail($sformatf("%s: %03h read %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic apb_write_ok(bit [11:0] address, bit [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error) srl_report::fail($sformatf("write of %03h ended with PSLVERR", address));
+  endtask
+
+  task automatic read_entry_info(int entry, output bit [31:0] info);
+    bit error;
+    apb_write_ok(REG_ENTRY_SELECT, 32'(entry));
+    apb_read(REG_ENTRY_INFO, info, error);
+    if (error) srl_report::fail($sformatf("ENTRY_INFO read of entry %0d ended with PSLVERR", entry));
+  endtask
+
+  task automatic check_entry(int entry, string what);
+    bit [31:0] info;
+    int errors = srl_report::errors;
+    read_entry_info(entry, info);
+    model.check_entry_info(entry, info);
+    if (srl_report::errors != errors) srl_report::info($sformatf("  in %s", what));
+  endtask
+
+  task automatic invalidate_all();
+    model.invalidate_started(cycle);
+    apb_write_ok(REG_CONTROL, 1);
+    model.invalidate_done(cycle);
+  endtask
+
+  task automatic clear_counters();
+    for (int offset = REG_HIT_COUNT; offset <= REG_STALL_COUNT; offset += 4) apb_write_ok(12'(offset), 32'hFFFF_FFFF);
+    model.clear_counters();
+  endtask
+
+  // counters, status and every entry of the sets in use, at quiescence
+  task automatic audit(string what);
+    bit [31:0] data;
+    bit [31:0] info;
+    bit error;
+    bit used[256];
+    int granules_sum = 256 - model.capacity_granules();
+    bit all_sets = 1;
+    int errors = srl_report::errors;
+
+    for (int offset = REG_HIT_COUNT; offset <= REG_RANGE_READ_COUNT; offset += 4) begin
+      apb_expect(12'(offset), model.expected_counter(offset), what);
+    end
+
+    foreach (used[g]) used[g] = g >= model.capacity_granules();
+    for (int set = 0; set < 32; set++) begin
+      if (!set_touched[set]) begin
+        all_sets = 0;
+        continue;
+      end
+      for (int way = 0; way < 4; way++) begin
+        int entry = set * 4 + way;
+        read_entry_info(entry, info);
+        model.check_entry_info(entry, info);
+        if (info[9:8] != 2'(STATE_FREE)) begin
+          int base_granule = int'(info[23:16]);
+          int granules = int'(info[27:24]) + 1;
+          granules_sum += granules;
+          for (int g = base_granule; g < base_granule + granules; g++) begin
+            if (g > 255 || used[g]) begin
+              srl_report::fail($sformatf("entry %0d extent %0d+%0d overlaps another extent", entry, base_granule, granules));
+              break;
+            end
+            used[g] = 1;
+          end
+        end
+      end
+    end
+
+    apb_read(REG_STATUS, data, error);
+    if (error) srl_report::fail("STATUS read ended with PSLVERR");
+    if (data[16]) srl_report::fail("STATUS shows the DMA busy at quiescence");
+    if (data[24:20] != 0) srl_report::fail($sformatf("STATUS shows %0d waiting tasks at quiescence", data[24:20]));
+    if (int'(data[8:0]) != model.granules_in_use()) begin
+      srl_report::fail($sformatf("STATUS granules in use %0d, model's live extents %0d", data[8:0], model.granules_in_use()));
+    end
+    if (all_sets && int'(data[8:0]) != granules_sum) begin
+      srl_report::fail($sformatf("STATUS granules in use %0d, entries not FREE hold %0d", data[8:0], granules_sum));
+    end
+    if (srl_report::errors != errors) srl_report::info($sformatf("  in audit %s", what));
+    else srl_report::info($sformatf("audit %s: counters, status and entries agree (%0d granules in use)", what, data[8:0]));
+  endtask
+
+  // resets
+  task automatic pulse_core_reset(int cycles = RESET_CORE_CYCLES);
+    core_reset_request = 1;
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1;
+    core_reset_request = 0;
+    core_resets_done++;
+  endtask
+
+  task automatic pulse_apb_reset(int cycles = RESET_APB_CYCLES);
+    @(posedge pclk);
+    #(pclk_period_ns * 0.3);
+    presetn = 0;
+    repeat (cycles) @(posedge pclk);
+    #(pclk_period_ns * 0.3);
+    presetn = 1;
+  endtask
+
+  task automatic start_up();
+    bit [31:0] data;
+    bit error;
+    rst_n = 0;
+    presetn = 0;
+    repeat (6) @(posedge pclk);
+    #(pclk_period_ns * 0.3);
+    presetn = 1;
+    rst_n = 1;
+    wait_cycles(8);
+
+    apb_read(REG_CONFIG, data, error);
+    if (error) srl_report::fail("CONFIG read ended with PSLVERR");
+    num_banks = int'(data[4:0]);
+    if (num_banks < 12 || num_banks > 16 || num_banks % 2 != 0) begin
+      srl_report::fail($sformatf("CONFIG gives %0d banks", num_banks));
+      num_banks = 16;
+    end
+    if (data[31:5] != {8'h00, 8'h08, 8'h7F, 3'b000}) srl_report::fail($sformatf("CONFIG reads %08h", data));
+    model.num_banks = num_banks;
+    apb_expect(REG_ID, ID_VALUE, "ID after reset");
+  endtask
+
+  // the register of pair row and bank, low half
+  function automatic int bank_register(int bank, int row);
+    return 2 * (row * num_banks + bank);
+  endfunction
+
+  // sustained hits, back-to-back issue against frees, then mixed traffic
+  task automatic measure_refcount(int index, output int worst_gap);
+    int ids[$];
+    int entry;
+    longint last_issue;
+    bit [31:0] info;
+
+    worst_gap = 0;
+    wait_quiet();
+    auto_free = 0;
+
+    // every issue is followed by a free of the same entry in the next cycle
+    @(negedge clk);
+    issue_cycles.delete();
+    issue_entries.delete();
+    issue_ids.delete();
+    record_issues = 1;
+    for (int i = 0; i < 64; i++) ids.push_back(send_task(index));
+    for (int i = 0; i < 64; i++) begin
+      while (!model.task_issued_already(ids[i])) @(posedge clk);
+      free_task(ids[i]);
+    end
+    wait_quiet();
+    record_issues = 0;
+    entry = issue_entries[0];
+    last_issue = issue_cycles[0];
+    for (int i = 1; i < issue_cycles.size(); i++) begin
+      if (issue_entries[i] != entry) srl_report::fail("refcount stream issued on two entries");
+      if (int'(issue_cycles[i] - last_issue) > worst_gap) worst_gap = int'(issue_cycles[i] - last_issue);
+      last_issue = issue_cycles[i];
+    end
+    check_entry(entry, "refcount stream with every task freed");
+
+    // the same with the last sixteen tasks kept, so the count must end at 16
+    ids.delete();
+    issue_cycles.delete();
+    issue_entries.delete();
+    record_issues = 1;
+    @(negedge clk);
+    for (int i = 0; i < 40; i++) ids.push_back(send_task(index));
+    for (int i = 0; i < 24; i++) begin
+      while (!model.task_issued_already(ids[i])) @(posedge clk);
+      free_task(ids[i]);
+    end
+    wait_quiet();
+    record_issues = 0;
+    last_issue = issue_cycles[0];
+    for (int i = 1; i < issue_cycles.size(); i++) begin
+      if (int'(issue_cycles[i] - last_issue) > worst_gap) worst_gap = int'(issue_cycles[i] - last_issue);
+      last_issue = issue_cycles[i];
+    end
+    if (model.entries[entry].count != 16) srl_report::fail($sformatf("model count %0d after the kept stream", model.entries[entry].count));
+    check_entry(entry, "refcount stream with sixteen tasks kept");
+    for (int i = 24; i < 40; i++) free_task(ids[i]);
+    wait_quiet();
+    check_entry(entry, "refcount stream released");
+    auto_free = 1;
+  endtask
+
+  task automatic test_workload();
+    int pool[$];
+    int ids[$];
+    int worst_gap;
+    real rate;
+    int window_issues;
+
+    // warm-up: two dozen small states over twelve sets
+    for (int i = 0; i < 24; i++) pool.push_back(create_state(i % 12, srl_random::range(1, 4), KIND_NORMAL));
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 30;
+    free_delay_min = 2;
+    free_delay_max = 30;
+    foreach (pool[i]) void'(send_task(pool[i]));
+    wait_quiet();
+    audit("after warm-up");
+
+    // hits offered every cycle with task_out_ready held high
+    ready_forced = 1;
+    ready_forced_value = 1;
+    free_delay_min = 6;
+    free_delay_max = 6;
+    @(negedge clk);
+    issue_cycles.delete();
+    issue_entries.delete();
+    issue_ids.delete();
+    record_issues = 1;
+    for (int i = 0; i < 400; i++) void'(send_task(pool[i % pool.size()]));
+    wait_issued();
+    record_issues = 0;
+    window_issues = issue_cycles.size();
+    rate = real'(window_issues - 1) / real'(issue_cycles[window_issues - 1] - issue_cycles[0]);
+    srl_report::info($sformatf("hit window: %0d issues from cycle %0d to %0d", window_issues, issue_cycles[0],
+                               issue_cycles[window_issues - 1]));
+    wait_quiet();
+    audit("after the hit window");
+
+    // back-to-back issue of one entry against frees
+    measure_refcount(pool[0], worst_gap);
+    ready_forced = 0;
+
+    // mixed traffic with reads on every port and store pressure
+    for (int i = 0; i < 16; i++) pool.push_back(create_state(srl_random::range(0, 31), srl_random::range(1, 16), KIND_NORMAL));
+    for (int i = 0; i < 4; i++) pool.push_back(create_state(srl_random::range(0, 31), 4, KIND_OVERLAP));
+    traffic_pool = pool;
+    traffic_task_percent = 60;
+    traffic_read_percent = 40;
+    ready_percent = 90;
+    free_delay_min = 10;
+    free_delay_max = 200;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 40;
+    traffic_on = 1;
+    wait_cycles(12000);
+    traffic_on = 0;
+    wait_quiet();
+    audit("after mixed traffic");
+
+    $display("FIGURE hit_issue_rate %0.3f", rate);
+    $display("FIGURE refcount_update_cycles %0d", worst_gap);
+    $display("FIGURE passthrough_cycles %0d", passthrough_delay);
+    $display("FIGURE cycles %0d", cycle);
+    if (rate < 1.0) srl_report::fail($sformatf("hits issued at %0.3f per cycle", rate));
+    if (worst_gap != 1) srl_report::fail($sformatf("one entry issued with gaps of up to %0d cycles against frees", worst_gap));
+    if (passthrough_delay != 2) srl_report::fail($sformatf("pass-through takes %0d cycles", passthrough_delay));
+  endtask
+
+  // conflict-free latency of every port to every bank
+  task automatic test_latency();
+    int index;
+    int base;
+    int latency_max = 0;
+    string line;
+    int banks[4];
+    int id;
+
+    auto_free = 0;
+    index = create_state(3, 16, KIND_NORMAL);
+    id = send_task(index);
+    wait_issued();
+    base = model.tasks[id].base;
+
+    for (int port = 0; port < 4; port++) begin
+      for (int bank = 0; bank < num_banks; bank++) begin
+        int row = base / (2 * num_banks) + srl_random::range(0, 15);
+        @(negedge clk);
+        push_read(port, bank_register(bank, row) + srl_random::range(0, 1), -1);
+        wait_cycles(2);
+        while (read_backlog(port) > 0) @(posedge clk);
+        latency_table[port][bank] = read_last_latency(port);
+        if (latency_table[port][bank] > latency_max) latency_max = latency_table[port][bank];
+      end
+    end
+
+    // four ports on four different banks in one cycle
+    for (int round = 0; round < 8; round++) begin
+      for (int port = 0; port < 4; port++) banks[port] = (round * 4 + port) % num_banks;
+      @(negedge clk);
+      for (int port = 0; port < 4; port++) push_read(port, bank_register(banks[port], base / (2 * num_banks)), -1);
+      wait_cycles(2);
+      while (!reads_idle()) @(posedge clk);
+      for (int port = 0; port < 4; port++) begin
+        if (read_last_latency(port) != latency_table[port][banks[port]]) begin
+          srl_report::fail($sformatf("port %0d bank %0d took %0d cycles with other ports busy, %0d alone", port,
+                                     banks[port], read_last_latency(port), latency_table[port][banks[port]]));
+        end
+      end
+    end
+
+    $display("conflict-free read latency in cycles, port by bank");
+    line = "port";
+    for (int bank = 0; bank < num_banks; bank++) line = {line, $sformatf(" %3d", bank)};
+    $display("%s", line);
+    for (int port = 0; port < 4; port++) begin
+      line = $sformatf("%4d", port);
+      for (int bank = 0; bank < num_banks; bank++) line = {line, $sformatf(" %3d", latency_table[port][bank])};
+      $display("%s", line);
+    end
+    $display("FIGURE read_latency_max_cycles %0d", latency_max);
+    $display("FIGURE passthrough_cycles %0d", passthrough_delay);
+    if (latency_max > 6) srl_report::fail($sformatf("read latency of %0d cycles", latency_max));
+    if (passthrough_delay != 2) srl_report::fail($sformatf("pass-through takes %0d cycles", passthrough_delay));
+    free_task(id);
+    auto_free = 1;
+    wait_quiet();
+    audit("after the latency table");
+  endtask
+
+  task automatic test_lookup_hazards();
+    srl_report::fail("lookup_hazards not written yet");
+  endtask
+  task automatic test_load_errors();
+    srl_report::fail("load_errors not written yet");
+  endtask
+  task automatic test_load_pressure();
+    srl_report::fail("load_pressure not written yet");
+  endtask
+  task automatic test_reset_core();
+    srl_report::fail("reset_core not written yet");
+  endtask
+  task automatic test_reset_apb();
+    srl_report::fail("reset_apb not written yet");
+  endtask
+  task automatic test_reset_both();
+    srl_report::fail("reset_both not written yet");
+  endtask
+  task automatic test_apb_regs();
+    srl_report::fail("apb_regs not written yet");
+  endtask
+  task automatic test_conflicts();
+    srl_report::fail("conflicts not written yet");
+  endtask
+  task automatic test_random();
+    srl_report::fail("random not written yet");
+  endtask
+
+  initial begin
+    memory = new();
+    model = new(memory);
+    u_memory.memory = memory;
+    u_memory.model = model;
+    u_read0.model = model;
+    u_read1.model = model;
+    u_read2.model = model;
+    u_read3.model = model;
+    u_read0.port = 0;
+    u_read1.port = 1;
+    u_read2.port = 2;
+    u_read3.port = 3;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    srl_random::seed(seed * 1000 + test_name.len() * 17 + int'(test_name.getc(0)));
+    $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "lookup_hazards": test_lookup_hazards();
+      "load_errors": test_load_errors();
+      "load_pressure": test_load_pressure();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "apb_regs": test_apb_regs();
+      "conflicts": test_conflicts();
+      "random": test_random();
+      default: srl_report::fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
