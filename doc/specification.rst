@@ -44,7 +44,8 @@ unit                   function                                             cell
 ``srl_regs``           registers and counters (``clk``)
 =====================  ===================================================  =======
 
-The cell counts are estimates. They total about 51,000 before the hold buffers
+``srl_refcount``, ``srl_alloc`` and the wait buffer are instantiated inside
+``srl_lookup``. The cell counts are estimates. They total about 51,000 before the hold buffers
 on the RAM inputs, with about 11,500 flip-flops. SRAMs, clock gates and
 synchronisers are used only through the wrappers ``srl_bank_ram``,
 ``srl_tag_ram``, ``srl_clock_gate``, ``srl_sync`` and ``srl_reset_sync``.
@@ -246,7 +247,7 @@ Register store and read crossbar
 Register ``a`` belongs to pair ``p = a[12:1]``, held in bank
 ``p % NUM_BANKS`` at row ``p / NUM_BANKS``. A read returns the aligned pair
 ``{reg[a | 1], reg[a & ~1]}``. Pairs at or beyond ``NUM_BANKS * 256`` read
-zero and are counted per port in RANGE_READ_COUNT.
+zero and are counted, for all ports together, in RANGE_READ_COUNT.
 
 Each read port has a 4-entry request queue next to the arbiter, and
 ``rpN_ready`` is registered from its fill level. In every cycle each bank is
@@ -261,7 +262,8 @@ half.
 ====  ====================================================  ===================
 edge  register                                              place
 ====  ====================================================  ===================
-0     port input                                            east edge
+0     port input                                            between the east
+                                                            edge and the arbiter
 1     arbitration and request, driving the SRAM inputs      just east of the
                                                             control units
 2     SRAM read                                             bank
@@ -389,7 +391,8 @@ the APB slave's copy of the core reset   more than one ``pclk`` period
                                          aperture, so 9 cycles (11.25 ns)
 =======================================  ================================
 
-The slave's copy sets the length. ``rst`` must be high for at least 9 cycles,
+The slave's copy sets the length, because without it a waiting access cannot
+end with PSLVERR. ``rst`` must be high for at least 9 cycles,
 so ``rst_n`` must be low for at least 9 + 1 = **10 clk cycles** (12.5 ns).
 At 8 cycles ``rst`` can be high for only 7 cycles (8.75 ns), which can fall
 between two ``pclk`` edges. The slave would then miss the reset, and an access
@@ -424,9 +427,9 @@ The block has full scan with mux-D flip-flops (SDFH), swapped in and stitched
 by the project's own scripts after placement. There are nine chains: chains 0
 to 7 on ``clk`` and chain 8 on ``pclk``, so no chain mixes clocks. With about
 11,400 ``clk`` flip-flops, a ``clk`` chain is about 1,430 flip-flops long, and
-the ``pclk`` chain holds the slave's roughly 100 flip-flops. ``scan_in`` and
-``scan_out`` are unconnected and tied to 0 in the RTL until the chains are
-stitched.
+the ``pclk`` chain holds the slave's roughly 100 flip-flops. Until the chains are
+stitched, ``scan_in`` is left unconnected and ``scan_out`` is tied to 0 in the
+RTL.
 
 ===========  ===========  ==========================================
 mode         ``scan_en``  clocks
@@ -564,9 +567,15 @@ south  task link, free, APB, clocks, resets, scan      213    M5, M7
 The east and west pins sit within the band's height. At every second track
 the band's 56 um holds 583 pins on M4 and 437 on M6, 1,020 places for 592
 pins. The north and south pins sit in the centre column's 35 um, which holds
-364 pins on M5 and 273 on M7 at every second track. Each pin group is ordered
-by bit within its port, and the ports of one edge are in the order of the port
-table in the interface specification.
+364 pins on M5 and 273 on M7 at every second track.
+
+On the east edge ``rp0_*`` and ``rp1_*`` take the top third of the band,
+``tex_out`` the middle third and ``rp2_*`` and ``rp3_*`` the bottom third, so
+that each read port's pins lie near its own output registers. On the south
+edge the APB and scan pins take the west part of the centre column, the clocks
+and resets its middle, under the clock trunk, and the task link its east part.
+The pin placer orders the pins within each of these regions, and the abstract
+view records the result.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -625,8 +634,10 @@ ports                       budget       left inside the block (period less
 ``scan_*`` (``shift``)      5 ns         4.7 ns
 ==========================  ===========  =======================================
 
-Every port has its register next to its pin, so that the path inside the
-block is a pin wire and a register. Port registers at all four edges must lie
+Every output leaves from a register. Inputs reach their first register
+through little logic. The longest such paths are the read-port address decode
+ahead of the port input register and the free, whose entry decode, 8-bit
+decrement and zero test complete in the cycle the free arrives. Port registers at all four edges must lie
 within the port-skew window of 5% of the period (62.5 ps) of the mean clock
 arrival at every corner.
 
@@ -664,7 +675,7 @@ synchroniser or at a register that a synchronised level qualifies. Each keeps
 a bound of 1.25 ns (one core period) with ``set_max_delay
 -ignore_clock_latency`` and has its hold check removed, so that the held buses
 settle before the qualifying level has passed its two flip-flops. The reset
-pins end at the reset synchronisers. The clock tree starts from a trunk at the
+pins end at the reset synchronisers and keep the same bound. The clock tree starts from a trunk at the
 die centre, and clock tree synthesis builds and balances every branch below
 it, gated ones included. The SRAM clock pins are hung on the register tree
 after it is built.
@@ -716,8 +727,8 @@ figure                                run                            limit
 ``FIGURE read_latency_max_cycles``    latency, every port and bank,  at most 6
                                       also printed as a table
 ``FIGURE passthrough_cycles``         workload                       exactly 2
-``FIGURE refcount_update_cycles``     lookup_hazards, back-to-back   at most 1
-                                      issue and free
+``FIGURE refcount_update_cycles``     workload, back-to-back issue   at most 1
+                                      and free
 ====================================  =============================  ==========
 
 Assertions in the testbench hold that the load FIFO never overflows, that the
