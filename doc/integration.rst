@@ -70,10 +70,10 @@ when ``task_out_error`` is set. Frees that find the count at zero are dropped
 and counted in STRAY_FREE_COUNT, which should stay at zero in a correct
 system.
 
-State in memory that changes while tasks may still use it must be discarded
-with CONTROL.INVALIDATE, after the new contents have been written to memory.
-Tasks that reach the lookup after the invalidating write has ended load the new
-contents.
+When the memory behind a ``state_ptr`` changes, the cached copy must be
+discarded with a write to CONTROL.INVALIDATE once the new contents are in
+memory. Tasks sent after that APB write has ended load the new contents. Tasks
+sent while it is in flight may get the old or the new contents.
 
 Scan
 ----

@@ -133,9 +133,9 @@ task issued with ``task_out_error`` set carries the entry and base of a state
 whose contents are undefined, and it must still be freed.
 
 Every issued task takes one reference on ``task_out_entry``, and the execution
-side returns it with exactly one free of that entry. The count is updated by
-the free in one cycle, so a task issued in the cycle after a free already sees
-the new count.
+side returns it with exactly one free of that entry. A free changes the count
+at the end of the cycle in which ``task_free_valid`` is high, so the lookup
+decision of the next cycle sees the new count.
 
 Copy commands
 -------------
@@ -179,10 +179,11 @@ Only the read channels are used. Every burst is INCR with 16-byte beats, has
 at most 16 beats and never crosses a 4 KB boundary. The program fetch is one
 burst of 16 beats. A copy is split into as many bursts as these rules need.
 Each ID carries at most one outstanding burst, so at most 32 bursts are
-outstanding. IDs are chosen freely by the block. Beats of different IDs may be
+outstanding. The program fetch uses ID 0, and each data burst takes the
+lowest free ID. Beats of different IDs may be
 interleaved, and the beats of one ID must arrive in order with ``axi_rlast``
-on the last. ``axi_rready`` is low in reset and while the store's write lane
-is full. ``axi_arvalid`` is low in reset. The interconnect shares ``rst_n``,
+on the last. ``axi_rready`` is low in reset and while the engine's two-entry
+beat buffer is full, which happens when the store's write lane holds back. ``axi_arvalid`` is low in reset. The interconnect shares ``rst_n``,
 so reads outstanding at a core reset are dropped on both sides.
 
 Read ports
