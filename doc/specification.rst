@@ -467,8 +467,9 @@ core                                                                  31,300
 
 A halo adds ``4 * (w + h) + 16`` um2 to a macro of ``w`` by ``h``. For a 3:2
 rectangle the width is ``sqrt(31,300 * 1.5)`` = 217 um and the height 144 um.
-Macros take 37% of the outline, and 51% with their halos. The standard-cell
-area rests on about 0.3 um2 of placement area per cell at 52%.
+Macros take 37% of the outline, and 51% with their halos. The cell area is
+about 51,000 cells of 0.155 um2 on average, so at 52% every cell needs about
+0.3 um2 of placement area.
 
 The macros fix the outline as well. The banks sit in two rows of eight, flush
 with the north and south edges. Each row is split into a west and an east
