@@ -406,6 +406,11 @@ A core reset alone clears the ``clk`` domain. Counts, entry states and the
 occupancy map are cleared. Tags and store contents are kept but unreachable,
 because every entry is FREE. An APB reset alone clears the APB slave only.
 
+A domain is in reset while its synchronised reset is high. That is from the
+second edge after the pin falls (the third if the fall comes too close to an
+edge) to the second edge after the pin rises. In every cycle of that time the
+ports behave as follows.
+
 =================================  ===========================================
 port                               during its domain's reset
 =================================  ===========================================
