@@ -116,11 +116,12 @@ module srl_bank_arbiter
 
     srl_clock_gate u_data_gate (
       .clk        (clk),
-      .enable     (grant[b][LANE]),
+      .enable     (request[LANE]),
       .test_enable(scan_en),
       .gated_clk  (data_gated_clk)
     );
 
+    // loaded on the request rather than the grant to keep the round robin off the gate enable
     always_ff @(posedge data_gated_clk) begin
       data_register <= lane_data[BANK_LANE];
     end
@@ -129,18 +130,24 @@ module srl_bank_arbiter
   end
 
   // requests leave their queues on a grant, out-of-range reads at once
-  logic [READ_PORTS-1:0] port_granted;
-  logic [1:0]            lane_granted;
+  logic [READ_PORTS-1:0][NUM_BANKS-1:0] port_grants;
+  logic [1:0][HALF_BANKS-1:0]           lane_grants;
+  logic [READ_PORTS-1:0]                port_granted;
+  logic [1:0]                           lane_granted;
 
-  always_comb begin
-    port_granted = '0;
-    lane_granted = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      port_granted |= grant[b][READ_PORTS-1:0];
-      lane_granted[b % 2] |= grant[b][LANE];
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_grant
+    for (genvar p = 0; p < READ_PORTS; p++) begin : gen_port
+      assign port_grants[p][b] = grant[b][p];
     end
+    assign lane_grants[b % 2][b / 2] = grant[b][LANE];
   end
 
+  for (genvar p = 0; p < READ_PORTS; p++) begin : gen_port_take
+    assign port_granted[p] = |port_grants[p];
+  end
+
+  assign lane_granted[0] = |lane_grants[0];
+  assign lane_granted[1] = |lane_grants[1];
   assign port_take = port_valid & (port_outside | port_granted);
   assign lane_take = lane_valid & (lane_outside | lane_granted);
 

@@ -13,86 +13,96 @@ module srl_request_queue #(
   input  logic             head_take
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int BACKING = DEPTH - 1;
+  localparam int POINTER_BITS = BACKING > 1 ? $clog2(BACKING) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic                    staged_valid;
-  logic [WIDTH-1:0]        staged_data;
-  logic [DEPTH-1:0][WIDTH-1:0] storage;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic [POINTER_BITS:0]   count_next;
-  logic                    queue_empty;
-  logic                    enqueue;
-  logic                    dequeue;
-  logic                    staged_gated_clk;
+  logic [BACKING-1:0][WIDTH-1:0] storage;
+  logic [POINTER_BITS-1:0]       read_pointer;
+  logic [POINTER_BITS-1:0]       write_pointer;
+  logic [COUNT_BITS-1:0]         count;
+  logic [COUNT_BITS-1:0]         count_next;
+  logic [COUNT_BITS-1:0]         occupancy_kept;
+  logic                          backing_empty;
+  logic                          head_free;
+  logic                          refill;
+  logic                          enqueue;
+  logic                          head_gated_clk;
 
-  // head bypasses the queue when it is empty
-  assign queue_empty = count == '0;
-  assign head_valid = staged_valid | ~queue_empty;
-  assign head_data = queue_empty ? staged_data : storage[read_pointer];
+  // the head register is the port input register whenever the queue behind it is empty
+  assign backing_empty = count == '0;
+  assign head_free = ~head_valid | head_take;
+  assign refill = head_free & ~backing_empty;
+  assign enqueue = push & ~(head_free & backing_empty);
 
-  assign dequeue = head_take & ~queue_empty;
-  assign enqueue = staged_valid & ~(queue_empty & head_take);
+  srl_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_free),
+    .test_enable(scan_en),
+    .gated_clk  (head_gated_clk)
+  );
 
-  always_comb begin
-    count_next = count;
-    if (enqueue & ~dequeue) begin
-      count_next = count + 1'b1;
-    end else if (dequeue & ~enqueue) begin
-      count_next = count - 1'b1;
+  always_ff @(posedge head_gated_clk) begin
+    if (backing_empty) begin
+      head_data <= push_data;
+    end else begin
+      head_data <= storage[read_pointer];
     end
   end
 
-  // input stage
-  srl_clock_gate u_staged_gate (
-    .clk        (clk),
-    .enable     (push),
-    .test_enable(scan_en),
-    .gated_clk  (staged_gated_clk)
-  );
-
-  always_ff @(posedge staged_gated_clk) begin
-    staged_data <= push_data;
-  end
-
-  // queue entries
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+  // entries behind the head
+  // the entry at the write pointer is free whenever a push is accepted, so it takes every push and its gate does not wait for the grant
+  for (genvar i = 0; i < BACKING; i++) begin : gen_entry
     logic             entry_gated_clk;
     logic [WIDTH-1:0] entry_data;
 
     srl_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (enqueue & (write_pointer == POINTER_BITS'(i))),
+      .enable     (push & (write_pointer == POINTER_BITS'(i))),
       .test_enable(scan_en),
       .gated_clk  (entry_gated_clk)
     );
 
     always_ff @(posedge entry_gated_clk) begin
-      entry_data <= staged_data;
+      entry_data <= push_data;
     end
 
     assign storage[i] = entry_data;
   end
 
-  // ready counts the request that may still arrive behind the staged one
+  always_comb begin
+    count_next = count;
+    if (enqueue & ~refill) begin
+      count_next = count + 1'b1;
+    end else if (refill & ~enqueue) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  // occupancy as if nothing left this cycle, so the grant only picks between two ready values
+  assign occupancy_kept = COUNT_BITS'(head_valid) + count + COUNT_BITS'(push);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      staged_valid <= 1'b0;
+      head_valid <= 1'b0;
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
       ready <= 1'b0;
     end else begin
-      staged_valid <= push;
-      if (dequeue) begin
-        read_pointer <= read_pointer + 1'b1;
+      head_valid <= (head_valid & ~head_take) | ~backing_empty | push;
+      if (refill) begin
+        read_pointer <= read_pointer == POINTER_BITS'(BACKING - 1) ? '0 : read_pointer + 1'b1;
       end
       if (enqueue) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_pointer == POINTER_BITS'(BACKING - 1) ? '0 : write_pointer + 1'b1;
       end
       count <= count_next;
-      ready <= (POINTER_BITS + 2)'(count_next) + (POINTER_BITS + 2)'(push) < (POINTER_BITS + 2)'(DEPTH);
+      if (head_take) begin
+        ready <= occupancy_kept <= COUNT_BITS'(DEPTH);
+      end else begin
+        ready <= occupancy_kept < COUNT_BITS'(DEPTH);
+      end
     end
   end
 

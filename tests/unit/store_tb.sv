@@ -70,13 +70,13 @@ module store_tb #(
     .tex_out(tex_out)
   );
 
-  typedef struct {
+  typedef struct packed {
     int          addr;
     int          accept_cycle;
     logic [63:0] old_value;
   } read_t;
 
-  typedef struct {
+  typedef struct packed {
     int           pair;
     logic [127:0] data;
   } beat_t;
@@ -146,7 +146,7 @@ module store_tb #(
         end
         if (accepted[p]) begin
           read_t request;
-          request = '{default: 0};
+          request = '0;
           request.addr = int'(rp_addr[p]);
           request.accept_cycle = cycle;
           request.old_value = expected(request.addr);
