@@ -1,0 +1,191 @@
+module srl_alloc
+  import srl_pkg::*;
+#(
+  parameter int NUM_BANKS = 16,
+  parameter int STAMP_BITS = 6
+) (
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   scan_en,
+
+  input  logic                                   alloc_valid,
+  input  logic [ENTRY_BITS-1:0]                  alloc_entry,
+  input  logic [GRANULE_BITS-1:0]                alloc_base,
+  input  logic [GRANULE_COUNT_BITS-1:0]          alloc_granules_m1,
+
+  input  logic                                   release_valid,
+  input  logic [GRANULE_BITS-1:0]                release_base,
+  input  logic [GRANULE_COUNT_BITS-1:0]          release_granules_m1,
+
+  input  logic [ENTRY_BITS-1:0]                  extent_entry,
+  output logic [GRANULE_BITS-1:0]                extent_base,
+  output logic [GRANULE_COUNT_BITS-1:0]          extent_granules_m1,
+
+  output logic                                   run_valid,
+  output logic [GRANULE_PAIRS-1:0]               run_found,
+  output logic [GRANULE_PAIRS*GRANULE_BITS-1:0]  run_start,
+
+  input  logic                                   touch_valid,
+  input  logic [ENTRY_BITS-1:0]                  touch_entry,
+  output logic [ENTRIES*STAMP_BITS-1:0]          stamps,
+
+  input  logic [ENTRIES-1:0]                     reclaim_eligible,
+  output logic                                   reclaim_valid,
+  output logic [ENTRY_BITS-1:0]                  reclaim_entry,
+
+  output logic [8:0]                             granules_used
+);
+
+  localparam int STORE_GRANULES = NUM_BANKS * GRANULE_PAIRS;
+  localparam int GROUPS = GRANULES / 16;
+
+  function automatic logic [GRANULES-1:0] run_mask(logic [GRANULE_BITS-1:0] base, logic [GRANULE_COUNT_BITS-1:0] granules_m1);
+    logic [15:0] thermometer;
+    logic [31:0] window;
+    logic [3:0]  group;
+    logic [GRANULES-1:0] mask;
+
+    thermometer = 16'hffff >> (4'd15 - granules_m1);
+    window = {16'b0, thermometer} << base[3:0];
+    group = base[7:4];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < 16; i++) begin
+        mask[g*16+i] = (group == 4'(g) && window[i]) || (group == 4'(g - 1) && g != 0 && window[16+i]);
+      end
+    end
+    return mask;
+  endfunction
+
+  // occupancy map
+  logic [GRANULES-1:0] used;
+  logic                map_clk;
+
+  srl_clock_gate u_map_gate (
+    .clk        (clk),
+    .enable     (alloc_valid | release_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk  (map_clk)
+  );
+
+  // granules past the store are held used for good
+  always_ff @(posedge map_clk) begin
+    if (rst) begin
+      for (int g = 0; g < GRANULES; g++) begin
+        used[g] <= g >= STORE_GRANULES;
+      end
+    end else begin
+      used <= (used & ~(release_valid ? run_mask(release_base, release_granules_m1) : '0))
+            | (alloc_valid ? run_mask(alloc_base, alloc_granules_m1) : '0);
+    end
+  end
+
+  // granules held by entries
+  logic count_clk;
+
+  srl_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (alloc_valid | release_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      granules_used <= '0;
+    end else begin
+      granules_used <= granules_used
+                     + (alloc_valid ? 9'(alloc_granules_m1) + 9'd1 : 9'd0)
+                     - (release_valid ? 9'(release_granules_m1) + 9'd1 : 9'd0);
+    end
+  end
+
+  // run search
+  srl_run_search u_run_search (
+    .clk    (clk),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .used   (used),
+    .restart(alloc_valid | release_valid),
+    .valid  (run_valid),
+    .found  (run_found),
+    .start  (run_start)
+  );
+
+  // extents
+  logic [GRANULE_BITS-1:0]       entry_base [ENTRIES];
+  logic [GRANULE_COUNT_BITS-1:0] entry_granules_m1 [ENTRIES];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_extent
+    logic extent_clk;
+
+    srl_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (alloc_valid && alloc_entry == ENTRY_BITS'(e)),
+      .test_enable(scan_en),
+      .gated_clk  (extent_clk)
+    );
+
+    logic [GRANULE_BITS-1:0]       base;
+    logic [GRANULE_COUNT_BITS-1:0] granules_m1;
+
+    always_ff @(posedge extent_clk) begin
+      base <= alloc_base;
+      granules_m1 <= alloc_granules_m1;
+    end
+
+    assign entry_base[e] = base;
+    assign entry_granules_m1[e] = granules_m1;
+  end
+
+  assign extent_base = entry_base[extent_entry];
+  assign extent_granules_m1 = entry_granules_m1[extent_entry];
+
+  // last-use stamps
+  localparam logic [STAMP_BITS-1:0] AGE_LIMIT = STAMP_BITS'(1 << (STAMP_BITS - 2));
+
+  logic [STAMP_BITS-1:0] now;
+  logic [STAMP_BITS-1:0] stamp [ENTRIES];
+  logic [ENTRY_BITS-1:0] scrub_entry;
+  logic [STAMP_BITS-1:0] scrub_age;
+  logic                  scrub;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+      scrub_entry <= '0;
+    end else begin
+      now <= now + STAMP_BITS'(alloc_valid);
+      scrub_entry <= scrub_entry + 1'b1;
+    end
+  end
+
+  // time moves once per allocation and the sweep visits every entry each
+  // 128 cycles, so clamping old stamps keeps every age below half the range
+  assign scrub_age = now - stamp[scrub_entry];
+  assign scrub = scrub_age >= AGE_LIMIT;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_stamp
+    always_ff @(posedge clk) begin
+      if (touch_valid && touch_entry == ENTRY_BITS'(e)) begin
+        stamp[e] <= now;
+      end else if (scrub && scrub_entry == ENTRY_BITS'(e)) begin
+        stamp[e] <= now - AGE_LIMIT;
+      end
+    end
+
+    assign stamps[e*STAMP_BITS +: STAMP_BITS] = stamp[e];
+  end
+
+  // reclaim candidate
+  srl_lru_tree #(
+    .STAMP_BITS(STAMP_BITS)
+  ) u_lru_tree (
+    .clk            (clk),
+    .rst            (rst),
+    .eligible       (reclaim_eligible),
+    .stamps         (stamps),
+    .candidate_valid(reclaim_valid),
+    .candidate_entry(reclaim_entry)
+  );
+
+endmodule

@@ -1,0 +1,54 @@
+module srl_refcount
+  import srl_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          increment_valid,
+  input  logic [ENTRY_BITS-1:0]         increment_entry,
+  input  logic                          free_valid,
+  input  logic [ENTRY_BITS-1:0]         free_entry,
+  output logic                          free_taken,
+  output logic [ENTRIES-1:0]            zero,
+  output logic [ENTRIES-1:0]            full,
+  output logic [ENTRIES*COUNT_BITS-1:0] counts
+);
+
+  logic [ENTRIES-1:0] free_hit;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    logic [COUNT_BITS-1:0] count;
+    logic                  increment;
+    logic                  decrement;
+    logic                  gated_clk;
+
+    assign increment = increment_valid && increment_entry == ENTRY_BITS'(e);
+    assign free_hit[e] = free_valid && free_entry == ENTRY_BITS'(e);
+
+    // a free that finds the count at zero is dropped
+    assign decrement = free_hit[e] && count != '0;
+
+    srl_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((increment ^ decrement) | rst),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    // the gate opens only for reset or for exactly one of the two changes
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        count <= '0;
+      end else begin
+        count <= count + {{(COUNT_BITS - 1){!increment}}, 1'b1};
+      end
+    end
+
+    assign zero[e] = count == '0;
+    assign full[e] = &count;
+    assign counts[e*COUNT_BITS +: COUNT_BITS] = count;
+  end
+
+  assign free_taken = |(free_hit & ~zero);
+
+endmodule
