@@ -6,30 +6,61 @@ module srl_pair_decode
   input  logic [PAIR_BITS-1:0] pair,
   output logic                 half,
   output logic [2:0]           slot,
-  output logic [ROW_BITS-1:0]  row,
   output logic                 out_of_range
 );
 
   localparam int HALF_BANKS = NUM_BANKS / 2;
   localparam int PAIRS = NUM_BANKS * (1 << ROW_BITS);
+  localparam int SPAN_BITS = PAIR_BITS - 1;
+  localparam int CHUNKS = (SPAN_BITS + 3) / 4;
+  localparam int SUM_BITS = 5;
 
-  logic [PAIR_BITS-1:0] bank;
+  // a pair is 2 * span + parity and the bank count is even, so the bank is 2 * (span % HALF_BANKS) + parity.
+  // the residue is summed from 4-bit chunks and the bank read from a table, to keep a divider off the input path.
+  typedef logic [CHUNKS-1:0][15:0][2:0] residue_table_t;
+  typedef logic [(1 << (SUM_BITS + 1))-1:0][3:0] bank_table_t;
 
-  // bank and row
+  function automatic residue_table_t residues();
+    residue_table_t table_out;
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      for (int value = 0; value < 16; value++) begin
+        table_out[chunk][value] = 3'((value * ((1 << (4 * chunk)) % HALF_BANKS)) % HALF_BANKS);
+      end
+    end
+    return table_out;
+  endfunction
+
+  function automatic bank_table_t banks();
+    bank_table_t table_out;
+    for (int sum = 0; sum < (1 << SUM_BITS); sum++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        int bank = 2 * (sum % HALF_BANKS) + parity;
+        if (bank >= HALF_BANKS) begin
+          table_out[2 * sum + parity] = {1'b1, 3'(bank - HALF_BANKS)};
+        end else begin
+          table_out[2 * sum + parity] = {1'b0, 3'(bank)};
+        end
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam residue_table_t RESIDUE_TABLE = residues();
+  localparam bank_table_t BANK_TABLE = banks();
+
+  logic [CHUNKS*4-1:0]    span_chunks;
+  logic [SUM_BITS-1:0]    residue_sum;
+
+  assign span_chunks = (CHUNKS * 4)'(pair[PAIR_BITS-1:1]);
+
   always_comb begin
-    bank = pair % PAIR_BITS'(NUM_BANKS);
-    row = ROW_BITS'(pair / PAIR_BITS'(NUM_BANKS));
-  end
-
-  // west half holds the lower banks
-  always_comb begin
-    half = bank >= PAIR_BITS'(HALF_BANKS);
-    if (half) begin
-      slot = 3'(bank - PAIR_BITS'(HALF_BANKS));
-    end else begin
-      slot = 3'(bank);
+    residue_sum = '0;
+    for (int j = 0; j < CHUNKS; j++) begin
+      residue_sum = residue_sum + SUM_BITS'(RESIDUE_TABLE[j][span_chunks[j*4 +: 4]]);
     end
   end
+
+  assign {half, slot} = BANK_TABLE[{residue_sum, pair[0]}];
 
   assign out_of_range = {1'b0, pair} >= (PAIR_BITS + 1)'(PAIRS);
 

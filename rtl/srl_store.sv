@@ -37,7 +37,8 @@ module srl_store
   output logic [READ_PORTS-1:0]     ev_range_read
 );
 
-  localparam int PORT_WIDTH = 1 + 1 + 3 + ROW_BITS;
+  localparam int SPAN_BITS = PAIR_BITS - 1;
+  localparam int PORT_WIDTH = 1 + 1 + 3 + SPAN_BITS;
   localparam int LANE_WIDTH = PORT_WIDTH + 64;
   localparam int PORT_DEPTH = 4;
   localparam int LANE_DEPTH = 2;
@@ -83,11 +84,12 @@ module srl_store
   assign rp3_ready = port_ready[3] & ~rst;
 
   // read port queues
+  // the bank is decoded ahead of the queue and the row behind it, where it has until the end of arbitration
   for (genvar p = 0; p < READ_PORTS; p++) begin : gen_port
-    logic                  outside;
-    logic                  half;
-    logic [2:0]            slot;
-    logic [ROW_BITS-1:0]   row;
+    logic                 outside;
+    logic                 half;
+    logic [2:0]           slot;
+    logic [SPAN_BITS-1:0] head_span;
 
     srl_pair_decode #(
       .NUM_BANKS(NUM_BANKS)
@@ -95,7 +97,6 @@ module srl_store
       .pair        (port_addr[p][12:1]),
       .half        (half),
       .slot        (slot),
-      .row         (row),
       .out_of_range(outside)
     );
 
@@ -107,11 +108,18 @@ module srl_store
       .rst       (rst),
       .scan_en   (scan_en),
       .push      (port_request[p] & port_ready[p]),
-      .push_data ({outside, half, slot, row}),
+      .push_data ({outside, half, slot, port_addr[p][12:2]}),
       .ready     (port_ready[p]),
       .head_valid(port_valid[p]),
-      .head_data ({port_outside[p], port_half[p], port_slot[p], port_row[p]}),
+      .head_data ({port_outside[p], port_half[p], port_slot[p], head_span}),
       .head_take (port_take[p])
+    );
+
+    srl_row_decode #(
+      .NUM_BANKS(NUM_BANKS)
+    ) u_row (
+      .span(head_span),
+      .row (port_row[p])
     );
   end
 
@@ -119,10 +127,10 @@ module srl_store
   assign wr_ready = &lane_ready & ~rst;
 
   for (genvar l = 0; l < 2; l++) begin : gen_lane
-    logic                  outside;
-    logic                  half;
-    logic [2:0]            slot;
-    logic [ROW_BITS-1:0]   row;
+    logic                 outside;
+    logic                 half;
+    logic [2:0]           slot;
+    logic [SPAN_BITS-1:0] head_span;
 
     srl_pair_decode #(
       .NUM_BANKS(NUM_BANKS)
@@ -130,7 +138,6 @@ module srl_store
       .pair        ({wr_pair[11:1], 1'(l)}),
       .half        (half),
       .slot        (slot),
-      .row         (row),
       .out_of_range(outside)
     );
 
@@ -142,11 +149,18 @@ module srl_store
       .rst       (rst),
       .scan_en   (scan_en),
       .push      (wr_valid & wr_ready),
-      .push_data ({outside, half, slot, row, wr_data[l*64 +: 64]}),
+      .push_data ({outside, half, slot, wr_pair[11:1], wr_data[l*64 +: 64]}),
       .ready     (lane_ready[l]),
       .head_valid(lane_valid[l]),
-      .head_data ({lane_outside[l], lane_half[l], lane_slot[l], lane_row[l], lane_data[l]}),
+      .head_data ({lane_outside[l], lane_half[l], lane_slot[l], head_span, lane_data[l]}),
       .head_take (lane_take[l])
+    );
+
+    srl_row_decode #(
+      .NUM_BANKS(NUM_BANKS)
+    ) u_row (
+      .span(head_span),
+      .row (lane_row[l])
     );
   end
 

@@ -64,6 +64,28 @@ module store_tb #(
     .ev_range_read(ev_range_read)
   );
 
+  logic [11:0] decode_pair;
+  logic        decode_half;
+  logic [2:0]  decode_slot;
+  logic [7:0]  decode_row;
+  logic        decode_outside;
+
+  srl_pair_decode #(
+    .NUM_BANKS(NUM_BANKS)
+  ) u_decode (
+    .pair        (decode_pair),
+    .half        (decode_half),
+    .slot        (decode_slot),
+    .out_of_range(decode_outside)
+  );
+
+  srl_row_decode #(
+    .NUM_BANKS(NUM_BANKS)
+  ) u_row_decode (
+    .span(decode_pair[11:1]),
+    .row (decode_row)
+  );
+
   srl_feedthrough u_feedthrough (
     .clk    (clk),
     .tex_in (tex_in),
@@ -300,6 +322,19 @@ module store_tb #(
       range_expected[p] = 0;
       range_seen[p] = 0;
     end
+    // bank and row of every pair
+    for (int pair = 0; pair < 4096; pair++) begin
+      int bank;
+      decode_pair = 12'(pair);
+      #1;
+      bank = decode_half ? NUM_BANKS / 2 + int'(decode_slot) : int'(decode_slot);
+      if (decode_outside !== (pair >= PAIRS)) begin
+        fail($sformatf("pair %0d range flag %b", pair, decode_outside));
+      end else if (pair < PAIRS && (bank != pair % NUM_BANKS || int'(decode_row) != pair / NUM_BANKS)) begin
+        fail($sformatf("pair %0d decoded to bank %0d row %0d", pair, bank, decode_row));
+      end
+    end
+
     set_rates(100, 100);
     wait_cycles(10);
     @(negedge clk);
