@@ -452,6 +452,10 @@ package srl_ref_model_pkg;
                || (entries[entry].count == 0 && entries[entry].fetch_stamp != fetch_stamp(record.program_ptr));
       if (rebind) bind_entry(entry, record, base / 32, cycle);
 
+      if (record.accepted_cycle > invalidate_end_cycle && entries[entry].current_known && !entries[entry].current) begin
+        srl_report::fail($sformatf("task %0d accepted after an invalidate hit the old entry %0d", id, entry));
+      end
+
       if (error != entries[entry].error) begin
         srl_report::fail($sformatf("task %0d state %06h issued with error %0d, expected %0d", id, record.state_ptr,
                                    error, entries[entry].error));
@@ -541,6 +545,11 @@ package srl_ref_model_pkg;
         value[63:32] = store_value[low + 1];
         mask[63:32] = '1;
       end
+    endfunction
+
+    function string describe_task(int id);
+      if (!tasks.exists(id)) return "no task";
+      return $sformatf("task %0d state %06h entry %0d base %0d", id, tasks[id].state_ptr, tasks[id].entry, tasks[id].base);
     endfunction
 
     function void read_finished(int id);

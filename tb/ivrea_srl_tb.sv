@@ -14,6 +14,7 @@ module ivrea_srl_tb;
   localparam int KIND_COPY_SLVERR = 5;
   localparam int KIND_PROGRAM_SLVERR = 6;
   localparam int KIND_LONG = 7;
+  localparam int KIND_SINGLE = 8;
 
   localparam bit [23:0] PROGRAM_PTR_BASE = 24'hF0_0000;
   localparam int DATA_LIMIT = 'h1_C000;
@@ -248,6 +249,8 @@ module ivrea_srl_tb;
   int num_banks = 16;
 
   state_t states[$];
+  int state_by_pointer[bit [23:0]];
+  longint state_last_use[int];
   int next_tag = 1;
   bit set_touched[32];
 
@@ -275,13 +278,16 @@ module ivrea_srl_tb;
 
   // frees
   bit auto_free = 1;
+  int auto_free_budget = -1;
   bit frees_suspended;
   int free_delay_min = 4;
   int free_delay_max = 40;
   free_t free_schedule[$];
   explicit_free_t explicit_frees[$];
+  bit free_pending[int];
   int running[$];
   int free_sent_total;
+  longint explicit_free_cycle;
 
   // background traffic
   bit traffic_on;
@@ -400,6 +406,9 @@ module ivrea_srl_tb;
           done += beats;
         end
       end
+      KIND_SINGLE: begin
+        words[0] = command_word(source_offset(index, 4096 * srl_random::range(0, DATA_LIMIT / 4096 - 1)), 0, total, 1);
+      end
       KIND_OVERLAP: begin
         first = srl_random::range(0, total - 2);
         length = srl_random::range(1, total - first);
@@ -454,19 +463,20 @@ module ivrea_srl_tb;
     state.region = REGION_BASE + REGION_SIZE * 32'(index);
     next_tag++;
     states.push_back(state);
+    state_by_pointer[state.state_ptr] = index;
     model.register_program(state.program_ptr);
     write_program(index);
     return index;
   endfunction
 
-  // a state that shares another state's program
-  function automatic int create_state_sharing(int set, int owner);
+  // a state that runs another state's program; its high tag moves its sources
+  // out of the region window, so they never meet poisoned or failing words
+  function automatic int create_state_sharing(int set, int owner, int copy);
     state_t state = states[owner];
     int index = states.size();
-    state.state_ptr = {19'(next_tag), 5'(set)};
-    state.region = REGION_BASE + REGION_SIZE * 32'(index);
-    next_tag++;
+    state.state_ptr = {19'('h4_0000 + 16 * copy) + states[owner].state_ptr[23:5], 5'(set)};
     states.push_back(state);
+    state_by_pointer[state.state_ptr] = index;
     return index;
   endfunction
 
@@ -490,6 +500,7 @@ module ivrea_srl_tb;
     bit [63:0] word = {12'(id), 4'(states[index].granules - 1), states[index].program_ptr, states[index].state_ptr};
     id_reserved[id] = 1;
     set_touched[states[index].state_ptr[4:0]] = 1;
+    state_last_use[index] = cycle;
     send_queue.push_back(word);
     send_after.push_back(not_before);
     return id;
@@ -509,7 +520,15 @@ module ivrea_srl_tb;
       srl_report::fail($sformatf("bench tried to free task %0d before its issue", id));
       return;
     end
+    if (free_pending.exists(id)) return;
+    free_pending[id] = 1;
     explicit_frees.push_back('{id: id, entry: model.tasks[id].entry});
+  endfunction
+
+  function automatic void free_all_issued();
+    foreach (model.tasks[id]) begin
+      if (model.tasks[id].issued) free_task(id);
+    end
   endfunction
 
   function automatic void drop_bench_traffic();
@@ -518,6 +537,7 @@ module ivrea_srl_tb;
     foreach (id_reserved[i]) id_reserved[i] = 0;
     free_schedule.delete();
     explicit_frees.delete();
+    free_pending.delete();
     running.delete();
     foreach (entry_last_accept[i]) entry_last_accept[i] = 0;
     model.reset_core();
@@ -609,7 +629,11 @@ module ivrea_srl_tb;
       end
       if (model.task_issued_already(id)) begin
         if (!task_out_error) running.push_back(id);
-        if (auto_free) free_schedule.push_back('{id: id, due: cycle + srl_random::range(free_delay_min, free_delay_max)});
+        if (auto_free && auto_free_budget != 0) begin
+          free_schedule.push_back('{id: id, due: cycle + srl_random::range(free_delay_min, free_delay_max)});
+          free_pending[id] = 1;
+          if (auto_free_budget > 0) auto_free_budget--;
+        end
       end
     end
     task_out_ready <= ready_forced ? ready_forced_value : srl_random::chance(ready_percent);
@@ -622,7 +646,9 @@ module ivrea_srl_tb;
         task_free_valid <= 1;
         task_free_entry <= 7'(request.entry);
         free_sent_total++;
+        explicit_free_cycle = cycle;
         if (request.id >= 0) begin
+          free_pending.delete(request.id);
           remove_running(request.id);
           model.task_freed(request.id);
         end else if (request.id == -1) begin
@@ -635,6 +661,7 @@ module ivrea_srl_tb;
             task_free_valid <= 1;
             task_free_entry <= 7'(model.tasks[id].entry);
             free_sent_total++;
+            free_pending.delete(id);
             remove_running(id);
             model.task_freed(id);
             free_schedule.delete(i);
@@ -1083,14 +1110,646 @@ module ivrea_srl_tb;
     audit("after the latency table");
   endtask
 
+  // reads of a running task's registers, spread over the ports
+  task automatic wait_reads(int timeout = 5000);
+    longint start = cycle;
+    wait_cycles(2);
+    while (!reads_idle()) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        srl_report::fail("read ports still busy");
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic check_task_data(int id, int count);
+    int registers = 32 * (int'(model.tasks[id].granules_m1) + 1);
+    @(negedge clk);
+    for (int i = 0; i < count; i++) push_read(i % 4, model.tasks[id].base + srl_random::range(0, registers - 1), id);
+    wait_reads();
+  endtask
+
+  task automatic check_task_data_all(int id);
+    int registers = 32 * (int'(model.tasks[id].granules_m1) + 1);
+    for (int r = 0; r < registers; r += 2) begin
+      if (read_backlog((r / 2) % 4) > 4) @(negedge clk);
+      push_read((r / 2) % 4, model.tasks[id].base + r + srl_random::range(0, 1), id);
+    end
+    wait_reads();
+  endtask
+
+  function automatic int fetches_of(int index);
+    return model.fetch_stamp(states[index].program_ptr);
+  endfunction
+
+  function automatic void expect_issued(int id, string what);
+    if (!model.task_issued_already(id)) srl_report::fail($sformatf("%s: task %0d has not issued", what, id));
+  endfunction
+
+  function automatic void free_all_running();
+    int ids[$] = running;
+    foreach (ids[i]) free_task(ids[i]);
+  endfunction
+
+  // least recently sent state that is resident with count zero
+  function automatic int lru_resident();
+    int best = -1;
+    foreach (model.entries[e]) begin
+      if (model.entries[e].valid && model.entries[e].count == 0 && !model.entries[e].error
+          && state_by_pointer.exists(model.entries[e].state_ptr)) begin
+        int index = state_by_pointer[model.entries[e].state_ptr];
+        if (best < 0 || state_last_use[index] < state_last_use[best]) best = index;
+      end
+    end
+    return best;
+  endfunction
+
+  // R2: three tasks of a new state back to back in a full set, then a second new state
+  task automatic case_same_set_misses();
+    int filler[4];
+    int filler_entry[4];
+    int filler_ids[4];
+    int first;
+    int second;
+    int ids[$];
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    bit error;
+
+    // least recently used way first, all counts back to zero
+    for (int way = 0; way < 4; way++) begin
+      filler[way] = create_state(5, 1, KIND_NORMAL);
+      filler_ids[way] = send_task(filler[way]);
+      wait_quiet();
+    end
+    for (int way = 0; way < 4; way++) filler_entry[way] = model.entries[0].valid ? 0 : 0;
+    foreach (model.entries[e]) begin
+      for (int way = 0; way < 4; way++) begin
+        if (model.entries[e].valid && model.entries[e].state_ptr == states[filler[way]].state_ptr) filler_entry[way] = e;
+      end
+    end
+
+    auto_free = 0;
+    first = create_state(5, 2, KIND_NORMAL);
+    second = create_state(5, 1, KIND_NORMAL);
+    @(negedge clk);
+    for (int i = 0; i < 3; i++) ids.push_back(send_task(first));
+    ids.push_back(send_task(second));
+    wait_issued();
+
+    if (fetches_of(first) != 1 || fetches_of(second) != 1) begin
+      srl_report::fail($sformatf("back-to-back misses loaded the states %0d and %0d times", fetches_of(first), fetches_of(second)));
+    end
+    for (int i = 1; i < 3; i++) begin
+      if (model.tasks[ids[i]].entry != model.tasks[ids[0]].entry) srl_report::fail("tasks of one new state issued on two entries");
+    end
+    if (model.tasks[ids[3]].entry == model.tasks[ids[0]].entry) srl_report::fail("second state took the way just written");
+    if (model.tasks[ids[0]].entry != filler_entry[0]) begin
+      srl_report::fail($sformatf("first miss took entry %0d, least recently used way is entry %0d", model.tasks[ids[0]].entry,
+                                 filler_entry[0]));
+    end
+    if (model.tasks[ids[3]].entry != filler_entry[1]) begin
+      srl_report::fail($sformatf("second miss took entry %0d, least recently used way is entry %0d", model.tasks[ids[3]].entry,
+                                 filler_entry[1]));
+    end
+    check_task_data_all(ids[0]);
+    check_task_data_all(ids[3]);
+    free_all_running();
+    wait_quiet();
+
+    // the second state finds no victim until a free
+    for (int way = 0; way < 4; way++) begin
+      filler[way] = create_state(6, 1, KIND_NORMAL);
+      filler_ids[way] = send_task(filler[way]);
+      wait_issued();
+      if (way == 0) begin
+        free_task(filler_ids[0]);
+        wait_quiet();
+      end
+    end
+    apb_read(REG_STALL_COUNT, stalls_before, error);
+    ids.delete();
+    first = create_state(6, 1, KIND_NORMAL);
+    second = create_state(6, 1, KIND_NORMAL);
+    @(negedge clk);
+    ids.push_back(send_task(first));
+    ids.push_back(send_task(first));
+    ids.push_back(send_task(second));
+    wait_cycles(300);
+    if (model.task_issued_already(ids[2])) srl_report::fail("a miss issued in a set with no victim");
+    apb_read(REG_STALL_COUNT, stalls_after, error);
+    if (stalls_after - stalls_before < 200) srl_report::fail($sformatf("STALL_COUNT rose by %0d over a 300-cycle stall", stalls_after - stalls_before));
+    free_task(filler_ids[1]);
+    wait_issued();
+    if (model.tasks[ids[2]].entry != model.tasks[filler_ids[1]].entry) begin
+    end
+    if (model.tasks[ids[2]].entry == model.tasks[ids[0]].entry) srl_report::fail("second state took the way just written");
+    if (fetches_of(first) != 1 || fetches_of(second) != 1) srl_report::fail("a state of the full set was loaded twice");
+    check_task_data_all(ids[0]);
+    check_task_data_all(ids[2]);
+    free_all_running();
+    wait_quiet();
+
+    // alternating new states in a fresh set, with the issue side stalled
+    ids.delete();
+    first = create_state(7, 3, KIND_NORMAL);
+    second = create_state(7, 2, KIND_NORMAL);
+    ready_forced = 1;
+    ready_forced_value = 0;
+    @(negedge clk);
+    for (int i = 0; i < 6; i++) ids.push_back(send_task(i % 2 == 0 ? first : second));
+    wait_cycles(150);
+    ready_forced = 0;
+    wait_issued();
+    if (fetches_of(first) != 1 || fetches_of(second) != 1) srl_report::fail("alternating states were loaded more than once");
+    check_task_data(ids[0], 16);
+    check_task_data(ids[1], 16);
+    free_all_running();
+    auto_free = 1;
+    wait_quiet();
+    audit("after back-to-back misses of one set");
+  endtask
+
+  // R4: a hit on a loading entry from well before to after the end of its load
+  task automatic case_hit_around_load_end();
+    int calibration;
+    int index;
+    int id;
+    int second;
+    longint start;
+    int duration;
+
+    u_memory.latency_min = 24;
+    u_memory.latency_max = 24;
+    u_memory.reorder = 0;
+    ready_forced = 1;
+    ready_forced_value = 1;
+    calibration = create_state(9, 1, KIND_SINGLE);
+    @(negedge clk);
+    start = cycle;
+    id = send_task(calibration);
+    wait_issued();
+    duration = int'(model.tasks[id].issued_cycle - start);
+    wait_quiet();
+
+    for (int offset = -16; offset <= 4; offset++) begin
+      index = create_state(9 + (offset + 16) % 3, 1, KIND_SINGLE);
+      @(negedge clk);
+      id = send_task(index);
+      repeat (duration + offset) @(negedge clk);
+      second = send_task(index);
+      wait_issued();
+      if (model.tasks[second].error || model.tasks[id].error) srl_report::fail("task around a load end issued with error");
+      if (model.tasks[second].entry != model.tasks[id].entry) srl_report::fail("hit around a load end issued on another entry");
+      if (fetches_of(index) != 1) srl_report::fail($sformatf("hit %0d cycles around the load end loaded the state again", offset));
+      wait_quiet();
+    end
+    ready_forced = 0;
+    u_memory.reorder = 1;
+    audit("after hits around the load end");
+  endtask
+
+  // R9: a stray free against a hit, and a wait-buffer issue against a free
+  task automatic case_issue_against_free();
+    int index;
+    int id;
+    int entry;
+    bit [31:0] strays;
+    bit [31:0] info;
+    bit error;
+    bit was_stray;
+    bit seen_valid = 0;
+    bit seen_stray = 0;
+    longint free_edge;
+    int ids[$];
+
+    ready_forced = 1;
+    ready_forced_value = 1;
+    index = create_state(12, 1, KIND_SINGLE);
+    id = send_task(index);
+    wait_quiet();
+    entry = model.entries[0].valid ? 0 : 0;
+    foreach (model.entries[e]) if (model.entries[e].valid && model.entries[e].state_ptr == states[index].state_ptr) entry = e;
+
+    auto_free = 0;
+    for (int delay = 0; delay <= 10; delay++) begin
+      @(negedge clk);
+      id = send_task(index);
+      repeat (delay) @(negedge clk);
+      explicit_frees.push_back('{id: -2, entry: entry});
+      wait_issued();
+      wait_cycles(8);
+      free_edge = explicit_free_cycle + 1;
+      apb_read(REG_STRAY_FREE_COUNT, strays, error);
+      was_stray = strays == model.stray_frees + 1;
+      if (!was_stray && strays != model.stray_frees) srl_report::fail($sformatf("STRAY_FREE_COUNT %0d, model %0d", strays, model.stray_frees));
+      if (was_stray && free_edge >= model.tasks[id].issued_cycle) srl_report::fail("a free after the issue was dropped as stray");
+      if (!was_stray && free_edge <= model.tasks[id].accepted_cycle) srl_report::fail("a free ahead of the hit took a reference");
+      if (was_stray && seen_valid) srl_report::fail("a later free was dropped after an earlier one counted");
+      seen_valid |= !was_stray;
+      seen_stray |= was_stray;
+      model.resolve_free(entry, was_stray);
+      check_entry(entry, $sformatf("stray free %0d cycles after the hit was sent", delay));
+      free_task(id);
+      wait_quiet();
+    end
+    if (!seen_stray || !seen_valid) srl_report::fail("the free sweep did not cross the hit");
+
+    // the first waiting task is freed as the next ones issue from the wait buffer
+    auto_free = 1;
+    for (int delay = 0; delay <= 3; delay++) begin
+      ids.delete();
+      index = create_state(13, 1, KIND_SINGLE);
+      auto_free_budget = 1;
+      free_delay_min = delay;
+      free_delay_max = delay;
+      @(negedge clk);
+      for (int i = 0; i < 4; i++) ids.push_back(send_task(index));
+      wait_issued();
+      wait_cycles(12);
+      entry = model.tasks[ids[1]].entry;
+      check_entry(entry, $sformatf("free %0d cycles after a wait-buffer issue", delay));
+      for (int i = 1; i < 4; i++) free_task(ids[i]);
+      wait_quiet();
+      check_entry(entry, "wait-buffer tasks released");
+    end
+    auto_free_budget = -1;
+    free_delay_min = 4;
+    free_delay_max = 40;
+    ready_forced = 0;
+  endtask
+
+  // the deadlock case and R7: a hit on the reclaim candidate
+  task automatic case_reclaim();
+    int fill[$];
+    int ids[$];
+    int newcomer;
+    int candidate;
+    int candidate_fetches;
+    int old_base;
+    int id;
+    bit seen_hit = 0;
+    bit seen_reload = 0;
+
+    pulse_core_reset();
+    wait_cycles(8);
+    auto_free = 0;
+    for (int i = 0; i < 16; i++) fill.push_back(create_state(16 + i % 4, 16, KIND_SINGLE));
+    @(negedge clk);
+    foreach (fill[i]) ids.push_back(send_task(fill[i]));
+    wait_issued();
+    foreach (ids[i]) begin
+      if (model.tasks[ids[i]].base != 512 * i) begin
+        srl_report::fail($sformatf("fill state %0d got base %0d, lowest free run starts at %0d", i, model.tasks[ids[i]].base, 512 * i));
+      end
+    end
+    free_all_running();
+    wait_quiet();
+
+    // a miss that needs a reclaim, with the candidate's own task right behind it
+    auto_free = 0;
+    candidate = lru_resident();
+    old_base = model.entries[0].base_granule;
+    foreach (model.entries[e]) if (model.entries[e].valid && model.entries[e].state_ptr == states[candidate].state_ptr) old_base = model.entries[e].base_granule;
+    candidate_fetches = fetches_of(candidate);
+    newcomer = create_state(20, 16, KIND_SINGLE);
+    @(negedge clk);
+    ids.delete();
+    ids.push_back(send_task(newcomer));
+    ids.push_back(send_task(candidate));
+    wait_issued(4000);
+    if (model.tasks[ids[0]].base != 32 * old_base) srl_report::fail("the reclaiming miss did not take the least recently used run");
+    if (fetches_of(candidate) != candidate_fetches + 1) srl_report::fail("the task behind the reclaim was not looked up again");
+    check_task_data(ids[0], 32);
+    check_task_data(ids[1], 32);
+    free_all_running();
+    wait_quiet();
+
+    // the candidate's hit arrives some cycles after the reclaiming miss
+    for (int offset = 2; offset <= 8; offset++) begin
+      candidate = lru_resident();
+      candidate_fetches = fetches_of(candidate);
+      newcomer = create_state(20 + offset % 4, 16, KIND_SINGLE);
+      ids.delete();
+      @(negedge clk);
+      ids.push_back(send_task(newcomer));
+      repeat (offset) @(negedge clk);
+      ids.push_back(send_task(candidate));
+      wait_issued(4000);
+      if (fetches_of(candidate) == candidate_fetches) seen_hit = 1;
+      else seen_reload = 1;
+      srl_report::info($sformatf("reclaim against a hit %0d cycles later: the candidate %0s", offset,
+                                 fetches_of(candidate) == candidate_fetches ? "hit" : "was loaded again"));
+      check_task_data(ids[0], 16);
+      check_task_data(ids[1], 16);
+      free_all_running();
+      wait_quiet();
+    end
+    if (!seen_hit || !seen_reload) srl_report::fail("the hit sweep did not cross the reclaim");
+    auto_free = 1;
+    audit("after reclaims against hits");
+  endtask
+
+  function automatic void rewrite_state_data(int index);
+    bit [31:0] program_base = {states[index].program_ptr, 8'h00};
+    bit [31:0] state_base = {states[index].state_ptr, 8'h00};
+    for (int i = 0; i < 16; i++) begin
+      bit [127:0] command = memory.read(program_base + 32'(16 * i));
+      for (int beat = 0; beat <= int'(command[55:48]); beat++) begin
+        memory.write(state_base + command[31:0] + 32'(16 * beat), {srl_random::next(), srl_random::next()});
+      end
+      if (command[63]) break;
+    end
+  endfunction
+
+  // case 5: invalidate with tasks issued, waiting and in flight
+  task automatic case_invalidate();
+    int index;
+    int slow;
+    int old_ids[$];
+    int slow_ids[$];
+    int stream_ids[$];
+    int late;
+    int old_entry;
+    bit [31:0] region;
+
+    auto_free = 0;
+    index = create_state(24, 2, KIND_NORMAL);
+    slow = create_state(25, 1, KIND_SINGLE);
+    old_ids.push_back(send_task(index));
+    old_ids.push_back(send_task(index));
+    wait_issued();
+    old_entry = model.tasks[old_ids[0]].entry;
+
+    region = states[slow].region;
+    memory.add_delay(region, region + 32'h1_BFFF, 400);
+    slow_ids.push_back(send_task(slow));
+    slow_ids.push_back(send_task(slow));
+    wait_cycles(60);
+    rewrite_state_data(index);
+
+    fork
+      invalidate_all();
+      begin
+        for (int i = 0; i < 24; i++) begin
+          stream_ids.push_back(send_task(index));
+          wait_cycles(3);
+        end
+      end
+    join
+    late = send_task(index);
+    wait_issued(4000);
+
+    if (model.tasks[late].entry == old_entry) srl_report::fail("a task after the invalidate hit the old entry");
+    if (fetches_of(index) != 2) srl_report::fail($sformatf("the invalidated state was loaded %0d times, expected 2", fetches_of(index)));
+    foreach (slow_ids[i]) if (model.tasks[slow_ids[i]].error) srl_report::fail("a task waiting across the invalidate failed");
+    check_task_data_all(old_ids[0]);
+    check_task_data_all(late);
+    check_task_data(slow_ids[0], 16);
+    free_all_running();
+    memory.clear_ranges();
+    auto_free = 1;
+    wait_quiet();
+    audit("after the invalidate");
+  endtask
+
   task automatic test_lookup_hazards();
-    srl_report::fail("lookup_hazards not written yet");
+    int worst_gap;
+    int index;
+    case_same_set_misses();
+    case_hit_around_load_end();
+    case_issue_against_free();
+    index = create_state(14, 2, KIND_NORMAL);
+    void'(send_task(index));
+    wait_quiet();
+    measure_refcount(index, worst_gap);
+    case_invalidate();
+    case_reclaim();
+    $display("FIGURE refcount_update_cycles %0d", worst_gap);
+    if (worst_gap != 1) srl_report::fail($sformatf("one entry issued with gaps of up to %0d cycles against frees", worst_gap));
   endtask
+  task automatic check_status_granules(string what);
+    bit [31:0] data;
+    bit error;
+    apb_read(REG_STATUS, data, error);
+    if (error) srl_report::fail({what, ": STATUS read ended with PSLVERR"});
+    else if (int'(data[8:0]) != model.granules_in_use()) begin
+      srl_report::fail($sformatf("%s: STATUS granules in use %0d, model's live extents %0d", what, data[8:0], model.granules_in_use()));
+    end
+  endtask
+
+  function automatic int entry_of_state(int index);
+    foreach (model.entries[e]) begin
+      if (model.entries[e].valid && model.entries[e].state_ptr == states[index].state_ptr) return e;
+    end
+    return -1;
+  endfunction
+
+  // R5: each way of failing a load, with tasks waiting, then a miss in the same set
   task automatic test_load_errors();
-    srl_report::fail("load_errors not written yet");
+    int kinds[5] = '{KIND_PROGRAM_SLVERR, KIND_COPY_SLVERR, KIND_SOURCE_MISALIGNED, KIND_DEST_MISALIGNED, KIND_OUT_OF_RANGE};
+    int ids[$];
+    int bad;
+    int good;
+    int entry;
+    int id;
+    int holders[3];
+    longint start;
+    bit [31:0] region;
+
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 30;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (kinds[k]) begin
+        int set = 2 + k + 8 * pass;
+        auto_free = 0;
+        ids.delete();
+        bad = create_state(set, srl_random::range(1, 4), kinds[k]);
+        @(negedge clk);
+        for (int i = 0; i < 3; i++) ids.push_back(send_task(bad));
+        wait_issued();
+        foreach (ids[i]) if (!model.tasks[ids[i]].error) srl_report::fail($sformatf("a task of a failing load (kind %0d) issued without error", kinds[k]));
+        entry = model.tasks[ids[0]].entry;
+        wait_cycles(16);
+        check_entry(entry, $sformatf("failed load of kind %0d with three tasks", kinds[k]));
+        check_status_granules("failed entry held by three tasks");
+
+        free_task(ids[0]);
+        free_task(ids[1]);
+        wait_cycles(16);
+        check_entry(entry, "failed entry with one task left");
+        free_task(ids[2]);
+        wait_cycles(16);
+        check_entry(entry, "failed entry released");
+        check_status_granules("failed entry released");
+
+        // the next miss in the set, with the first pass's failing tasks still held
+        good = create_state(set, srl_random::range(1, 8), KIND_NORMAL);
+        id = send_task(good);
+        if (pass == 1) void'(send_task(bad));
+        wait_issued();
+        check_task_data_all(id);
+        check_status_granules("miss after a failed load");
+        free_all_issued();
+        auto_free = 1;
+        wait_quiet();
+      end
+    end
+    audit("after failed loads");
+
+    // case 2: a failing load whose first copy is slow, and its run loaded again
+    pulse_core_reset();
+    wait_cycles(8);
+    auto_free = 0;
+    bad = create_state(30, 4, KIND_COPY_SLVERR);
+    region = states[bad].region;
+    memory.add_delay(region, region + 32'(DATA_LIMIT - 1), 500);
+    ids.delete();
+    @(negedge clk);
+    start = cycle;
+    ids.push_back(send_task(bad));
+    ids.push_back(send_task(bad));
+    for (int i = 0; i < 3; i++) begin
+      holders[i] = create_state(30, 1, KIND_NORMAL);
+      void'(send_task(holders[i]));
+    end
+    wait_issued(4000);
+    if (model.tasks[ids[0]].issued_cycle - start < 500) srl_report::fail("a failing load ended before its slow reads returned");
+    entry = model.tasks[ids[0]].entry;
+    free_task(ids[0]);
+    free_task(ids[1]);
+    wait_cycles(20);
+    good = create_state(30, 4, KIND_NORMAL);
+    id = send_task(good);
+    wait_issued();
+    if (model.tasks[id].entry != entry) srl_report::fail("the new state did not take the failed entry's way");
+    if (model.tasks[id].base != 0) srl_report::fail($sformatf("the new state got base %0d, the failed run starts at 0", model.tasks[id].base));
+    wait_cycles(600);
+    check_task_data_all(id);
+    memory.clear_ranges();
+    free_all_running();
+    auto_free = 1;
+    wait_quiet();
+    audit("after a failed load with slow reads");
   endtask
+
+  // sixteen commands of eight beats, each across a 4 KB page: 32 bursts
+  function automatic int create_split_state(int set);
+    int index = create_state(set, 16, KIND_NORMAL);
+    bit [31:0] program_base = {states[index].program_ptr, 8'h00};
+    for (int i = 0; i < 16; i++) begin
+      memory.write(program_base + 32'(16 * i), command_word(source_offset(index, 4096 * (i + 1) - 64), 32 * i, 8, 0));
+    end
+    return index;
+  endfunction
+
   task automatic test_load_pressure();
-    srl_report::fail("load_pressure not written yet");
+    int pool[$];
+    int ids[$];
+    int owner;
+    int index;
+    bit [31:0] data;
+    bit [31:0] program_base;
+    bit [127:0] command;
+    bit error;
+    int fill_max = 0;
+    bit busy_seen = 0;
+
+    // R3: twelve misses to new states against slow memory
+    u_memory.latency_min = 300;
+    u_memory.latency_max = 400;
+    for (int i = 0; i < 12; i++) pool.push_back(create_state(i, srl_random::range(1, 2), KIND_NORMAL));
+    @(negedge clk);
+    foreach (pool[i]) void'(send_task(pool[i]));
+    for (int i = 0; i < 4; i++) void'(send_task(pool[i]));
+    for (int i = 0; i < 8; i++) begin
+      apb_read(REG_STATUS, data, error);
+      if (int'(data[24:20]) > fill_max) fill_max = int'(data[24:20]);
+      busy_seen |= data[16];
+    end
+    wait_issued(20000);
+    foreach (pool[i]) if (fetches_of(pool[i]) != 1) srl_report::fail($sformatf("state %0d loaded %0d times", i, fetches_of(pool[i])));
+    if (fill_max != 8) srl_report::fail($sformatf("STATUS showed at most %0d waiting tasks, expected a full wait buffer", fill_max));
+    if (!busy_seen) srl_report::fail("STATUS never showed the DMA busy");
+    wait_quiet();
+    audit("after misses beyond the wait buffer");
+
+    // case 3: one program, several state pointers
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 60;
+    auto_free = 0;
+    owner = create_state(3, 4, KIND_NORMAL);
+    pool.delete();
+    pool.push_back(owner);
+    pool.push_back(create_state_sharing(3, owner, 1));
+    pool.push_back(create_state_sharing(3, owner, 2));
+    pool.push_back(create_state_sharing(17, owner, 3));
+    ids.delete();
+    @(negedge clk);
+    foreach (pool[i]) ids.push_back(send_task(pool[i]));
+    wait_issued();
+    foreach (ids[i]) check_task_data_all(ids[i]);
+    free_all_running();
+    auto_free = 1;
+    wait_quiet();
+
+    // case 4: overlapping copies whose first copy is slow
+    for (int i = 0; i < 4; i++) begin
+      auto_free = 0;
+      index = create_state(20 + i, 4, KIND_OVERLAP);
+      program_base = {states[index].program_ptr, 8'h00};
+      command = memory.read(program_base);
+      data = {states[index].state_ptr, 8'h00} + command[31:0];
+      memory.add_delay(data, data + 32'(16 * (int'(command[55:48]) + 1) - 1), 150);
+      ids.delete();
+      ids.push_back(send_task(index));
+      wait_issued();
+      check_task_data_all(ids[0]);
+      free_all_running();
+      auto_free = 1;
+      wait_quiet();
+      memory.clear_ranges();
+    end
+
+    // 32 bursts outstanding from one load
+    u_memory.latency_min = 200;
+    u_memory.latency_max = 220;
+    u_memory.outstanding_max = 0;
+    auto_free = 0;
+    index = create_split_state(26);
+    ids.delete();
+    ids.push_back(send_task(index));
+    wait_issued();
+    srl_report::info($sformatf("at most %0d bursts outstanding", u_memory.outstanding_max));
+    if (u_memory.outstanding_max < 32) srl_report::fail($sformatf("only %0d bursts outstanding for 32 disjoint bursts", u_memory.outstanding_max));
+    check_task_data_all(ids[0]);
+    free_all_running();
+    auto_free = 1;
+    wait_quiet();
+
+    // interleaved beats, address and data back-pressure, long programs
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 40;
+    u_memory.interleave = 1;
+    u_memory.arready_percent = 40;
+    u_memory.rvalid_percent = 60;
+    pool.delete();
+    for (int i = 0; i < 10; i++) pool.push_back(create_state(srl_random::range(0, 31), srl_random::range(4, 16), KIND_LONG));
+    for (int i = 0; i < 4; i++) pool.push_back(create_state(srl_random::range(0, 31), srl_random::range(1, 8), KIND_OVERLAP));
+    traffic_pool = pool;
+    traffic_task_percent = 40;
+    traffic_read_percent = 30;
+    free_delay_min = 10;
+    free_delay_max = 100;
+    traffic_on = 1;
+    wait_cycles(6000);
+    traffic_on = 0;
+    wait_quiet();
+    u_memory.interleave = 0;
+    u_memory.arready_percent = 100;
+    u_memory.rvalid_percent = 100;
+    audit("after load pressure");
   endtask
   task automatic test_reset_core();
     srl_report::fail("reset_core not written yet");

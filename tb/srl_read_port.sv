@@ -82,8 +82,9 @@ module srl_read_port (
           if (last_latency > latency_max) latency_max = last_latency;
           responses++;
           if ((rdata & request.mask) != (request.value & request.mask)) begin
-            srl_report::fail($sformatf("read port %0d register %0d returned %016h, expected %016h (mask %016h)",
-                                       port, request.address, rdata, request.value, request.mask));
+            srl_report::fail($sformatf("read port %0d register %0d returned %016h, expected %016h (mask %016h), %0s",
+                                       port, request.address, rdata, request.value, request.mask,
+                                       model.describe_task(request.task_id)));
           end
           if (request.mask != 0) checked++;
           model.read_finished(request.task_id);
