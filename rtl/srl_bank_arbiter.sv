@@ -71,6 +71,7 @@ module srl_bank_arbiter
       grant[b] = candidates & (~candidates + 1'b1);
     end
 
+    // row of the winner
     always_comb begin
       granted_row = '0;
       for (int p = 0; p < READ_PORTS; p++) begin
@@ -114,6 +115,7 @@ module srl_bank_arbiter
 
     assign bank_row[b] = row_register;
 
+    // write data
     srl_clock_gate u_data_gate (
       .clk        (clk),
       .enable     (request[LANE]),
@@ -121,7 +123,7 @@ module srl_bank_arbiter
       .gated_clk  (data_gated_clk)
     );
 
-    // loaded on the request rather than the grant to keep the round robin off the gate enable
+    // loaded on the request rather than the grant, which keeps the round robin off the gate enable
     always_ff @(posedge data_gated_clk) begin
       data_register <= lane_data[BANK_LANE];
     end

@@ -20,6 +20,7 @@ module srl_half_select
     logic [63:0] data_register;
     logic        data_gated_clk;
 
+    // bank select
     always_comb begin
       selected = '0;
       for (int s = 0; s < HALF_BANKS; s++) begin

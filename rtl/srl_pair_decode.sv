@@ -15,52 +15,54 @@ module srl_pair_decode
   localparam int CHUNKS = (SPAN_BITS + 3) / 4;
   localparam int SUM_BITS = 5;
 
-  // a pair is 2 * span + parity and the bank count is even, so the bank is 2 * (span % HALF_BANKS) + parity.
-  // the residue is summed from 4-bit chunks and the bank read from a table, to keep a divider off the input path.
-  typedef logic [CHUNKS-1:0][15:0][2:0] residue_table_t;
-  typedef logic [(1 << (SUM_BITS + 1))-1:0][3:0] bank_table_t;
+  // the bank is 2 * (span % HALF_BANKS) + parity, summed from the residues of 4-bit chunks to keep a divider off the input path
+  localparam int RESIDUE_TABLE_BITS = CHUNKS * 16 * 3;
+  localparam int BANK_TABLE_BITS = (1 << (SUM_BITS + 1)) * 4;
 
-  function automatic residue_table_t residues();
-    residue_table_t table_out;
+  // residue tables
+  function automatic logic [RESIDUE_TABLE_BITS-1:0] residues();
+    logic [RESIDUE_TABLE_BITS-1:0] table_out;
     for (int chunk = 0; chunk < CHUNKS; chunk++) begin
       for (int value = 0; value < 16; value++) begin
-        table_out[chunk][value] = 3'((value * ((1 << (4 * chunk)) % HALF_BANKS)) % HALF_BANKS);
+        table_out[(chunk * 16 + value) * 3 +: 3] = 3'((value * ((1 << (4 * chunk)) % HALF_BANKS)) % HALF_BANKS);
       end
     end
     return table_out;
   endfunction
 
-  function automatic bank_table_t banks();
-    bank_table_t table_out;
+  function automatic logic [BANK_TABLE_BITS-1:0] banks();
+    logic [BANK_TABLE_BITS-1:0] table_out;
     for (int sum = 0; sum < (1 << SUM_BITS); sum++) begin
       for (int parity = 0; parity < 2; parity++) begin
-        int bank = 2 * (sum % HALF_BANKS) + parity;
+        int bank;
+        bank = 2 * (sum % HALF_BANKS) + parity;
         if (bank >= HALF_BANKS) begin
-          table_out[2 * sum + parity] = {1'b1, 3'(bank - HALF_BANKS)};
+          table_out[(2 * sum + parity) * 4 +: 4] = {1'b1, 3'(bank - HALF_BANKS)};
         end else begin
-          table_out[2 * sum + parity] = {1'b0, 3'(bank)};
+          table_out[(2 * sum + parity) * 4 +: 4] = {1'b0, 3'(bank)};
         end
       end
     end
     return table_out;
   endfunction
 
-  localparam residue_table_t RESIDUE_TABLE = residues();
-  localparam bank_table_t BANK_TABLE = banks();
+  localparam logic [RESIDUE_TABLE_BITS-1:0] RESIDUE_TABLE = residues();
+  localparam logic [BANK_TABLE_BITS-1:0] BANK_TABLE = banks();
 
   logic [CHUNKS*4-1:0]    span_chunks;
   logic [SUM_BITS-1:0]    residue_sum;
 
   assign span_chunks = (CHUNKS * 4)'(pair[PAIR_BITS-1:1]);
 
+  // bank from the residue sum
   always_comb begin
     residue_sum = '0;
     for (int j = 0; j < CHUNKS; j++) begin
-      residue_sum = residue_sum + SUM_BITS'(RESIDUE_TABLE[j][span_chunks[j*4 +: 4]]);
+      residue_sum = residue_sum + SUM_BITS'(RESIDUE_TABLE[(j * 16 + int'(span_chunks[j*4 +: 4])) * 3 +: 3]);
     end
   end
 
-  assign {half, slot} = BANK_TABLE[{residue_sum, pair[0]}];
+  assign {half, slot} = BANK_TABLE[{residue_sum, pair[0]} * 4 +: 4];
 
   assign out_of_range = {1'b0, pair} >= (PAIR_BITS + 1)'(PAIRS);
 

@@ -29,12 +29,13 @@ module srl_request_queue #(
   logic                          enqueue;
   logic                          head_gated_clk;
 
-  // the head register is the port input register whenever the queue behind it is empty
+  // the head register is the port input register while nothing waits behind it
   assign backing_empty = count == '0;
   assign head_free = ~head_valid | head_take;
   assign refill = head_free & ~backing_empty;
   assign enqueue = push & ~(head_free & backing_empty);
 
+  // head register
   srl_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (head_free),
@@ -51,7 +52,7 @@ module srl_request_queue #(
   end
 
   // entries behind the head
-  // the entry at the write pointer is free whenever a push is accepted, so it takes every push and its gate does not wait for the grant
+  // every push is written at the write pointer, which is free whenever a push is taken, so the gate does not wait for the grant
   for (genvar i = 0; i < BACKING; i++) begin : gen_entry
     logic             entry_gated_clk;
     logic [WIDTH-1:0] entry_data;
@@ -70,6 +71,7 @@ module srl_request_queue #(
     assign storage[i] = entry_data;
   end
 
+  // fill level
   always_comb begin
     count_next = count;
     if (enqueue & ~refill) begin
@@ -79,7 +81,7 @@ module srl_request_queue #(
     end
   end
 
-  // occupancy as if nothing left this cycle, so the grant only picks between two ready values
+  // the grant arrives late, so it only chooses between the two ready values
   assign occupancy_kept = COUNT_BITS'(head_valid) + count + COUNT_BITS'(push);
 
   always_ff @(posedge clk) begin

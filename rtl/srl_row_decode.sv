@@ -26,6 +26,7 @@ module srl_row_decode
   localparam int MULTIPLIER = ((1 << SHIFT) + HALF_BANKS - 1) / HALF_BANKS;
   localparam int PRODUCT_BITS = SPAN_BITS + SHIFT + 1;
 
+  // row by reciprocal
   assign row = ROW_BITS'((PRODUCT_BITS'(span) * PRODUCT_BITS'(MULTIPLIER)) >> SHIFT);
 
 endmodule

@@ -226,6 +226,7 @@ module srl_store
     .response_data (response_data)
   );
 
+  // responses
   assign rp0_rvalid = response_valid[0] & ~rst;
   assign rp1_rvalid = response_valid[1] & ~rst;
   assign rp2_rvalid = response_valid[2] & ~rst;

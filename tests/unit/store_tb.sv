@@ -351,6 +351,23 @@ module store_tb #(
     drain(20000);
     $display("fill: %0d pairs written", PAIRS);
 
+    // wr_idle stays low until the edge that writes the beat has passed
+    begin
+      logic [2:0] idle_trace;
+      write_beat(6, {pattern(7), pattern(6)});
+      while (!(wr_valid && wr_ready)) begin
+        @(posedge clk);
+      end
+      for (int i = 0; i < 3; i++) begin
+        @(posedge clk);
+        idle_trace[i] = wr_idle;
+      end
+      if (idle_trace !== 3'b100) begin
+        fail($sformatf("wr_idle after a lone beat was %b, edges three to one", idle_trace));
+      end
+      drain(100);
+    end
+
     // conflict-free latency, every port to every bank
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
