@@ -102,13 +102,12 @@ module srl_read_crossbar
       .gated_clk  (data_gated_clk)
     );
 
+    // masked rather than branched, since with 16 banks no address is out of range and the branch would never be taken
     always_ff @(posedge data_gated_clk) begin
-      if (select_outside[p]) begin
-        data_register <= '0;
-      end else if (select_half[p]) begin
-        data_register <= east_data[p];
+      if (select_half[p]) begin
+        data_register <= east_data[p] & {64{~select_outside[p]}};
       end else begin
-        data_register <= west_data[p];
+        data_register <= west_data[p] & {64{~select_outside[p]}};
       end
     end
 
