@@ -419,7 +419,7 @@ module store_tb #(
     end
     $display("one bank, four ports: longest bank wait %0d cycles, latency up to %0d, %0d cycles of ready low", max_wait, max_latency, stalled_cycles);
 
-    // write lane against four ports on one bank pair
+    // write lane against four ports on one bank
     max_wait = 0;
     for (int i = 0; i < 40; i++) begin
       write_beat(bank_addr(2, 100 + i, 0) >> 1, {pattern(i + 9000), pattern(i + 8000)});
