@@ -1751,23 +1751,539 @@ module ivrea_srl_tb;
     u_memory.rvalid_percent = 100;
     audit("after load pressure");
   endtask
-  task automatic test_reset_core();
-    srl_report::fail("reset_core not written yet");
+  task automatic read_counters(output bit [31:0] values[9]);
+    bit error;
+    for (int i = 0; i < 9; i++) begin
+      apb_read(12'(REG_HIT_COUNT + 4 * i), values[i], error);
+      if (error) srl_report::fail($sformatf("counter at %03h ended with PSLVERR", REG_HIT_COUNT + 4 * i));
+    end
   endtask
-  task automatic test_reset_apb();
-    srl_report::fail("reset_apb not written yet");
-  endtask
-  task automatic test_reset_both();
-    srl_report::fail("reset_both not written yet");
-  endtask
+
   task automatic test_apb_regs();
-    srl_report::fail("apb_regs not written yet");
+    bit [31:0] data;
+    bit [31:0] old_values[9];
+    bit [31:0] new_values[9];
+    bit error;
+    bit [31:0] selects[5] = '{32'h5A, 32'h7F, 32'hFFFF_FFFF, 32'h80, 32'h13};
+    bit [11:0] unmapped[10] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
+    bit [31:0] config_value;
+    int pool[$];
+    int ids[$];
+    int index;
+    int slow;
+    int entry;
+    int low;
+    int high;
+    bit [31:0] info;
+
+    // fixed values and read-only registers
+    apb_read(REG_CONFIG, config_value, error);
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_CONTROL, 0, "CONTROL");
+    apb_expect(REG_STATUS, 32'(256 - model.capacity_granules()), "STATUS after reset");
+    apb_write(REG_ID, 32'h0, error);
+    apb_write(REG_CONFIG, 32'h0, error);
+    apb_write(REG_STATUS, 32'h1FF, error);
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_expect(REG_CONFIG, config_value, "CONFIG after a write");
+    apb_expect(REG_STATUS, 32'(256 - model.capacity_granules()), "STATUS after a write");
+    foreach (selects[i]) begin
+      apb_write_ok(REG_ENTRY_SELECT, selects[i]);
+      apb_expect(REG_ENTRY_SELECT, selects[i] & 32'h7F, "ENTRY_SELECT");
+    end
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, error);
+      if (!error || data != 0) srl_report::fail($sformatf("unmapped offset %03h read %08h with PSLVERR %0d", unmapped[i], data, error));
+      apb_write(unmapped[i], 32'hFFFF_FFFF, error);
+      if (!error) srl_report::fail($sformatf("write to unmapped offset %03h ended without PSLVERR", unmapped[i]));
+    end
+
+    // every counter moves: hits, misses, frees, a stray free, a failed load
+    for (int i = 0; i < 6; i++) pool.push_back(create_state(i, srl_random::range(1, 4), KIND_NORMAL));
+    pool.push_back(create_state(6, 2, KIND_COPY_SLVERR));
+    foreach (pool[i]) repeat (3) void'(send_task(pool[i]));
+    wait_quiet();
+    explicit_frees.push_back('{id: -1, entry: 127});
+    explicit_frees.push_back('{id: -1, entry: 126});
+    wait_quiet();
+    audit("after counted traffic");
+
+    // ENTRY_INFO and STATUS while a load waits on slow memory
+    auto_free = 0;
+    slow = create_state(8, 3, KIND_SINGLE);
+    memory.add_delay(states[slow].region, states[slow].region + 32'(DATA_LIMIT - 1), 400);
+    low = model.lowest_free_start(3);
+    @(negedge clk);
+    for (int i = 0; i < 3; i++) ids.push_back(send_task(slow));
+    wait_cycles(80);
+    apb_read(REG_STATUS, data, error);
+    if (!data[16] || data[24:20] != 3) srl_report::fail($sformatf("STATUS %08h with three tasks waiting for a load", data));
+    if (int'(data[8:0]) != model.granules_in_use() + 3) srl_report::fail($sformatf("STATUS %08h during a load of 3 granules", data));
+    for (int way = 0; way < 4; way++) begin
+      read_entry_info(32 + way, info);
+      if (info[9:8] == 2'(STATE_LOADING)) begin
+        entry = 32 + way;
+        if (info[7:0] != 3 || !info[10] || info[27:24] != 2 || int'(info[23:16]) != low || info[15:11] != 0 || info[31:28] != 0) begin
+          srl_report::fail($sformatf("ENTRY_INFO %08h of a loading entry, expected count 3, current, base %0d, 3 granules", info, low));
+        end
+      end
+    end
+    wait_issued(4000);
+    memory.clear_ranges();
+
+    // invalidate with one state held and one idle
+    index = create_state(9, 2, KIND_NORMAL);
+    void'(send_task(index));
+    wait_issued();
+    free_task(ids[0]);
+    wait_quiet();
+    apb_write_ok(REG_CONTROL, 0);
+    check_entry(entry, "after a CONTROL write of 0");
+    check_status_granules("after a CONTROL write of 0");
+    invalidate_all();
+    check_entry(entry, "held entry after invalidate");
+    check_status_granules("after invalidate");
+    free_all_issued();
+    auto_free = 1;
+    wait_quiet();
+    check_entry(entry, "invalidated entry released");
+    audit("after invalidate");
+
+    // each counter clears alone
+    read_counters(old_values);
+    for (int i = 0; i < 9; i++) begin
+      apb_write_ok(12'(REG_HIT_COUNT + 4 * i), srl_random::range(0, 1) ? 32'h0 : 32'(srl_random::next()));
+      read_counters(new_values);
+      for (int j = 0; j < 9; j++) begin
+        bit [31:0] expected = j <= i ? 0 : old_values[j];
+        if (new_values[j] != expected) srl_report::fail($sformatf("after clearing counter %0d, counter %0d reads %0d, expected %0d", i, j, new_values[j], expected));
+      end
+    end
+    model.clear_counters();
+
+    // a read and a clear taken while ISSUE_COUNT counts every cycle
+    index = create_state(10, 1, KIND_SINGLE);
+    void'(send_task(index));
+    wait_quiet();
+    ready_forced = 1;
+    ready_forced_value = 1;
+    free_delay_min = 3;
+    free_delay_max = 3;
+    @(negedge clk);
+    for (int i = 0; i < 600; i++) void'(send_task(index));
+    wait_cycles(60);
+    low = model.issues;
+    apb_read(REG_ISSUE_COUNT, data, error);
+    high = model.issues;
+    if (int'(data) < low || int'(data) > high) srl_report::fail($sformatf("ISSUE_COUNT read %0d while the count went from %0d to %0d", data, low, high));
+    low = model.issues;
+    apb_write_ok(REG_ISSUE_COUNT, 32'h1);
+    high = model.issues;
+    wait_quiet();
+    apb_read(REG_ISSUE_COUNT, data, error);
+    if (int'(data) > model.issues - low || int'(data) < model.issues - high) begin
+      srl_report::fail($sformatf("ISSUE_COUNT %0d after a clear taken while %0d to %0d of %0d issues were done", data, low, high, model.issues));
+    end
+    ready_forced = 0;
+    free_delay_min = 4;
+    free_delay_max = 40;
+
+    // STALL_COUNT counts held cycles only
+    clear_counters();
+    apb_read(REG_STALL_COUNT, data, error);
+    if (data != 0) srl_report::fail($sformatf("STALL_COUNT %0d after a clear", data));
+    ready_forced = 1;
+    ready_forced_value = 0;
+    @(negedge clk);
+    for (int i = 0; i < 8; i++) void'(send_task(index));
+    wait_cycles(200);
+    apb_read(REG_STALL_COUNT, data, error);
+    if (data < 150 || data > 260) srl_report::fail($sformatf("STALL_COUNT %0d after about 200 held cycles", data));
+    ready_forced = 0;
+    wait_quiet();
+    apb_read(REG_STALL_COUNT, old_values[0], error);
+    wait_cycles(100);
+    apb_read(REG_STALL_COUNT, new_values[0], error);
+    if (new_values[0] != old_values[0]) srl_report::fail("STALL_COUNT rose while idle");
+    audit("after counter clears");
   endtask
+
   task automatic test_conflicts();
-    srl_report::fail("conflicts not written yet");
+    int index;
+    int other;
+    int id;
+    int other_id;
+    int base;
+    int row;
+    int latency_max = 0;
+    int entry;
+
+    auto_free = 0;
+    index = create_state(3, 16, KIND_SINGLE);
+    id = send_task(index);
+    wait_issued();
+    base = model.tasks[id].base;
+
+    // every port on one bank, then on one pair, in one cycle
+    for (int bank = 0; bank < num_banks; bank++) begin
+      row = base / (2 * num_banks) + srl_random::range(0, 15);
+      @(negedge clk);
+      for (int port = 0; port < 4; port++) push_read(port, bank_register(bank, row) + srl_random::range(0, 1), id);
+      wait_reads();
+      for (int port = 0; port < 4; port++) begin
+        if (read_last_latency(port) > 9 || read_last_latency(port) < 5) begin
+          srl_report::fail($sformatf("port %0d took %0d cycles with four ports on bank %0d", port, read_last_latency(port), bank));
+        end
+        if (read_last_latency(port) > latency_max) latency_max = read_last_latency(port);
+      end
+      @(negedge clk);
+      for (int port = 0; port < 4; port++) push_read(port, bank_register(bank, row) + 1, id);
+      wait_reads();
+    end
+    srl_report::info($sformatf("four ports on one bank: at most %0d cycles", latency_max));
+
+    // streams from every port into one bank
+    for (int bank = 0; bank < num_banks; bank += 5) begin
+      @(negedge clk);
+      for (int i = 0; i < 48; i++) begin
+        for (int port = 0; port < 4; port++) push_read(port, bank_register(bank, base / (2 * num_banks) + i % 16), id);
+      end
+      wait_reads(20000);
+    end
+
+    // the write lane against reads of every bank
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 2;
+    u_memory.reorder = 0;
+    other = create_state(4, 16, KIND_LONG);
+    other_id = send_task(other);
+    while (!model.task_issued_already(other_id)) begin
+      @(negedge clk);
+      for (int port = 0; port < 4; port++) begin
+        if (read_backlog(port) < 4) push_read(port, base + srl_random::range(0, 511), id);
+      end
+    end
+    wait_reads();
+    check_task_data_all(other_id);
+    u_memory.reorder = 1;
+    u_memory.latency_max = 10;
+
+    // stray frees on a free entry and on an idle ready entry
+    free_all_issued();
+    wait_quiet();
+    entry = entry_of_state(index);
+    for (int i = 0; i < 6; i++) begin
+      explicit_frees.push_back('{id: -1, entry: 127});
+      explicit_frees.push_back('{id: -1, entry: entry});
+    end
+    wait_quiet();
+    check_entry(127, "stray frees on a free entry");
+    check_entry(entry, "stray frees on an idle entry");
+
+    // registers beyond a smaller store
+    if (num_banks < 16) begin
+      @(negedge clk);
+      for (int port = 0; port < 4; port++) push_read(port, num_banks * 512 + srl_random::range(0, 8191 - num_banks * 512), -1);
+      wait_reads();
+    end else begin
+      srl_report::info("every register is in range with 16 banks, so no out-of-range read is made");
+    end
+    auto_free = 1;
+    wait_quiet();
+    audit("after conflicts");
   endtask
+  // a pool of states for background traffic, a few of them failing
+  function automatic void make_traffic_pool(int count);
+    traffic_pool.delete();
+    for (int i = 0; i < count; i++) begin
+      int kind = srl_random::chance(85) ? KIND_NORMAL : KIND_COPY_SLVERR + srl_random::range(0, 1);
+      traffic_pool.push_back(create_state(srl_random::range(0, 31), srl_random::range(1, 8), kind));
+    end
+  endfunction
+
+  function automatic void randomize_traffic();
+    u_memory.latency_min = srl_random::range(1, 10);
+    u_memory.latency_max = u_memory.latency_min + srl_random::range(0, 80);
+    u_memory.reorder = srl_random::chance(70);
+    u_memory.interleave = srl_random::chance(40);
+    u_memory.arready_percent = srl_random::range(40, 100);
+    u_memory.rvalid_percent = srl_random::range(40, 100);
+    ready_percent = srl_random::range(50, 100);
+    traffic_task_percent = srl_random::range(20, 80);
+    traffic_read_percent = srl_random::range(0, 60);
+    task_valid_percent = srl_random::range(50, 100);
+    free_delay_min = srl_random::range(1, 20);
+    free_delay_max = free_delay_min + srl_random::range(0, 300);
+  endfunction
+
+  // the model keeps no store contents across a core reset: loads cut short may have changed them
+  function automatic void forget_store();
+    foreach (model.store_known[r]) model.store_known[r] = 0;
+  endfunction
+
+  // a task, a read on every port and an APB read in the first cycle after a core reset
+  task automatic access_after_core_reset(int index);
+    int id;
+    bit [31:0] data;
+    bit error;
+    longint start = cycle;
+    int responses = u_read0.responses + u_read1.responses + u_read2.responses + u_read3.responses;
+
+    id = send_task(index);
+    for (int port = 0; port < 4; port++) push_read(port, srl_random::range(0, 8191), -1);
+    apb_read(REG_ID, data, error);
+    if (!error && data != ID_VALUE) srl_report::fail($sformatf("ID read %08h with OKAY just after a core reset", data));
+    if (error) apb_expect(REG_ID, ID_VALUE, "second read after a core reset");
+    wait_reads();
+    if (u_read0.responses + u_read1.responses + u_read2.responses + u_read3.responses != responses + 4) begin
+      srl_report::fail("reads sent in the first cycle after a core reset were not all answered");
+    end
+    while (model.task_active(id) && !model.task_issued_already(id)) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        srl_report::fail("the task sent in the first cycle after a core reset did not issue");
+        break;
+      end
+    end
+  endtask
+
+  // R8: a core reset at every cycle of an APB read and of an APB write
+  task automatic sweep_core_reset_over_apb();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bit [31:0] select;
+    bit [31:0] unused;
+
+    for (int offset = 0; offset < 56; offset++) begin
+      fork
+        begin
+          u_apb.access(0, REG_ID, 0, data, error, aborted);
+          if (aborted) srl_report::fail("APB read aborted without an APB reset");
+          else if (!error && data != ID_VALUE) begin
+            srl_report::fail($sformatf("ID read %08h with OKAY across a core reset %0d cycles in", data, offset));
+          end
+        end
+        begin
+          wait_cycles(offset);
+          pulse_core_reset();
+        end
+      join
+      wait_cycles(4);
+    end
+
+    for (int offset = 0; offset < 56; offset += 2) begin
+      apb_write_ok(REG_ENTRY_SELECT, 32'h11);
+      fork
+        begin
+          u_apb.access(1, REG_ENTRY_SELECT, 32'h55, unused, error, aborted);
+        end
+        begin
+          wait_cycles(offset);
+          pulse_core_reset();
+        end
+      join
+      wait_cycles(24);
+      apb_read(REG_ENTRY_SELECT, select, error);
+      if (error) apb_read(REG_ENTRY_SELECT, select, error);
+      if (select != 0 && select != 32'h55) srl_report::fail($sformatf("ENTRY_SELECT %02h after a write across a core reset", select));
+      if (select == 32'h55 && error) srl_report::fail("a write that ended with PSLVERR took effect after a core reset");
+    end
+    forget_store();
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] data;
+    bit error;
+    int fresh;
+
+    make_traffic_pool(20);
+    for (int round = 0; round < 4; round++) begin
+      randomize_traffic();
+      traffic_on = 1;
+      wait_cycles(srl_random::range(300, 1500));
+      pulse_core_reset();
+      forget_store();
+      fresh = traffic_pool[srl_random::range(0, traffic_pool.size() - 1)];
+      access_after_core_reset(fresh);
+      wait_cycles(300);
+      traffic_on = 0;
+      wait_quiet();
+      audit($sformatf("after core reset %0d in traffic", round));
+    end
+
+    // every access ends with PSLVERR while the core is held in reset
+    traffic_on = 1;
+    wait_cycles(200);
+    fork
+      pulse_core_reset(400);
+      begin
+        wait_cycles(40);
+        for (int i = 0; i < 4; i++) begin
+          apb_read(REG_ID, data, error);
+          if (!error) srl_report::fail("an APB access during a long core reset ended without PSLVERR");
+        end
+      end
+    join
+    forget_store();
+    access_after_core_reset(traffic_pool[0]);
+    traffic_on = 0;
+    wait_quiet();
+
+    sweep_core_reset_over_apb();
+    audit("after core resets across APB accesses");
+  endtask
+
+  task automatic test_reset_apb();
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit error;
+    bit aborted;
+    int normal_wait;
+    int ready_seen;
+
+    apb_read(REG_ID, data, error);
+    normal_wait = u_apb.last_wait;
+    make_traffic_pool(16);
+    randomize_traffic();
+    traffic_on = 1;
+
+    // an APB reset at each cycle of a read and of a write, the core busy throughout
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        bit [31:0] previous;
+        apb_read(REG_ENTRY_SELECT, previous, error);
+        fork
+          begin
+            if (pass == 0) u_apb.access(0, REG_ID, 0, data, error, aborted);
+            else u_apb.access(1, REG_ENTRY_SELECT, 32'(offset + 32), unused, error, aborted);
+            if (!aborted && pass == 0 && (error || data != ID_VALUE)) begin
+              srl_report::fail($sformatf("ID read %08h, PSLVERR %0d, across an APB reset", data, error));
+            end
+          end
+          begin
+            repeat (offset) @(posedge pclk);
+            pulse_apb_reset();
+          end
+        join
+        apb_read(REG_ID, data, error);
+        if (error || data != ID_VALUE) srl_report::fail($sformatf("ID read %08h, PSLVERR %0d, first after an APB reset", data, error));
+        if (u_apb.last_wait > normal_wait + 1) begin
+          srl_report::fail($sformatf("first access after an APB reset waited %0d cycles, normally %0d", u_apb.last_wait, normal_wait));
+        end
+        if (pass == 1) begin
+          apb_read(REG_ENTRY_SELECT, data, error);
+          if (data != previous && data != 32'(offset + 32)) srl_report::fail($sformatf("ENTRY_SELECT %0d after a write cut by an APB reset", data));
+        end
+      end
+    end
+
+    // an access driven through the APB reset is never taken
+    fork
+      pulse_apb_reset(8);
+      begin
+        repeat (3) @(posedge pclk);
+        u_apb.hold_access_in_reset(REG_ID, 4, ready_seen);
+      end
+    join
+    if (ready_seen != 0) srl_report::fail("an access was taken during the APB reset");
+    apb_expect(REG_ID, ID_VALUE, "first read after an APB reset with an access held");
+
+    traffic_on = 0;
+    wait_quiet();
+    audit("after APB resets");
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+
+    make_traffic_pool(20);
+    for (int round = 0; round < 6; round++) begin
+      randomize_traffic();
+      traffic_on = 1;
+      wait_cycles(srl_random::range(200, 1200));
+      fork
+        begin
+          if (round % 3 == 1) repeat (2) @(posedge pclk);
+          pulse_core_reset();
+        end
+        begin
+          if (round % 3 == 2) wait_cycles(5);
+          pulse_apb_reset();
+        end
+      join
+      forget_store();
+      access_after_core_reset(traffic_pool[srl_random::range(0, traffic_pool.size() - 1)]);
+      traffic_on = 0;
+      wait_quiet();
+      audit($sformatf("after both resets, round %0d", round));
+    end
+
+    // both resets at each pclk cycle of an APB read
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        begin
+          u_apb.access(0, REG_CONFIG, 0, data, error, aborted);
+          if (!aborted && !error && data[4:0] != 5'(num_banks)) srl_report::fail($sformatf("CONFIG read %08h across both resets", data));
+        end
+        begin
+          repeat (offset) @(posedge pclk);
+          fork
+            pulse_core_reset();
+            pulse_apb_reset();
+          join
+        end
+      join
+      apb_read(REG_ID, data, error);
+      if (error) apb_read(REG_ID, data, error);
+      if (error || data != ID_VALUE) srl_report::fail("ID read failed after both resets");
+    end
+    forget_store();
+    audit("after both resets across APB reads");
+  endtask
+
+  // random traffic against the model, with APB reads and invalidates on the side
   task automatic test_random();
-    srl_report::fail("random not written yet");
+    bit [31:0] data;
+    bit [31:0] previous_issues;
+    bit error;
+    int pool[$];
+    int owner;
+
+    for (int i = 0; i < 36; i++) begin
+      int kind;
+      int roll = srl_random::range(0, 99);
+      if (roll < 50) kind = KIND_NORMAL;
+      else if (roll < 65) kind = KIND_LONG;
+      else if (roll < 75) kind = KIND_OVERLAP;
+      else if (roll < 85) kind = KIND_SINGLE;
+      else kind = KIND_SOURCE_MISALIGNED + srl_random::range(0, 4);
+      pool.push_back(create_state(srl_random::range(0, 31), srl_random::range(1, 16), kind));
+    end
+    owner = create_state(srl_random::range(0, 31), srl_random::range(1, 6), KIND_NORMAL);
+    pool.push_back(owner);
+    for (int i = 0; i < 3; i++) pool.push_back(create_state_sharing(srl_random::range(0, 31), owner, i + 1));
+    traffic_pool = pool;
+
+    for (int phase = 0; phase < 5; phase++) begin
+      randomize_traffic();
+      traffic_on = 1;
+      previous_issues = 0;
+      repeat (srl_random::range(8, 14)) begin
+        wait_cycles(srl_random::range(50, 300));
+        apb_read(REG_STATUS, data, error);
+        if (error || data[24:20] > 8 || data[8:0] > 256) srl_report::fail($sformatf("STATUS %08h in traffic", data));
+        apb_read(REG_ISSUE_COUNT, data, error);
+        if (data < previous_issues) srl_report::fail("ISSUE_COUNT went down without a clear");
+        previous_issues = data;
+        if (phase % 2 == 1 && srl_random::chance(15)) invalidate_all();
+      end
+      traffic_on = 0;
+      wait_quiet();
+      audit($sformatf("after random phase %0d", phase));
+    end
   endtask
 
   initial begin

@@ -20,6 +20,7 @@ module srl_apb_master (
   longint cycle;
   int accesses;
   int wait_cycles_max;
+  int last_wait;
 
   initial begin
     psel = 0;
@@ -78,6 +79,7 @@ module srl_apb_master (
     psel <= 0;
     penable <= 0;
     accesses++;
+    last_wait = waited;
     if (waited > wait_cycles_max) wait_cycles_max = waited;
   endtask
 
