@@ -29,14 +29,13 @@ module srl_apb (
   apb_state_t state;
   logic ack_seen;
   logic core_reset_seen;
-  logic [1:0] hold_off;
   logic start;
   logic may_request;
   logic respond_ok;
   logic respond_reset;
 
-  // the synchronisers have no reset, which lets the slave see after presetn an
-  // acknowledge that the core still holds high and wait for it to fall
+  // the synchronisers have no reset, so that a slave reset never hides an
+  // acknowledge that the core still holds high
   srl_sync #(
     .WIDTH(1)
   ) u_ack_sync (
@@ -56,7 +55,10 @@ module srl_apb (
   );
 
   assign start = state == APB_IDLE && apb_psel;
-  assign may_request = ~ack_seen & (hold_off == 2'd0);
+  // an access dropped for a core reset may still be acknowledged by a core
+  // that has just left reset. that stale acknowledge reaches ack_seen no later
+  // than the idle cycle after the response, so checking ack_seen here is enough
+  assign may_request = ~ack_seen;
   assign respond_ok = state == APB_REQUEST && ack_seen;
   assign respond_reset = core_reset_seen && !respond_ok && (start || state == APB_PENDING || state == APB_REQUEST);
 
@@ -112,19 +114,6 @@ module srl_apb (
         apb_pready <= 1'b1;
         state <= APB_RESPOND;
       end
-    end
-  end
-
-  // an access dropped for a core reset may still be acknowledged late by a core
-  // that left reset meanwhile. the next request waits three cycles for such a
-  // stale acknowledge to pass the synchroniser
-  always_ff @(posedge pclk) begin
-    if (prst) begin
-      hold_off <= '0;
-    end else if (respond_reset && state == APB_REQUEST) begin
-      hold_off <= 2'd3;
-    end else if (hold_off != 2'd0) begin
-      hold_off <= hold_off - 1'b1;
     end
   end
 
