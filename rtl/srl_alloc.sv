@@ -9,17 +9,12 @@ module srl_alloc
   input  logic                                   scan_en,
 
   input  logic                                   alloc_valid,
-  input  logic [ENTRY_BITS-1:0]                  alloc_entry,
   input  logic [GRANULE_BITS-1:0]                alloc_base,
   input  logic [GRANULE_COUNT_BITS-1:0]          alloc_granules_m1,
 
   input  logic                                   release_valid,
   input  logic [GRANULE_BITS-1:0]                release_base,
   input  logic [GRANULE_COUNT_BITS-1:0]          release_granules_m1,
-
-  input  logic [ENTRY_BITS-1:0]                  extent_entry,
-  output logic [GRANULE_BITS-1:0]                extent_base,
-  output logic [GRANULE_COUNT_BITS-1:0]          extent_granules_m1,
 
   output logic                                   run_valid,
   output logic [GRANULE_PAIRS-1:0]               run_found,
@@ -110,35 +105,6 @@ module srl_alloc
     .found  (run_found),
     .start  (run_start)
   );
-
-  // extents
-  logic [GRANULE_BITS-1:0]       entry_base [ENTRIES];
-  logic [GRANULE_COUNT_BITS-1:0] entry_granules_m1 [ENTRIES];
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : gen_extent
-    logic extent_clk;
-
-    srl_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (alloc_valid && alloc_entry == ENTRY_BITS'(e)),
-      .test_enable(scan_en),
-      .gated_clk  (extent_clk)
-    );
-
-    logic [GRANULE_BITS-1:0]       base;
-    logic [GRANULE_COUNT_BITS-1:0] granules_m1;
-
-    always_ff @(posedge extent_clk) begin
-      base <= alloc_base;
-      granules_m1 <= alloc_granules_m1;
-    end
-
-    assign entry_base[e] = base;
-    assign entry_granules_m1[e] = granules_m1;
-  end
-
-  assign extent_base = entry_base[extent_entry];
-  assign extent_granules_m1 = entry_granules_m1[extent_entry];
 
   // last-use stamps
   localparam logic [STAMP_BITS-1:0] AGE_LIMIT = STAMP_BITS'(1 << (STAMP_BITS - 2));

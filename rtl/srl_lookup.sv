@@ -86,14 +86,10 @@ module srl_lookup
   logic [ENTRY_BITS-1:0]         increment_entry;
 
   logic                                  alloc_valid;
-  logic [ENTRY_BITS-1:0]                 alloc_entry;
   logic [GRANULE_BITS-1:0]               alloc_base;
   logic                                  release_valid;
   logic [GRANULE_BITS-1:0]               release_base;
   logic [GRANULE_COUNT_BITS-1:0]         release_granules_m1;
-  logic [ENTRY_BITS-1:0]                 extent_entry;
-  logic [GRANULE_BITS-1:0]               extent_base;
-  logic [GRANULE_COUNT_BITS-1:0]         extent_granules_m1;
   logic                                  run_valid;
   logic [GRANULE_PAIRS-1:0]              run_found;
   logic [GRANULE_PAIRS*GRANULE_BITS-1:0] run_start;
@@ -102,19 +98,38 @@ module srl_lookup
   logic                                  reclaim_valid;
   logic [ENTRY_BITS-1:0]                 reclaim_entry;
 
-  // pipeline control
-  logic l1_valid;
-  logic l2_valid;
-  logic l2_go;
-  logic l1_move;
-  logic head_accept;
+  // tag read port: release and entry reads first, then an L1 reread, then the head
+  logic                  l1_valid;
+  logic                  l1_stale;
+  logic                  l2_valid;
+  logic                  l2_go;
+  logic                  l1_move;
+  logic                  head_accept;
+  logic                  side_read;
+  logic [ENTRY_BITS-1:0] side_entry;
+  logic                  reread;
+  task_t                 head_task;
+  task_t                 l1_task;
+  logic                  read_enable;
+  logic [SET_BITS-1:0]   read_set;
 
-  assign l1_move = l1_valid && (!l2_valid || l2_go);
-  assign head_ready = !rst && (!l1_valid || l1_move);
+  assign reread = !side_read && l1_valid && l1_stale;
+  assign l1_move = l1_valid && !l1_stale && (!l2_valid || l2_go);
+  assign head_ready = !rst && !side_read && !reread && (!l1_valid || l1_move);
   assign head_accept = head_valid && head_ready;
+  assign read_enable = side_read || reread || head_accept;
 
-  // L0: tag read at the head's set
-  task_t     head_task;
+  always_comb begin
+    if (side_read) begin
+      read_set = side_entry[ENTRY_BITS-1 -: SET_BITS];
+    end else if (reread) begin
+      read_set = l1_task.set;
+    end else begin
+      read_set = head_task.set;
+    end
+  end
+
+  // L0: tag read
   tag_fields_t ram_word [WAYS];
   // verilator lint_off UNUSEDSIGNAL
   logic [SPARE_BITS-1:0] ram_spare [WAYS];
@@ -129,8 +144,8 @@ module srl_lookup
   for (genvar w = 0; w < WAYS; w++) begin : gen_tag_ram
     srl_tag_ram u_tag_ram (
       .clk         (clk),
-      .read_enable (head_accept),
-      .read_set    (head_task.set),
+      .read_enable (read_enable),
+      .read_set    (read_set),
       .read_data   ({ram_spare[w], ram_word[w]}),
       .write_enable(tag_write && victim_onehot[w]),
       .write_set   (write_set),
@@ -139,7 +154,6 @@ module srl_lookup
   end
 
   // L1 registers
-  task_t l1_task;
   logic  l1_clk;
 
   srl_clock_gate u_l1_gate (
@@ -153,11 +167,16 @@ module srl_lookup
     l1_task <= head_task;
   end
 
+  // a side read replaces the word that a waiting L1 task was given, so it reads again
   always_ff @(posedge clk) begin
     if (rst) begin
       l1_valid <= 1'b0;
+      l1_stale <= 1'b0;
     end else if (!l1_valid || l1_move) begin
       l1_valid <= head_accept;
+      l1_stale <= 1'b0;
+    end else begin
+      l1_stale <= side_read || (l1_stale && !reread);
     end
   end
 
@@ -258,7 +277,7 @@ module srl_lookup
     if (rst) begin
       l2_valid <= 1'b0;
     end else if (!l2_valid || l2_go) begin
-      l2_valid <= l1_valid;
+      l2_valid <= l1_move;
     end
   end
 
@@ -413,16 +432,22 @@ module srl_lookup
   assign write_word = '{granules_m1: l2_task.granules_m1, base: run_base, tag: l2_task.tag};
 
   assign alloc_valid = miss_go;
-  assign alloc_entry = victim_entry;
   assign alloc_base = run_base;
 
-  // release engine: failed and stale entries at count zero, then reclaim
+  // release engine: failed and stale entries at count zero first, then a
+  // reclaim; each release reads its extent from the tag RAM
+  typedef enum logic [1:0] {
+    RELEASE_IDLE,
+    RELEASE_READ,
+    RELEASE_CHECK
+  } release_phase_t;
+
   logic [ENTRIES-1:0]    release_needed;
+  logic [ENTRY_BITS-1:0] release_first;
   logic                  reclaim_wanted_q;
-  logic                  release_pending;
+  release_phase_t        release_phase;
   logic                  release_reclaim;
   logic [ENTRY_BITS-1:0] release_entry;
-  logic [ENTRY_BITS-1:0] release_first;
   logic                  engine_commit;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_release
@@ -442,20 +467,55 @@ module srl_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       reclaim_wanted_q <= 1'b0;
-      release_pending <= 1'b0;
-      release_reclaim <= 1'b0;
+      release_phase <= RELEASE_IDLE;
     end else begin
       reclaim_wanted_q <= reclaim_wanted;
-      release_pending <= |release_needed || (reclaim_wanted_q && reclaim_valid);
-      release_reclaim <= !(|release_needed);
+      case (release_phase)
+        RELEASE_IDLE: begin
+          if (|release_needed || (reclaim_wanted_q && reclaim_valid)) begin
+            release_phase <= RELEASE_READ;
+          end
+        end
+        RELEASE_READ: begin
+          release_phase <= RELEASE_CHECK;
+        end
+        default: begin
+          release_phase <= RELEASE_IDLE;
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    release_entry <= |release_needed ? release_first : reclaim_entry;
+    if (release_phase == RELEASE_IDLE) begin
+      release_reclaim <= !(|release_needed);
+      release_entry <= |release_needed ? release_first : reclaim_entry;
+    end
   end
 
-  // the pick is a cycle old and the candidate some more, so check again
+  // entry reads share the port with releases
+  logic                  info_wanted;
+  logic                  info_reading;
+  logic [ENTRY_BITS-1:0] info_entry;
+
+  assign side_read = release_phase == RELEASE_READ || info_wanted;
+  assign side_entry = release_phase == RELEASE_READ ? release_entry : entry_select;
+
+  // side read data, with the write on the read edge applied
+  logic [ENTRY_BITS-1:0]         side_entry_q;
+  logic                          side_rewritten;
+  logic [GRANULE_BITS-1:0]       side_base;
+  logic [GRANULE_COUNT_BITS-1:0] side_granules_m1;
+
+  always_ff @(posedge clk) begin
+    side_entry_q <= side_entry;
+  end
+
+  assign side_rewritten = lw_valid && {lw_set, lw_way} == side_entry_q;
+  assign side_base = side_rewritten ? lw_word.base : ram_word[side_entry_q[WAY_BITS-1:0]].base;
+  assign side_granules_m1 = side_rewritten ? lw_word.granules_m1 : ram_word[side_entry_q[WAY_BITS-1:0]].granules_m1;
+
+  // the pick is some cycles old, so the entry is checked again
   entry_state_t release_state;
   logic         release_ok;
 
@@ -470,12 +530,11 @@ module srl_lookup
     end
   end
 
-  assign engine_commit = release_pending && release_ok && !victim_release;
+  assign engine_commit = release_phase == RELEASE_CHECK && release_ok && !victim_release;
 
   assign release_valid = victim_release || engine_commit;
-  assign release_base = victim_release ? l2_base[victim_way] : extent_base;
-  assign release_granules_m1 = victim_release ? l2_granules_m1[victim_way] : extent_granules_m1;
-  assign extent_entry = release_pending ? release_entry : entry_select;
+  assign release_base = victim_release ? l2_base[victim_way] : side_base;
+  assign release_granules_m1 = victim_release ? l2_granules_m1[victim_way] : side_granules_m1;
 
   // entry state updates
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry_state
@@ -661,15 +720,11 @@ module srl_lookup
     .rst                (rst),
     .scan_en            (scan_en),
     .alloc_valid        (alloc_valid),
-    .alloc_entry        (alloc_entry),
     .alloc_base         (alloc_base),
     .alloc_granules_m1  (l2_task.granules_m1),
     .release_valid      (release_valid),
     .release_base       (release_base),
     .release_granules_m1(release_granules_m1),
-    .extent_entry       (extent_entry),
-    .extent_base        (extent_base),
-    .extent_granules_m1 (extent_granules_m1),
     .run_valid          (run_valid),
     .run_found          (run_found),
     .run_start          (run_start),
@@ -682,31 +737,62 @@ module srl_lookup
     .granules_used      (granules_used)
   );
 
-  // entry information for the register block
-  logic        info_clk;
-  logic [31:0] info_next;
+  // entry information: the extent is read once the selection changes and
+  // follows every tag write to the selected entry afterwards
+  logic [GRANULE_BITS-1:0]       info_base;
+  logic [GRANULE_COUNT_BITS-1:0] info_granules_m1;
+  logic                          info_clk;
+  logic                          info_load;
+  logic [31:0]                   info_next;
 
-  // the extent read port serves the release engine first, so the copy may
-  // lag by a few cycles; a free entry reads base and size as zero
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      info_wanted <= 1'b1;
+      info_reading <= 1'b0;
+      info_entry <= '0;
+    end else begin
+      info_entry <= entry_select;
+      info_reading <= info_wanted && release_phase != RELEASE_READ;
+      if (entry_select != info_entry) begin
+        info_wanted <= 1'b1;
+      end else if (release_phase != RELEASE_READ) begin
+        info_wanted <= 1'b0;
+      end
+    end
+  end
+
+  assign info_load = (tag_write && victim_entry == entry_select) || (info_reading && side_entry_q == entry_select);
+
+  srl_clock_gate u_info_gate (
+    .clk        (clk),
+    .enable     (info_load),
+    .test_enable(scan_en),
+    .gated_clk  (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
+    if (tag_write && victim_entry == entry_select) begin
+      info_base <= write_word.base;
+      info_granules_m1 <= write_word.granules_m1;
+    end else begin
+      info_base <= side_base;
+      info_granules_m1 <= side_granules_m1;
+    end
+  end
+
+  // a free entry reads base and size as zero
   always_comb begin
     info_next = '0;
     info_next[7:0] = counts[entry_select*COUNT_BITS +: COUNT_BITS];
     info_next[9:8] = state[entry_select];
     info_next[10] = current[entry_select];
     if (state[entry_select] != ENTRY_FREE) begin
-      info_next[23:16] = extent_base;
-      info_next[27:24] = extent_granules_m1;
+      info_next[23:16] = info_base;
+      info_next[27:24] = info_granules_m1;
     end
   end
 
-  srl_clock_gate u_info_gate (
-    .clk        (clk),
-    .enable     (!release_pending),
-    .test_enable(scan_en),
-    .gated_clk  (info_clk)
-  );
-
-  always_ff @(posedge info_clk) begin
+  always_ff @(posedge clk) begin
     entry_info <= info_next;
   end
 

@@ -328,7 +328,7 @@ module lookup_tb;
     for (int e = 0; e < ENTRIES; e++) begin
       @(negedge clk);
       entry_select = 7'(e);
-      step(3);
+      step(6);
       if (int'(entry_info[7:0]) != outstanding[e]) begin
         fail($sformatf("%s: entry %0d count %0d, expected %0d", name, e, entry_info[7:0], outstanding[e]));
       end
@@ -540,6 +540,61 @@ module lookup_tb;
       end
     end
     check_entries("stray free");
+
+    // a release reads the tag RAM while a task waits in L1 for a full output
+    begin
+      logic [6:0] failed_entry;
+      failing_state.push_back(state_in_set(13, 1));
+      auto_free = 1'b0;
+      submit(state_in_set(13, 1), 4'd0);
+      submit(state_in_set(12, 2), 4'd0);
+      submit(state_in_set(14, 2), 4'd0);
+      drain("release under stall setup", 500);
+      failing_state.delete();
+      failed_entry = 7'(0);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_allocated[e] && entry_state_ptr[e] == state_in_set(13, 1)) failed_entry = 7'(e);
+      end
+      @(negedge clk);
+      task_out_ready = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        submit(state_in_set(12, 2), 4'd0);
+      end
+      step(10);
+      free_due.push_back(cycle);
+      free_entries.push_back(failed_entry);
+      step(20);
+      @(negedge clk);
+      task_out_ready = 1'b1;
+      auto_free = 1'b1;
+      drain("release under stall", 500);
+      free_all();
+      drain("release under stall release", 500);
+      if (loads_of[state_in_set(12, 2)] != 1) fail("release under stall: the waiting task read another set");
+    end
+    check_entries("release under stall");
+
+    // entry information while the selected entry is written
+    for (int lag = -3; lag <= 8; lag++) begin
+      logic [23:0] state_ptr;
+      int set;
+      set = 21 + (lag + 3) % 8;
+      state_ptr = state_in_set(set, 90 + lag + 3);
+      clear_table();
+      @(negedge clk);
+      entry_select = lag < 0 ? 7'(set * 4) : 7'(0);
+      step(lag < 0 ? 8 : 0);
+      submit(state_ptr, 4'd5);
+      step(lag < 0 ? 0 : lag);
+      @(negedge clk);
+      entry_select = 7'(set * 4);
+      drain("entry information", 500);
+      step(8);
+      if (entry_info[23:16] != entry_base[set * 4] || entry_info[27:24] != entry_granules_m1[set * 4]) begin
+        fail($sformatf("entry information lag %0d: base %0d size %0d, expected %0d %0d", lag,
+                       entry_info[23:16], entry_info[27:24], entry_base[set * 4], entry_granules_m1[set * 4]));
+      end
+    end
 
     // invalidate: old entries stop hitting and return their granules at count zero
     begin
