@@ -14,18 +14,18 @@ Size of the models
 
 Both models use the same reduced configuration.
 
-=====================  ============  ===============================
-item                   design        models
-=====================  ============  ===============================
-sets x ways            32 x 4        1 x 2
-states (``state_ptr``) 2^24          3, the third two granules long
-granules               256           3
-tasks in the block     unbounded     3
-wait buffer            8             2
-load FIFO              8             2
-count limit            255           2
-invalidates            unbounded     0 or 1 per run
-=====================  ============  ===============================
+=======================  ==========  ===============================
+item                     design      models
+=======================  ==========  ===============================
+sets x ways              32 x 4      1 x 2
+states (``state_ptr``)   2^24        3, the third two granules long
+granules                 256         3
+tasks in the block       unbounded   3
+wait buffer              8           2
+load FIFO                8           2
+count limit              255         2
+invalidates              unbounded   0 or 1 per run
+=======================  ==========  ===============================
 
 A count limit of 2 with three tasks makes the stall at the count limit
 reachable. With three granules and a state of two, a miss can find no run
@@ -82,22 +82,54 @@ load FIFO, engine    requests in order, one load running at a time
 
 The L0 stage reads the tag RAM at the start of the cycle. A tag write takes
 effect at the edge, so a read of the written set in the same cycle returns the
-old word. The rules of the specification are modelled as written:
+old word. In its replay form, the model has the bypasses that the plan states
+and no others:
 
-* the L2 tag write is forwarded into the L1 compare, also while L1 is held,
-* the queue head does not advance in a cycle in which L2 writes its set,
+* The L2 tag write is forwarded into the L1 compare, also while L1 is held.
+* The queue head does not advance in a cycle in which L2 writes its set.
 * L2 decides on the present state, count and ``current`` bit of the matched
-  way, and an invalidate in the same cycle already counts,
-* a reclaim commits only while L2 holds a miss that has no run, and only if
-  the candidate is READY with count zero at that moment; if the task in L1
+  way. An invalidate in the same cycle already counts.
+* A reclaim commits only while L2 holds a miss that has no run, and only if
+  the candidate is READY with count zero at that moment. If the task in L1
   hits the candidate, the reclaim goes ahead and that task is sent back in
-  front of the queue head,
-* a waiting task is issuable in every cycle in which its entry is not LOADING,
-* issuable waiting tasks leave in arrival order and a READY hit in L2 waits
-  while one of them is issuable or the output register stays full.
+  front of the queue head.
+* A waiting task is issuable in every cycle in which its entry is not LOADING.
+* Issuable waiting tasks leave in arrival order. A READY hit in L2 waits while
+  one of them is issuable or the output register stays full.
 
 The reclaim candidate is any entry in every cycle. This covers a recency
 answer of any age.
+
+RTL form
+~~~~~~~~
+
+The RTL reaches the same outcomes by other means, and the pipeline model can
+be switched to them. The check script runs the model once in each form.
+
+==========================  ==================================================
+constant                    mechanism when true
+==========================  ==================================================
+``L1_WRITE_COPY``           in place of the L0 replay, the head advances and
+                            L1 takes the written way from a copy of the last
+                            tag write
+``NO_RECLAIM_REPLAY``       a reclaim that passes a hit in L1 leaves the task
+                            in L1, and the state check in L2 makes it miss
+``VICTIM_RELEASE_CYCLE``    a miss whose set has no FREE way releases its
+                            victim in a held cycle and then allocates the FREE
+                            way, and a reclaim is wanted only while a FREE way
+                            exists
+``RELEASE_ENGINE``          FAILED and invalidated entries at count zero are
+                            released one at a time by an engine that registers
+                            its pick and checks it again before it commits,
+                            and reclaims go through the same engine one cycle
+                            after they are wanted
+==========================  ==================================================
+
+The engine has one release port to the map, shared with the victim release of
+L2. It stands back in a cycle in which L2 releases a victim
+(``ENGINE_YIELDS_TO_VICTIM``). With the engine, a FAILED or invalidated entry
+can sit at count zero for a few cycles before it becomes FREE, and it can be
+taken as a victim in that time.
 
 Properties
 ----------
@@ -129,57 +161,95 @@ nothing can move                           Rumur deadlock check
 =========================================  ===================================
 
 The pipeline model also checks that the tag word and the entry flops agree for
-every non-FREE entry. Granule contents are ghost values: a successful load
-writes its state number, a failed load and a release write a garbage value.
+every non-FREE entry. The invariant on zero counts does not hold with the
+release engine and is not checked there. Granule contents are ghost values. A
+successful load writes its state number, and a failed load or a release writes
+a garbage value.
+
+Each model also contains cover statements for the cases that matter, such as a
+reclaim that meets a hit in L1, a load that ends in the cycle of a hit on it, a
+tag write forwarded to L1, a victim with granules, a failed entry returning its
+granules, the stall at the count limit, an error issue and a full wait buffer.
+Rumur counts a cover that is never reached as an error, so a passing run has
+reached every one of them.
 
 Results
 -------
 
 ``make model`` runs ``model/murphi/check_models.sh``, which builds each
-verifier with 2 threads, runs it with a limit of 300 s, and then runs each
-model once more with one rule of the specification switched off, where it
-must fail.
+verifier with 2 threads, runs it with a limit of 300 s, and then runs the
+models again with one rule switched off, where they must fail. A run that
+times out, does not build, stops for another reason or misses a cover fails
+the check.
 
-===========================  ==========  ==========  ========  ============
-model                        states      rules       time      result
-===========================  ==========  ==========  ========  ============
-``task_protocol.m``          1,019,890   3,533,626   50 s      no error
-``lookup_pipeline.m``        214,578     1,106,222   34 s      no error
-===========================  ==========  ==========  ========  ============
+=========================================  =========  =========  =====  ========
+model                                      states     rules      time   result
+=========================================  =========  =========  =====  ========
+``task_protocol.m``                        1,019,890  3,533,626  52 s   no error
+``lookup_pipeline.m``                      214,578    1,106,222  34 s   no error
+``lookup_pipeline.m``, RTL form            231,710    1,027,860  39 s   no error
+=========================================  =========  =========  =====  ========
 
 Times are wall-clock times on the project's build machine with 2 threads and
-include the liveness check.
+include the liveness check. The whole script takes about 4 minutes.
+
+Larger sizes were also run once, outside ``make model``. None found an error.
+
+=========================================  ==========================  =========  ======
+model                                      change                      states     time
+=========================================  ==========================  =========  ======
+``lookup_pipeline.m``                      4 tasks                     713,108    154 s
+``lookup_pipeline.m``, RTL form            4 tasks                     642,102    130 s
+``lookup_pipeline.m``                      2 invalidates               363,630    60 s
+``lookup_pipeline.m``, RTL form            2 invalidates               407,022    69 s
+``lookup_pipeline.m``                      4 granules                  445,533    71 s
+``task_protocol.m``                        2 invalidates               1,974,754  105 s
+=========================================  ==========================  =========  ======
+
+With 4 granules in the RTL form, no reclaim is ever needed, so that run
+misses its reclaim covers and found no other error.
 
 Rules switched off
 ------------------
 
 Every rule below is a constant at the top of its model, true as specified.
-The check script sets one of them false in a copy of the model.
+Rows marked RTL are run in the RTL form.
+The check script sets one of them false in a copy of the model. The number of
+states explored before the error varies between runs with 2 threads and is
+not given.
 
-======================  ==========================  ===========================
-model                   rule switched off           result
-======================  ==========================  ===========================
-``task_protocol``       ``WAKE_EVERY_CYCLE``        task overtook an older task
-                        (wake-up only by the done   of its state, 5,276 states
-                        event)
-``task_protocol``       ``VICTIM_NEEDS_ZERO_COUNT`` count differs from its
-                        (a FAILED or non-current    holders, 16,189 states
-                        entry may be a victim)
-``lookup_pipeline``     ``L2_FORWARD``              two current entries for
-                                                    one state, 571 states
-``lookup_pipeline``     ``L0_REPLAY``               two current entries for
-                                                    one state, 907 states
-``lookup_pipeline``     ``RECLAIM_PAST_L1_HIT``     deadlock, 38,546 states
-                        (reclaim dropped on an L1
-                        hit)
-``lookup_pipeline``     ``WAKE_EVERY_CYCLE``        task overtook an older task
-                                                    of its state, 18,766 states
-======================  ==========================  ===========================
+=========================  ===========================  ================================
+model                      rule switched off            result
+=========================  ===========================  ================================
+``task_protocol``          ``WAKE_EVERY_CYCLE``         task overtook an older task of
+                           (wake-up only by the done    its state
+                           event)
+``task_protocol``          ``VICTIM_NEEDS_ZERO_COUNT``  count differs from its holders
+                           (a FAILED or non-current
+                           entry may be a victim)
+``lookup_pipeline``        ``L2_FORWARD``               two current entries for one
+                                                        state
+``lookup_pipeline``        ``L0_REPLAY``                two current entries for one
+                                                        state
+``lookup_pipeline``        ``RECLAIM_PAST_L1_HIT``      deadlock
+                           (reclaim dropped on an L1
+                           hit)
+``lookup_pipeline``        ``WAKE_EVERY_CYCLE``         task overtook an older task of
+                                                        its state
+``lookup_pipeline``, RTL   ``L1_WRITE_COPY``            two current entries for one
+                                                        state
+``lookup_pipeline``, RTL   ``ENGINE_YIELDS_TO_VICTIM``  granule set in the map with no
+                                                        owner
+``lookup_pipeline``, RTL   ``RECLAIM_PAST_L1_HIT``      liveness violated
+=========================  ===========================  ================================
+
+Rumur prints no trace for a liveness violation. The reclaim case in the RTL
+form is the same cycle of waits as the one traced below.
 
 Counterexamples and directed tests
 ----------------------------------
 
-The models with the rules as specified found no error. The traces below come
+The models with every rule in place found no error. The traces below come
 from the runs with one rule switched off. Each one is the case that a directed
 test must drive into the RTL. States are numbered 0 to 2 (A, B, C below),
 where C is two granules long.
@@ -193,9 +263,9 @@ edge   event
 1      task A1 enters the queue
 2      A1 reads the tags (no match), A2 enters the queue
 3      A1 moves to L2, A2 to L1 (no match), A3 enters the queue
-4      A1 misses and allocates way 0, writing tag A; A2 moves to L2 with its
-       old compare; A3 is held in L0 by the set write
-5      A2 waits for the run answer; A3 reads tag A in L1
+4      A1 misses and allocates way 0, writing tag A. A2 moves to L2 with its
+       old compare. A3 is held in L0 by the set write.
+5      A2 waits for the run answer, and A3 reads tag A in L1
 6      A2 misses and allocates way 1 for state A as well
 =====  =====================================================================
 
@@ -212,8 +282,8 @@ edge   event
 1      task A1 enters the queue
 2      A1 moves to L1
 3      A1 moves to L2, A2 enters the queue
-4      A1 allocates way 0 and writes tag A; in the same cycle A2 reads the
-       set and receives the old word, so it does not match
+4      A1 allocates way 0 and writes tag A. In the same cycle A2 reads the
+       set and receives the old word, so it does not match.
 5      A2 moves to L2 and waits for the run answer
 6      A2 misses and allocates way 1 for state A
 =====  =====================================================================
@@ -230,12 +300,12 @@ edge   event
 =====  =====================================================================
 1-6    A takes way 0 at granule 0, B takes way 1 at granule 1, both load
 7-9    the tasks of A and B issue
-10-11  both are freed, so A and B are READY at count zero; C is in L2 and
-       needs two adjacent granules; the reclaim takes A, a new task for B
-       enters the queue
+10-11  both are freed, so A and B are READY at count zero. C is in L2 and
+       needs two adjacent granules. The reclaim takes A, and a new task for B
+       enters the queue.
 12     the task for B is in L1 and matches B, which is now the only
-       candidate; every reclaim of B is dropped, C waits for a run, the task
-       in L1 waits for C, and no free is outstanding
+       candidate. Every reclaim of B is dropped, C waits for a run, the task
+       in L1 waits for C, and no free is outstanding.
 =====  =====================================================================
 
 Directed test, ``+test=load_pressure``: fill the granule map with states at
@@ -256,6 +326,25 @@ Directed test, ``+test=lookup_hazards``: a hit on a loading entry placed in
 each cycle from two cycles before to two cycles after the load ends. Every
 task must issue, and the tasks of one state in arrival order.
 
+Release engine and victim release in one cycle (``ENGINE_YIELDS_TO_VICTIM``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =====================================================================
+edge   event
+=====  =====================================================================
+1-6    A takes way 0 at granule 0 and loads, B takes way 1 at granule 1
+7-9    A's task issues, B's load fails and its task issues with the error
+10-11  both tasks are freed, so A is READY and B is FAILED at count zero
+12     the release engine registers B, a new task of state B reaches L2
+13     that task misses (B is FAILED), the set has no FREE way, so L2
+       releases its victim A. The engine commits B in the same cycle through
+       the same port, so B becomes FREE and granule 1 stays set with no owner.
+=====  =====================================================================
+
+Directed test, ``+test=load_errors``: a failed load whose last free comes one
+cycle before a miss to the same state in a set with no FREE way. STATUS must
+return to the granules of the live entries after the miss.
+
 Victim with a non-zero count (``VICTIM_NEEDS_ZERO_COUNT``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -274,8 +363,8 @@ granules returned after it.
 Decisions
 ---------
 
-The contract leaves these points open. The models take the following choices,
-and the specification states them.
+The stated rules leave these points open, and the models take the following
+choices.
 
 * The wait buffer issues the oldest issuable task. A waiting task whose entry
   is still LOADING does not hold back younger tasks whose entries have ended.
@@ -285,13 +374,14 @@ and the specification states them.
   later task of the same state.
 * An invalidate counts for the L2 decision of the same cycle. The entry that
   L2 allocates in that cycle keeps ``current`` set.
-* READY entries at count zero return their granules in the invalidate cycle.
+* READY entries at count zero return their granules in the invalidate cycle
+  (in the RTL form, through the release engine some cycles later).
 * The stall conditions of L2 use the fill levels at the start of the cycle. A
   task leaving the wait buffer in the same cycle does not make room for L2.
 * The run answer is taken from the map before the victim's release. A victim's
   granules are therefore not available to the miss that releases them. When no
   other run fits, the reclaim frees granules first (the victim can be its
-  candidate).
+  candidate). The RTL form releases the victim in a cycle of its own.
 * The tag word forwarded from L2 to L1 is the whole word (tag, base, size),
   because the issued base comes from it.
 * The release of an entry's granules (a free to zero, an invalidate, a
@@ -300,9 +390,12 @@ and the specification states them.
 * A task sent back from L1 by a reclaim goes in front of the queue head, and
   the head does not advance in that cycle.
 
-A run of the pipeline model in which the reclaim goes ahead but does not send
-the L1 task back also passes (214,296 states). The check of the state flops in
-L2 alone makes that task miss, so the replay is not needed for correctness.
+The RTL form also passes, so the copy of the last tag write and the state
+check in L2 reach what the L0 replay and the L1 replay reach. The release engine makes the return of a FAILED or invalidated entry at
+count zero take some cycles rather than happen at once. Until then the entry
+holds its granules and counts in STATUS, and it may be taken as a victim. The
+check that the granules in use equal the live extents must count such an
+entry as live.
 
 What the models leave out
 -------------------------
@@ -319,5 +412,10 @@ What the models leave out
   model takes any allowed way for both.
 * A run answer that stays invalid for more than one cycle after a change of
   the map. Only L2 allocates, so a longer delay only adds stall cycles.
+* The issue skid register, the load request register in front of the load
+  FIFO, and the side reads of the tag RAM with which the RTL re-reads the word
+  of a waiting L1 task.
+* The release engine in the protocol model. It returns granules at once, as
+  the pipeline model does in its replay form.
 * Liveness under fairness. The liveness check shows that the block can always
   empty, not that every schedule empties it.

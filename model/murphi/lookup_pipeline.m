@@ -14,6 +14,13 @@ const
   L0_REPLAY: true;
   RECLAIM_PAST_L1_HIT: true;
   WAKE_EVERY_CYCLE: true;
+  ENGINE_YIELDS_TO_VICTIM: true;
+
+  -- mechanisms of the RTL, false for the replay form
+  L1_WRITE_COPY: false;
+  NO_RECLAIM_REPLAY: false;
+  VICTIM_RELEASE_CYCLE: false;
+  RELEASE_ENGINE: false;
 
 type
   state_id: 0..STATE_COUNT-1;
@@ -33,7 +40,7 @@ type
 
   entry_state: enum { FREE, LOADING, READY, FAILED };
 
-  l2_action: enum { EMPTY, STALL, ISSUE_HIT, WAIT_HIT, ALLOCATE };
+  l2_action: enum { EMPTY, STALL, ISSUE_HIT, WAIT_HIT, ALLOCATE, RELEASE_VICTIM };
 
   done_kind: enum { NO_DONE, DONE_OK, DONE_FAILED };
 
@@ -105,6 +112,12 @@ var
 
   -- a software invalidate must not be what unblocks the pipeline
   invalidates_left: 0..INVALIDATE_LIMIT;
+
+  -- release engine of the RTL
+  release_pending: boolean;
+  release_reclaim: boolean;
+  release_way: way_id;
+  reclaim_wanted_q: boolean;
 
 function state_size(state: state_id): size_range;
 begin
@@ -233,8 +246,29 @@ function reclaim_wanted(invalidate: boolean): boolean;
 begin
   return l2.valid
        & l2_hit_way(invalidate) = WAY_COUNT
+       & (!VICTIM_RELEASE_CYCLE | exists w: way_id do entries[w].state = FREE end)
        & !map_changed
        & lowest_run(state_size(l2.state)) = GRANULE_COUNT;
+end;
+
+-- failed and invalidated entries at count zero wait for the release engine
+function first_release_needed(): way_pick;
+begin
+  for w: way_id do
+    if entries[w].count = 0
+       & (entries[w].state = FAILED | (entries[w].state = READY & !entries[w].current)) then
+      return w;
+    end;
+  end;
+  return WAY_COUNT;
+end;
+
+function candidate_used(invalidate: boolean): boolean;
+begin
+  if RELEASE_ENGINE then
+    return reclaim_wanted_q & first_release_needed() = WAY_COUNT;
+  end;
+  return reclaim_wanted(invalidate);
 end;
 
 procedure release(way: way_id);
@@ -337,6 +371,10 @@ begin
   undefine engine;
   in_system := 0;
   invalidates_left := budget;
+  release_pending := false;
+  release_reclaim := false;
+  undefine release_way;
+  reclaim_wanted_q := false;
 end;
 end;
 
@@ -353,7 +391,7 @@ ruleset arrival: 0..STATE_COUNT;
     & (free_way = WAY_COUNT | running[free_way] > 0)
     & (arrival = STATE_COUNT | in_system < TASK_COUNT)
     & (!invalidate | (invalidates_left > 0 & exists w: way_id do entries[w].current end))
-    & (candidate = 0 | reclaim_wanted(invalidate))
+    & (candidate = 0 | candidate_used(invalidate))
   ==>
   var
     oldest: wait_pick;
@@ -364,11 +402,16 @@ ruleset arrival: 0..STATE_COUNT;
     victim: way_pick;
     run_start: granule_pick;
     size: size_range;
-    reclaim: boolean;
+    reclaim_request: boolean;
+    reclaimed: way_pick;
+    idle_returned: boolean;
+    release_ok: boolean;
+    release_next: way_pick;
     replay_l1: boolean;
     l1_match: array[way_id] of boolean;
     head_match: array[way_id] of boolean;
     write_tag: boolean;
+    written_tag: state_id;
     changed: boolean;
     engine_was_busy: boolean;
     done_way: way_id;
@@ -414,13 +457,18 @@ ruleset arrival: 0..STATE_COUNT;
         if !map_changed then
           run_start := lowest_run(size);
         end;
-        if victim != WAY_COUNT & run_start != GRANULE_COUNT
+        if VICTIM_RELEASE_CYCLE & victim != WAY_COUNT & entries[victim].state != FREE then
+          action := RELEASE_VICTIM;
+        elsif victim != WAY_COUNT & run_start != GRANULE_COUNT
            & wait_fill < WAIT_DEPTH & load_fill < LOAD_DEPTH then
           action := ALLOCATE;
         end;
       end;
     end;
     write_tag := action = ALLOCATE;
+    if write_tag then
+      written_tag := l2.state;
+    end;
 
     -- L1 compare with the forwarded tag write
     if l1.valid then
@@ -430,51 +478,80 @@ ruleset arrival: 0..STATE_COUNT;
       end;
     end;
 
-    -- reclaim from a candidate of any age
-    reclaim := false;
-    replay_l1 := false;
-    if reclaim_wanted(invalidate) then
-      if entries[candidate].state = READY & entries[candidate].count = 0
-         & candidate != hit_way then
-        reclaim := true;
-        if l1.valid & l1_match[candidate] & entries[candidate].current then
-          if RECLAIM_PAST_L1_HIT then
-            replay_l1 := true;
-          else
-            reclaim := false;
-          end;
-        end;
-      end;
-    end;
-
     -- free
     if free_way != WAY_COUNT then
       assert entries[free_way].count > 0 "free for an entry at count zero";
     end;
 
-    -- granule releases seen at the start of the cycle
+    -- granule releases decided on the state at the start of the cycle
     for w: way_id do
       to_release[w] := false;
     end;
-    if reclaim then
-      to_release[candidate] := true;
+    if action = RELEASE_VICTIM | (action = ALLOCATE & entries[victim].state != FREE) then
+      cover "victim returns its granules" true;
+      to_release[victim] := true;
     end;
-    if invalidate then
-      for w: way_id do
-        if entries[w].state = READY & entries[w].count = 0 then
-          to_release[w] := true;
+
+    reclaim_request := reclaim_wanted(invalidate);
+    reclaimed := WAY_COUNT;
+    idle_returned := false;
+    release_next := first_release_needed();
+    if RELEASE_ENGINE then
+      if release_pending then
+        if release_reclaim then
+          release_ok := reclaim_request & entries[release_way].state = READY
+                      & entries[release_way].count = 0 & entries[release_way].current;
+        else
+          release_ok := entries[release_way].count = 0
+                      & (entries[release_way].state = FAILED
+                         | (entries[release_way].state = READY & !entries[release_way].current));
+        end;
+        if release_ok & (action != RELEASE_VICTIM | !ENGINE_YIELDS_TO_VICTIM) then
+          idle_returned := !release_reclaim;
+          if release_reclaim then
+            reclaimed := release_way;
+          end;
+          if action != RELEASE_VICTIM then
+            to_release[release_way] := true;
+          elsif release_way != victim then
+            -- with one release port the entry becomes FREE and its granules stay set
+            entries[release_way].state := FREE;
+            entries[release_way].current := false;
+            undefine entries[release_way].base;
+            undefine entries[release_way].size;
+          end;
+        end;
+      end;
+    else
+      -- reclaim from a candidate of any age
+      if reclaim_request & entries[candidate].state = READY & entries[candidate].count = 0
+         & candidate != hit_way then
+        reclaimed := candidate;
+        to_release[candidate] := true;
+      end;
+      if invalidate then
+        for w: way_id do
+          if entries[w].state = READY & entries[w].count = 0 then
+            to_release[w] := true;
+          end;
         end;
       end;
     end;
-    if action = ALLOCATE then
-      if entries[victim].state != FREE then
-        cover "victim returns its granules" true;
-        to_release[victim] := true;
+
+    replay_l1 := false;
+    if reclaimed != WAY_COUNT & l1.valid then
+      if l1_match[reclaimed] & entries[reclaimed].current then
+        cover "reclaim meets a hit in L1" true;
+        if !RECLAIM_PAST_L1_HIT then
+          to_release[reclaimed] := false;
+          reclaimed := WAY_COUNT;
+        elsif !NO_RECLAIM_REPLAY then
+          replay_l1 := true;
+        end;
       end;
     end;
 
-    cover "reclaim replays the task in L1" replay_l1;
-    cover "reclaim while a task waits in L1" reclaim & l1.valid;
+    cover "reclaim while a task waits in L1" reclaimed != WAY_COUNT & l1.valid;
     cover "load ends in the cycle of a hit on it"
       engine_busy & done != NO_DONE & action = WAIT_HIT & hit_way = engine.way;
     cover "tag write forwarded to L1" write_tag & l1.valid & l1.state = l2.state;
@@ -580,13 +657,16 @@ ruleset arrival: 0..STATE_COUNT;
       if to_release[w] then
         release(w);
         changed := true;
-      elsif entries[w].count = 0 & entries[w].state != FREE & entries[w].state != LOADING
+      elsif !RELEASE_ENGINE & entries[w].count = 0 & entries[w].state != FREE
+            & entries[w].state != LOADING
             & (entries[w].state = FAILED | !entries[w].current) then
-        cover "last free returns an entry" true;
+        idle_returned := true;
         release(w);
         changed := true;
       end;
     end;
+
+    cover "failed or invalidated entry returns its granules" idle_returned;
 
     -- allocation by a miss
     if action = ALLOCATE then
@@ -639,13 +719,26 @@ ruleset arrival: 0..STATE_COUNT;
 
     map_changed := changed;
 
+    if RELEASE_ENGINE then
+      release_pending := release_next != WAY_COUNT | reclaim_wanted_q;
+      release_reclaim := release_pending & release_next = WAY_COUNT;
+      if release_next != WAY_COUNT then
+        release_way := release_next;
+      elsif release_pending then
+        release_way := candidate;
+      else
+        undefine release_way;
+      end;
+      reclaim_wanted_q := reclaim_request;
+    end;
+
     -- recency only matters while both ways hold state
     if exists w: way_id do entries[w].state = FREE end then
       least_recent := 0;
     end;
 
     -- pipeline advance
-    if action != STALL then
+    if action != STALL & action != RELEASE_VICTIM then
       if l1.valid & !replay_l1 then
         l2.valid := true;
         l2.state := l1.state;
@@ -665,11 +758,14 @@ ruleset arrival: 0..STATE_COUNT;
       queue[0] := l1.state;
       queue_fill := queue_fill + 1;
       clear_stage(l1);
-    elsif action != STALL | !l1.valid then
+    elsif (action != STALL & action != RELEASE_VICTIM) | !l1.valid then
       if queue_fill > 0 & !(write_tag & L0_REPLAY) then
         l1.valid := true;
         l1.state := queue[0];
         l1.match := head_match;
+        if write_tag & L1_WRITE_COPY then
+          l1.match[victim] := written_tag = queue[0];
+        end;
         for i: 0..TASK_COUNT-2 do
           if i + 1 < queue_fill then
             queue[i] := queue[i + 1];
@@ -725,7 +821,7 @@ invariant "count equals the tasks that hold the entry"
   end;
 
 invariant "idle entry at count zero is ready and current"
-  forall w: way_id do
+  RELEASE_ENGINE | forall w: way_id do
     entries[w].count != 0 | entries[w].state = FREE
     | (entries[w].state = READY & entries[w].current)
   end;

@@ -340,7 +340,7 @@ ruleset w: way_id do
     & entries[w].state = LOADING
     & entries[w].count < COUNT_MAX
     & stage_count(ENTERING) = 0
-    & stage_count(ENTERING) + wait_fill < WAIT_DEPTH
+    & wait_fill < WAIT_DEPTH
   ==>
   var
     t: task_id;
