@@ -386,7 +386,8 @@ choices.
   because the issued base comes from it.
 * The release of an entry's granules (a free to zero, an invalidate, a
   reclaim) needs the base and size of an entry other than the one L0 reads.
-  The model keeps them in flops beside the tag RAM.
+  The model keeps them in flops beside the tag RAM. The RTL reads them from
+  the tag RAM in side reads, which the model leaves out.
 * A task sent back from L1 by a reclaim goes in front of the queue head, and
   the head does not advance in that cycle.
 
@@ -412,9 +413,10 @@ What the models leave out
   model takes any allowed way for both.
 * A run answer that stays invalid for more than one cycle after a change of
   the map. Only L2 allocates, so a longer delay only adds stall cycles.
-* The issue skid register, the load request register in front of the load
-  FIFO, and the side reads of the tag RAM with which the RTL re-reads the word
-  of a waiting L1 task.
+* The issue skid register and the load request register in front of the load
+  FIFO.
+* The side reads of the tag RAM for release extents and ENTRY_INFO, after
+  which the RTL reads the set of a waiting L1 task again.
 * The release engine in the protocol model. It returns granules at once, as
   the pipeline model does in its replay form.
 * Liveness under fairness. The liveness check shows that the block can always
