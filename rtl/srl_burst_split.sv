@@ -22,10 +22,13 @@ module srl_burst_split (
   logic [7:0] remaining;
   logic [6:0] dest_beat;
   logic [4:0] length;
+  logic [8:0] low_sum;
   logic [8:0] to_boundary;
   logic [4:0] limit;
   logic [4:0] plan_length;
   logic issue;
+  logic plan;
+  logic plan_clk;
   logic advance_clk;
 
   // burst length is the least of the remaining beats, 16 and the beats left before the 4 KB boundary
@@ -34,6 +37,7 @@ module srl_burst_split (
   assign plan_length = (remaining < {3'd0, limit}) ? remaining[4:0] : limit;
 
   assign issue = planned & burst_ready;
+  assign plan = active & ~planned;
 
   // sequencing
   always_ff @(posedge clk) begin
@@ -51,12 +55,19 @@ module srl_burst_split (
     end
   end
 
-  // plan of the next burst
-  always_ff @(posedge clk) begin
-    if (active & ~planned) begin
-      length <= plan_length;
-      final_burst <= {3'd0, plan_length} == remaining;
-    end
+  // plan of the next burst, with the low address byte already advanced so
+  // that the issue cycle only carries into the upper bits
+  srl_clock_gate u_plan_gate (
+    .clk        (clk),
+    .enable     (plan),
+    .test_enable(scan_en),
+    .gated_clk  (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    length <= plan_length;
+    final_burst <= {3'd0, plan_length} == remaining;
+    low_sum <= {1'b0, beat_address[7:0]} + {4'd0, plan_length};
   end
 
   // source and destination cursors
@@ -73,7 +84,7 @@ module srl_burst_split (
       remaining <= start_beats;
       dest_beat <= start_dest_beat;
     end else begin
-      beat_address <= beat_address + {23'd0, length};
+      beat_address <= {beat_address[27:8] + {19'd0, low_sum[8]}, low_sum[7:0]};
       remaining <= remaining - {3'd0, length};
       dest_beat <= dest_beat + {2'd0, length};
     end

@@ -169,14 +169,15 @@ module srl_dma (
     end
   end
 
-  // program commands, checked and rebased on arrival
+  // program commands, checked on arrival
 
   // a command that passes the checks lies inside an allocation of at most 128
   // beats, which lets its destination and length be kept in 7 bits
-  logic [12:0] write_dest_end;
+  logic [7:0] write_last_beat;
+  logic write_outside;
   logic write_error;
   logic command_valid;
-  logic [27:0] command_beat_address;
+  logic [27:0] command_source_beat;
   logic [6:0] command_dest_beat;
   logic [6:0] command_length_m1;
   logic command_last_field;
@@ -184,8 +185,10 @@ module srl_dma (
   logic [6:0] query_dest_beat;
   logic [6:0] query_length_m1;
 
-  assign write_dest_end = {1'b0, beat_payload[44:33]} + {4'b0000, beat_payload[55:48], 1'b1};
-  assign write_error = beat_payload[3:0] != 4'd0 || beat_payload[33:32] != 2'd0 || write_dest_end > {5'd0, granules_m1, 4'b1111};
+  // the copy fits when its last destination beat lies below (granules_m1 + 1) * 8
+  assign write_last_beat = {1'b0, beat_payload[40:34]} + {1'b0, beat_payload[54:48]};
+  assign write_outside = beat_payload[44:41] != 4'd0 || beat_payload[55] || write_last_beat > {1'b0, granules_m1, 3'b111};
+  assign write_error = beat_payload[3:0] != 4'd0 || beat_payload[33:32] != 2'd0 || write_outside;
 
   srl_program_buffer u_program_buffer (
     .clk               (clk),
@@ -195,14 +198,14 @@ module srl_dma (
     .write             (program_write),
     .write_index       (program_index),
     .write_ok          (~beat_bad),
-    .write_beat_address({state_ptr + beat_payload[31:8], beat_payload[7:4]}),
+    .write_source_beat (beat_payload[31:4]),
     .write_dest_beat   (beat_payload[40:34]),
     .write_length_m1   (beat_payload[54:48]),
     .write_last        (beat_payload[63]),
     .write_error       (write_error),
     .read_index        (command_index),
     .read_valid        (command_valid),
-    .read_beat_address (command_beat_address),
+    .read_source_beat  (command_source_beat),
     .read_dest_beat    (command_dest_beat),
     .read_length_m1    (command_length_m1),
     .read_last         (command_last_field),
@@ -215,6 +218,7 @@ module srl_dma (
   // command decode
   logic fetch_take;
   logic fetch_clk;
+  logic [27:0] copy_source_beat;
   logic [6:0] copy_low;
   logic [6:0] copy_high;
   logic command_last;
@@ -230,6 +234,7 @@ module srl_dma (
   );
 
   always_ff @(posedge fetch_clk) begin
+    copy_source_beat <= {state_ptr + command_source_beat[27:4], command_source_beat[3:0]};
     copy_low <= command_dest_beat;
     copy_high <= command_dest_beat + command_length_m1;
     command_last <= command_last_field;
@@ -269,7 +274,7 @@ module srl_dma (
     .rst               (rst),
     .scan_en           (scan_en),
     .start             (copy_start),
-    .start_beat_address(command_beat_address),
+    .start_beat_address(copy_source_beat),
     .start_beats       ({1'b0, command_length_m1} + 8'd1),
     .start_dest_beat   (command_dest_beat),
     .abort             (failed),

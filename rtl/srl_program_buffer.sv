@@ -6,14 +6,14 @@ module srl_program_buffer (
   input  logic        write,
   input  logic [3:0]  write_index,
   input  logic        write_ok,
-  input  logic [27:0] write_beat_address,
+  input  logic [27:0] write_source_beat,
   input  logic [6:0]  write_dest_beat,
   input  logic [6:0]  write_length_m1,
   input  logic        write_last,
   input  logic        write_error,
   input  logic [3:0]  read_index,
   output logic        read_valid,
-  output logic [27:0] read_beat_address,
+  output logic [27:0] read_source_beat,
   output logic [6:0]  read_dest_beat,
   output logic [6:0]  read_length_m1,
   output logic        read_last,
@@ -51,14 +51,14 @@ module srl_program_buffer (
     );
 
     always_ff @(posedge command_clk) begin
-      value <= {write_error, write_last, write_length_m1, write_dest_beat, write_beat_address};
+      value <= {write_error, write_last, write_length_m1, write_dest_beat, write_source_beat};
     end
 
     assign command_fields[index] = value;
   end
 
   assign read_valid = command_valid[read_index];
-  assign {read_error, read_last, read_length_m1, read_dest_beat, read_beat_address} = command_fields[read_index];
+  assign {read_error, read_last, read_length_m1, read_dest_beat, read_source_beat} = command_fields[read_index];
 
   // second read port for the overlap scan
   assign query_dest_beat = command_fields[query_index][34:28];
