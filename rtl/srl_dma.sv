@@ -169,10 +169,9 @@ module srl_dma (
     end
   end
 
-  // program commands, checked on arrival
-
-  // a command that passes the checks lies inside an allocation of at most 128
-  // beats, which lets its destination and length be kept in 7 bits
+  // program commands are checked on arrival. a command that passes the checks
+  // lies inside an allocation of at most 128 beats, which lets its destination
+  // and length be kept in 7 bits
   logic [7:0] write_last_beat;
   logic write_outside;
   logic write_error;

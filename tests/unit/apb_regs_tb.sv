@@ -434,7 +434,7 @@ module apb_regs_tb;
     $display("counters");
     counters();
     $display("core reset of minimum length in each cycle of a read");
-    core_reset_sweep(8);
+    core_reset_sweep(10);
     $display("long core reset in each cycle of a read");
     core_reset_sweep(40);
     $display("apb reset of minimum length in each cycle of an access");

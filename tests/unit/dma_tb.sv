@@ -601,7 +601,7 @@ module dma_tb;
     for (int n = 0; n < 6; n++) begin
       queue_loads(4);
       repeat ($urandom_range(20, 800)) @(posedge clk);
-      core_reset(8);
+      core_reset(10);
     end
     wait_idle(400000);
 

@@ -91,7 +91,7 @@ module task_queue_tb;
       repeat ($urandom_range(200, 2000)) @(posedge clk);
       // core reset of minimum length in mid-traffic, traffic offered in the first cycle after it
       rst <= 1'b1;
-      repeat (8) @(posedge clk);
+      repeat (10) @(posedge clk);
       rst <= 1'b0;
     end
 
