@@ -55,10 +55,12 @@ module srl_apb (
   );
 
   assign start = state == APB_IDLE && apb_psel;
+
   // an access dropped for a core reset may still be acknowledged by a core
   // that has just left reset. that stale acknowledge reaches ack_seen no later
   // than the idle cycle after the response, so checking ack_seen here is enough
   assign may_request = ~ack_seen;
+
   assign respond_ok = state == APB_REQUEST && ack_seen;
   assign respond_reset = core_reset_seen && !respond_ok && (start || state == APB_PENDING || state == APB_REQUEST);
 
