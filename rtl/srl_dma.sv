@@ -83,6 +83,7 @@ module srl_dma (
   logic [BEAT_BITS-1:0] beat_data;
   logic [4:0] beat_id;
   logic beat_bad;
+  logic beat_space;
   logic beat_last;
   logic [127:0] beat_payload;
 
@@ -93,13 +94,16 @@ module srl_dma (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .push_valid(axi_rvalid),
-    .push_ready(axi_rready),
+    .push_valid(axi_rvalid && !rst),
+    .push_ready(beat_space),
     .push_data ({axi_rid, axi_rresp != 2'b00, axi_rlast, axi_rdata}),
     .pop_valid (beat_valid),
     .pop_ready (beat_take),
     .pop_data  (beat_data)
   );
+
+  // the buffer register clears one edge after reset rises, so the port is masked
+  assign axi_rready = beat_space && !rst;
 
   assign {beat_id, beat_bad, beat_last, beat_payload} = beat_data;
   assign beat_take = ~wr_valid | wr_ready;
@@ -278,7 +282,7 @@ module srl_dma (
     .start_dest_beat   (command_dest_beat),
     .abort             (failed),
     .burst_valid       (split_valid),
-    .burst_ready       (ar_data & ~axi_arvalid),
+    .burst_ready       (ar_data & ~ar_valid),
     .burst_address     (split_address),
     .burst_length_m1   (split_length_m1),
     .burst_dest_beat   (split_dest_beat),
@@ -287,21 +291,24 @@ module srl_dma (
 
   // read address channel
   logic ar_clk;
+  logic ar_valid;
 
   assign ar_program = state == DMA_PROGRAM;
   assign ar_data = state == DMA_RUN && split_valid && free_found && !failed;
-  assign ar_load = ~axi_arvalid & (ar_program | ar_data);
+  assign ar_load = ~ar_valid & (ar_program | ar_data);
   assign ar_id_next = ar_program ? 5'd0 : free_id;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_arvalid <= 1'b0;
+      ar_valid <= 1'b0;
     end else if (ar_load) begin
-      axi_arvalid <= 1'b1;
+      ar_valid <= 1'b1;
     end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      ar_valid <= 1'b0;
     end
   end
+
+  assign axi_arvalid = ar_valid && !rst;
 
   srl_clock_gate u_ar_gate (
     .clk        (clk),
@@ -348,7 +355,7 @@ module srl_dma (
   logic quiet;
   logic [1:0] settle;
 
-  assign quiet = tracker_idle & ~wr_valid & ~axi_arvalid;
+  assign quiet = tracker_idle & ~wr_valid & ~ar_valid;
   assign load_end = state == DMA_DRAIN && settle == 2'd3 && wr_idle;
 
   // wait for three quiet cycles before trusting wr_idle, so a beat handed over

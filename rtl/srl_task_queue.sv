@@ -10,6 +10,11 @@ module srl_task_queue (
   output logic [63:0] head_data
 );
 
+  logic space;
+
+  // the fill flags clear one edge after reset rises, so the port is masked
+  assign task_in_ready = space && !rst;
+
   srl_flop_fifo #(
     .WIDTH(srl_pkg::TASK_BITS),
     .DEPTH(16)
@@ -17,8 +22,8 @@ module srl_task_queue (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .push_valid(task_in_valid),
-    .push_ready(task_in_ready),
+    .push_valid(task_in_valid && !rst),
+    .push_ready(space),
     .push_data (task_in_data),
     .pop_valid (head_valid),
     .pop_ready (head_ready),
