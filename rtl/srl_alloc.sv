@@ -51,13 +51,40 @@ module srl_alloc
     return mask;
   endfunction
 
+  // releases reach the map a cycle late to keep the commit decision off the
+  // mask; until then the granules only look used, which is safe
+  logic                          freeing;
+  logic [GRANULE_BITS-1:0]       freeing_base;
+  logic [GRANULE_COUNT_BITS-1:0] freeing_granules_m1;
+  logic                          freeing_clk;
+
+  srl_clock_gate u_freeing_gate (
+    .clk        (clk),
+    .enable     (release_valid),
+    .test_enable(scan_en),
+    .gated_clk  (freeing_clk)
+  );
+
+  always_ff @(posedge freeing_clk) begin
+    freeing_base <= release_base;
+    freeing_granules_m1 <= release_granules_m1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freeing <= 1'b0;
+    end else begin
+      freeing <= release_valid;
+    end
+  end
+
   // occupancy map
   logic [GRANULES-1:0] used;
   logic                map_clk;
 
   srl_clock_gate u_map_gate (
     .clk        (clk),
-    .enable     (alloc_valid | release_valid | rst),
+    .enable     (alloc_valid | freeing | rst),
     .test_enable(scan_en),
     .gated_clk  (map_clk)
   );
@@ -69,17 +96,28 @@ module srl_alloc
         used[g] <= g >= STORE_GRANULES;
       end
     end else begin
-      used <= (used & ~(release_valid ? run_mask(release_base, release_granules_m1) : '0))
+      used <= (used & ~(freeing ? run_mask(freeing_base, freeing_granules_m1) : '0))
             | (alloc_valid ? run_mask(alloc_base, alloc_granules_m1) : '0);
     end
   end
 
-  // granules held by entries
-  logic count_clk;
+  // granules held by entries, counted a cycle after each change
+  logic                          adding;
+  logic [GRANULE_COUNT_BITS-1:0] adding_granules_m1;
+  logic                          count_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adding <= 1'b0;
+    end else begin
+      adding <= alloc_valid;
+    end
+    adding_granules_m1 <= alloc_granules_m1;
+  end
 
   srl_clock_gate u_count_gate (
     .clk        (clk),
-    .enable     (alloc_valid | release_valid | rst),
+    .enable     (adding | freeing | rst),
     .test_enable(scan_en),
     .gated_clk  (count_clk)
   );
@@ -89,8 +127,8 @@ module srl_alloc
       granules_used <= '0;
     end else begin
       granules_used <= granules_used
-                     + (alloc_valid ? 9'(alloc_granules_m1) + 9'd1 : 9'd0)
-                     - (release_valid ? 9'(release_granules_m1) + 9'd1 : 9'd0);
+                     + (adding ? 9'(adding_granules_m1) + 9'd1 : 9'd0)
+                     - (freeing ? 9'(freeing_granules_m1) + 9'd1 : 9'd0);
     end
   end
 
@@ -100,7 +138,7 @@ module srl_alloc
     .rst    (rst),
     .scan_en(scan_en),
     .used   (used),
-    .restart(alloc_valid | release_valid),
+    .restart(alloc_valid | freeing),
     .valid  (run_valid),
     .found  (run_found),
     .start  (run_start)

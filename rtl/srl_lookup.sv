@@ -413,7 +413,10 @@ module srl_lookup
   assign ready_go = hit_ready && !hit_full && out_space && !wait_ready;
   assign loading_go = hit_loading && !hit_full && wait_space;
   assign miss = l2_valid && !hit && has_victim;
-  assign victim_release = miss && !any_free;
+  logic engine_commit;
+
+  // a release by the engine in the same cycle goes first, the victim waits a cycle
+  assign victim_release = miss && !any_free && !engine_commit;
   assign miss_go = miss && any_free && run_ok && wait_space && load_space;
   assign reclaim_wanted = miss && any_free && run_valid && !run_found[l2_task.granules_m1];
   assign l2_go = l2_valid && (ready_go || loading_go || miss_go);
@@ -448,7 +451,6 @@ module srl_lookup
   release_phase_t        release_phase;
   logic                  release_reclaim;
   logic [ENTRY_BITS-1:0] release_entry;
-  logic                  engine_commit;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_release
     assign release_needed[e] = zero[e] && (state[e] == ENTRY_FAILED || (state[e] == ENTRY_READY && !current[e]));
@@ -515,26 +517,41 @@ module srl_lookup
   assign side_base = side_rewritten ? lw_word.base : ram_word[side_entry_q[WAY_BITS-1:0]].base;
   assign side_granules_m1 = side_rewritten ? lw_word.granules_m1 : ram_word[side_entry_q[WAY_BITS-1:0]].granules_m1;
 
-  // the pick is some cycles old, so the entry is checked again
-  entry_state_t release_state;
-  logic         release_ok;
+  // the entry is checked while its word is read; the check is dropped if
+  // L2 takes the entry as its victim in that cycle
+  logic                  release_reading;
+  logic [ENTRY_BITS-1:0] probe_entry;
+  logic [COUNT_BITS-1:0] probe_count;
+  entry_state_t          probe_state;
+  logic                  probe_current;
+  logic                  probe_ok;
+  logic                  release_ok;
 
-  assign release_state = state[release_entry];
+  assign release_reading = release_phase == RELEASE_READ;
+  assign probe_entry = release_reading ? release_entry : entry_select;
+  assign probe_count = counts[probe_entry*COUNT_BITS +: COUNT_BITS];
+  assign probe_state = state[probe_entry];
+  assign probe_current = current[probe_entry];
 
   always_comb begin
     if (release_reclaim) begin
-      release_ok = reclaim_wanted && zero[release_entry] && release_state == ENTRY_READY && current[release_entry];
+      probe_ok = probe_count == '0 && probe_state == ENTRY_READY && probe_current;
     end else begin
-      release_ok = zero[release_entry]
-                && (release_state == ENTRY_FAILED || (release_state == ENTRY_READY && !current[release_entry]));
+      probe_ok = probe_count == '0 && (probe_state == ENTRY_FAILED || (probe_state == ENTRY_READY && !probe_current));
     end
   end
 
-  assign engine_commit = release_phase == RELEASE_CHECK && release_ok && !victim_release;
+  always_ff @(posedge clk) begin
+    release_ok <= probe_ok && !(victim_release && victim_entry == release_entry);
+  end
+
+  // a reclaim waits for a miss that has stalled since the cycle before, so
+  // no hit in L2 can take the entry meanwhile
+  assign engine_commit = release_phase == RELEASE_CHECK && release_ok && (!release_reclaim || reclaim_wanted_q);
 
   assign release_valid = victim_release || engine_commit;
-  assign release_base = victim_release ? l2_base[victim_way] : side_base;
-  assign release_granules_m1 = victim_release ? l2_granules_m1[victim_way] : side_granules_m1;
+  assign release_base = engine_commit ? side_base : l2_base[victim_way];
+  assign release_granules_m1 = engine_commit ? side_granules_m1 : l2_granules_m1[victim_way];
 
   // entry state updates
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry_state
@@ -783,16 +800,25 @@ module srl_lookup
   // a free entry reads base and size as zero
   always_comb begin
     info_next = '0;
-    info_next[7:0] = counts[entry_select*COUNT_BITS +: COUNT_BITS];
-    info_next[9:8] = state[entry_select];
-    info_next[10] = current[entry_select];
-    if (state[entry_select] != ENTRY_FREE) begin
+    info_next[7:0] = probe_count;
+    info_next[9:8] = probe_state;
+    info_next[10] = probe_current;
+    if (probe_state != ENTRY_FREE) begin
       info_next[23:16] = info_base;
       info_next[27:24] = info_granules_m1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_info_clk;
+
+  srl_clock_gate u_entry_info_gate (
+    .clk        (clk),
+    .enable     (!release_reading),
+    .test_enable(scan_en),
+    .gated_clk  (entry_info_clk)
+  );
+
+  always_ff @(posedge entry_info_clk) begin
     entry_info <= info_next;
   end
 

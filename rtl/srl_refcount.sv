@@ -35,12 +35,21 @@ module srl_refcount
       .gated_clk  (gated_clk)
     );
 
-    // the gate opens only for reset or for exactly one of the two changes
+    // both sums are formed ahead of the late increment select; the gate opens
+    // only for reset or for exactly one of the two changes
+    logic [COUNT_BITS-1:0] count_up;
+    logic [COUNT_BITS-1:0] count_down;
+
+    assign count_up = count + 1'b1;
+    assign count_down = count - 1'b1;
+
     always_ff @(posedge gated_clk) begin
       if (rst) begin
         count <= '0;
+      end else if (increment) begin
+        count <= count_up;
       end else begin
-        count <= count + {{(COUNT_BITS - 1){!increment}}, 1'b1};
+        count <= count_down;
       end
     end
 

@@ -596,6 +596,33 @@ module lookup_tb;
       end
     end
 
+    // a failed entry that reaches count zero as a miss in its set takes it as victim
+    for (int lag = 0; lag < 8; lag++) begin
+      logic [6:0] failed_entry;
+      clear_table();
+      auto_free = 1'b0;
+      failing_state.push_back(state_in_set(3, 100));
+      for (int i = 100; i < 104; i++) begin
+        submit(state_in_set(3, i), 4'd1);
+      end
+      drain("failed victim setup", 500);
+      failing_state.delete();
+      failed_entry = 7'(0);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_allocated[e] && entry_state_ptr[e] == state_in_set(3, 100)) failed_entry = 7'(e);
+      end
+      @(negedge clk);
+      free_due.push_back(cycle + 4);
+      free_entries.push_back(failed_entry);
+      step(lag);
+      submit(state_in_set(3, 104), 4'd1);
+      drain($sformatf("failed victim %0d", lag), 500);
+      check_entries($sformatf("failed victim %0d", lag));
+      auto_free = 1'b1;
+      free_all();
+      drain("failed victim release", 500);
+    end
+
     // invalidate: old entries stop hitting and return their granules at count zero
     begin
       logic [23:0] state_ptr;
