@@ -35,21 +35,29 @@ module srl_refcount
       .gated_clk  (gated_clk)
     );
 
-    // both sums are formed ahead of the late increment select; the gate opens
-    // only for reset or for exactly one of the two changes
-    logic [COUNT_BITS-1:0] count_up;
-    logic [COUNT_BITS-1:0] count_down;
+    // a bit toggles when every lower bit is one on the way up or zero on the
+    // way down; both are formed ahead of the late increment, so only a select
+    // and an exclusive-or follow it; the gate opens only for reset or for
+    // exactly one of the two changes
+    logic [COUNT_BITS-1:0] ones_below;
+    logic [COUNT_BITS-1:0] zeros_below;
+    logic [COUNT_BITS-1:0] toggle;
 
-    assign count_up = count + 1'b1;
-    assign count_down = count - 1'b1;
+    assign ones_below[0] = 1'b1;
+    assign zeros_below[0] = 1'b1;
+
+    for (genvar i = 1; i < COUNT_BITS; i++) begin : gen_bit
+      assign ones_below[i] = &count[i-1:0];
+      assign zeros_below[i] = ~|count[i-1:0];
+    end
+
+    assign toggle = increment ? ones_below : zeros_below;
 
     always_ff @(posedge gated_clk) begin
       if (rst) begin
         count <= '0;
-      end else if (increment) begin
-        count <= count_up;
       end else begin
-        count <= count_down;
+        count <= count ^ toggle;
       end
     end
 

@@ -406,6 +406,30 @@ module lookup_tb;
     end
     check_entries("sustained hits");
 
+    // a count at 255 holds the next hit until a free
+    begin
+      logic [6:0] entry;
+      auto_free = 1'b0;
+      for (int i = 0; i < 256; i++) begin
+        submit(24'h000101, 4'd1);
+      end
+      step(400);
+      if (issued != submitted - 1) fail($sformatf("count limit: %0d of %0d issued", issued, submitted));
+      entry = 7'(0);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_allocated[e] && entry_state_ptr[e] == 24'h000101) entry = 7'(e);
+      end
+      if (outstanding[entry] != 255) fail($sformatf("count limit: count %0d", outstanding[entry]));
+      free_due.push_back(cycle);
+      free_entries.push_back(entry);
+      step(10);
+      if (issued != submitted) fail("count limit: the held hit did not issue after a free");
+      auto_free = 1'b1;
+      free_all();
+      drain("count limit", 1000);
+    end
+    check_entries("count limit");
+
     // three same-state tasks back to back in a new set: one load
     submit(state_in_set(2, 1), 4'd0);
     submit(state_in_set(2, 1), 4'd0);
