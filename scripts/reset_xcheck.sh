@@ -12,7 +12,7 @@ for argument in "$@"; do
 done
 cd "$(dirname "$0")/.."
 
-work=build/checks/reset_xcheck
+work=build/checks/reset_xcheck/$view
 mkdir -p "$work"
 
 finish() {
@@ -56,7 +56,8 @@ case "$view" in
     netlist=${arguments[0]:-}
     [ -f "$netlist" ] || { echo "reset_xcheck: netlist '$netlist' not found" >&2; finish FAIL error; }
     scripts/cell_models.sh "$work/models" || finish FAIL error
-    sources=("$netlist" macros/*.sv "$work/models/cells.v" "$work/models/clock_gates.v" "$work/models/physical.v")
+    cp "$netlist" "$work/netlist.v"
+    sources=("$work/netlist.v" macros/*.sv "$work/models/cells.v" "$work/models/clock_gates.v" "$work/models/physical.v")
     ;;
   *)
     echo "usage: reset_xcheck.sh rtl [REPLACEMENT.sv ...] | netlist NETLIST.v" >&2

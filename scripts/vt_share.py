@@ -3,11 +3,13 @@ import argparse
 import collections
 import os
 import re
+import shutil
 import subprocess
 import sys
+import tempfile
 
 CELL = re.compile(r"^([A-Za-z0-9]+?)(x[0-9p]+[a-z]*)?_ASAP7_75t_(R|L|SL|SRAM)$")
-PHYSICAL = ("TAPCELL", "FILLER", "FILLERxp5", "DECAP")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
             "assign", "supply0", "supply1", "tri", "parameter", "defparam"}
@@ -24,7 +26,10 @@ def fail(message):
 def masters_from_database(path):
     import odb
 
-    database = odb.read_db(odb.dbDatabase.create(), path)
+    # the flow may rewrite its database meanwhile, so a copy is read
+    with tempfile.TemporaryDirectory() as folder:
+        copy = shutil.copy(path, folder)
+        database = odb.read_db(odb.dbDatabase.create(), copy)
     if database is None or database.getChip() is None:
         fail(f"{path} holds no design")
     return [inst.getMaster().getName() for inst in database.getChip().getBlock().getInsts()]
