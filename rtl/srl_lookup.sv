@@ -212,8 +212,8 @@ module srl_lookup
   // L1: compare
   task_t                         l2_task;
   logic [WAYS-1:0]               l1_match;
-  logic [GRANULE_BITS-1:0]       l1_base [WAYS];
-  logic [GRANULE_COUNT_BITS-1:0] l1_granules_m1 [WAYS];
+  logic [WAYS-1:0][GRANULE_BITS-1:0]       l1_base;
+  logic [WAYS-1:0][GRANULE_COUNT_BITS-1:0] l1_granules_m1;
   logic [STAMP_BITS-1:0]         l1_stamp [WAYS];
   logic [5:0]                    l1_precedes;
   logic                          l2_same_state;
@@ -252,8 +252,8 @@ module srl_lookup
   // L2 registers
   logic [SETS-1:0]               l2_set_onehot;
   logic [WAYS-1:0]               l2_match;
-  logic [GRANULE_BITS-1:0]       l2_base [WAYS];
-  logic [GRANULE_COUNT_BITS-1:0] l2_granules_m1 [WAYS];
+  logic [WAYS-1:0][GRANULE_BITS-1:0]       l2_base;
+  logic [WAYS-1:0][GRANULE_COUNT_BITS-1:0] l2_granules_m1;
   logic [5:0]                    l2_precedes;
   logic                          l2_clk;
 
@@ -432,7 +432,7 @@ module srl_lookup
 
   assign tag_write = miss_go;
   assign write_set = l2_task.set;
-  assign write_word = '{granules_m1: l2_task.granules_m1, base: run_base, tag: l2_task.tag};
+  assign write_word = {l2_task.granules_m1, run_base, l2_task.tag};
 
   assign alloc_valid = miss_go;
   assign alloc_base = run_base;
@@ -508,14 +508,18 @@ module srl_lookup
   logic                          side_rewritten;
   logic [GRANULE_BITS-1:0]       side_base;
   logic [GRANULE_COUNT_BITS-1:0] side_granules_m1;
+  // verilator lint_off UNUSEDSIGNAL
+  tag_fields_t                   side_word;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk) begin
     side_entry_q <= side_entry;
   end
 
   assign side_rewritten = lw_valid && {lw_set, lw_way} == side_entry_q;
-  assign side_base = side_rewritten ? lw_word.base : ram_word[side_entry_q[WAY_BITS-1:0]].base;
-  assign side_granules_m1 = side_rewritten ? lw_word.granules_m1 : ram_word[side_entry_q[WAY_BITS-1:0]].granules_m1;
+  assign side_word = side_rewritten ? lw_word : ram_word[side_entry_q[WAY_BITS-1:0]];
+  assign side_base = side_word.base;
+  assign side_granules_m1 = side_word.granules_m1;
 
   // the entry is checked while its word is read; the check is dropped if
   // L2 takes the entry as its victim in that cycle
@@ -569,8 +573,10 @@ module srl_lookup
         state[e] <= ENTRY_FREE;
       end else if (loading) begin
         state[e] <= ENTRY_LOADING;
+      end else if (loaded && done_error) begin
+        state[e] <= ENTRY_FAILED;
       end else if (loaded) begin
-        state[e] <= done_error ? ENTRY_FAILED : ENTRY_READY;
+        state[e] <= ENTRY_READY;
       end else if (freed) begin
         state[e] <= ENTRY_FREE;
       end
@@ -636,7 +642,7 @@ module srl_lookup
   logic   skid_clk;
 
   assign issue_push = wait_pop || (l2_valid && ready_go);
-  assign issue_new = wait_pop ? wait_issue : '{id: l2_task.id, base: hit_base, entry: hit_entry, error: 1'b0};
+  assign issue_new = wait_pop ? wait_issue : {l2_task.id, hit_base, hit_entry, 1'b0};
   assign out_pop = task_out_valid && task_out_ready;
   assign out_space = !skid_valid;
   assign head_load = (!task_out_valid || out_pop) && (skid_valid || issue_push);

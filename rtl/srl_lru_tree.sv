@@ -11,82 +11,85 @@ module srl_lru_tree
   output logic [ENTRY_BITS-1:0]         candidate_entry
 );
 
-  localparam int LEVELS = ENTRY_BITS;
+  // a node is {valid, stamp, entry}
+  localparam int NODE_BITS = 1 + STAMP_BITS + ENTRY_BITS;
   localparam int REGISTERED_LEVEL = 3;
   localparam int MIDDLE = ENTRIES >> REGISTERED_LEVEL;
 
-  typedef struct packed {
-    logic                  valid;
-    logic [STAMP_BITS-1:0] stamp;
-    logic [ENTRY_BITS-1:0] entry;
-  } node_t;
-
   // stamps stay within half their range of the current time, so the sign of
   // the difference orders them across a wrap
-  function automatic node_t older(node_t first, node_t second);
+  function automatic logic [NODE_BITS-1:0] older(logic [NODE_BITS-1:0] first, logic [NODE_BITS-1:0] second);
     logic [STAMP_BITS-1:0] difference;
-    difference = second.stamp - first.stamp;
-    if (first.valid && (!second.valid || !difference[STAMP_BITS-1])) begin
+    difference = second[ENTRY_BITS +: STAMP_BITS] - first[ENTRY_BITS +: STAMP_BITS];
+    if (first[NODE_BITS-1] && (!second[NODE_BITS-1] || !difference[STAMP_BITS-1])) begin
       return first;
     end
     return second;
   endfunction
 
   // leaves to the registered level
-  node_t leaf [ENTRIES];
-  node_t lower [REGISTERED_LEVEL+1][ENTRIES];
+  logic [ENTRIES*NODE_BITS-1:0] leaves;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      leaf[e].valid = eligible[e];
-      leaf[e].stamp = stamps[e*STAMP_BITS +: STAMP_BITS];
-      leaf[e].entry = ENTRY_BITS'(e);
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_leaf
+    assign leaves[e*NODE_BITS +: NODE_BITS] = {eligible[e], stamps[e*STAMP_BITS +: STAMP_BITS], ENTRY_BITS'(e)};
+  end
+
+  for (genvar level = 1; level <= REGISTERED_LEVEL; level++) begin : gen_lower
+    localparam int NODES = ENTRIES >> level;
+    logic [2*NODES*NODE_BITS-1:0] below;
+    logic [NODES*NODE_BITS-1:0]   nodes;
+
+    if (level == 1) begin : gen_first
+      assign below = leaves;
+    end else begin : gen_next
+      assign below = gen_lower[level-1].nodes;
+    end
+
+    for (genvar n = 0; n < NODES; n++) begin : gen_node
+      assign nodes[n*NODE_BITS +: NODE_BITS] = older(below[2*n*NODE_BITS +: NODE_BITS], below[(2*n+1)*NODE_BITS +: NODE_BITS]);
     end
   end
 
-  always_comb begin
-    lower[0] = leaf;
-    for (int level = 1; level <= REGISTERED_LEVEL; level++) begin
-      lower[level] = lower[level-1];
-      for (int n = 0; n < (ENTRIES >> level); n++) begin
-        lower[level][n] = older(lower[level-1][2*n], lower[level-1][2*n+1]);
-      end
-    end
-  end
+  logic [MIDDLE*NODE_BITS-1:0] middle;
 
-  node_t middle [MIDDLE];
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MIDDLE; m++) begin
-      middle[m].stamp <= lower[REGISTERED_LEVEL][m].stamp;
-      middle[m].entry <= lower[REGISTERED_LEVEL][m].entry;
+  for (genvar m = 0; m < MIDDLE; m++) begin : gen_middle
+    always_ff @(posedge clk) begin
+      middle[m*NODE_BITS +: NODE_BITS-1] <= gen_lower[REGISTERED_LEVEL].nodes[m*NODE_BITS +: NODE_BITS-1];
       if (rst) begin
-        middle[m].valid <= 1'b0;
+        middle[(m+1)*NODE_BITS-1] <= 1'b0;
       end else begin
-        middle[m].valid <= lower[REGISTERED_LEVEL][m].valid;
+        middle[(m+1)*NODE_BITS-1] <= gen_lower[REGISTERED_LEVEL].nodes[(m+1)*NODE_BITS-1];
       end
     end
   end
 
   // registered level to the root
-  node_t upper [LEVELS-REGISTERED_LEVEL+1][MIDDLE];
+  for (genvar level = 1; level <= ENTRY_BITS - REGISTERED_LEVEL; level++) begin : gen_upper
+    localparam int NODES = MIDDLE >> level;
+    logic [2*NODES*NODE_BITS-1:0] below;
+    logic [NODES*NODE_BITS-1:0]   nodes;
 
-  always_comb begin
-    upper[0] = middle;
-    for (int level = 1; level <= LEVELS - REGISTERED_LEVEL; level++) begin
-      upper[level] = upper[level-1];
-      for (int n = 0; n < (MIDDLE >> level); n++) begin
-        upper[level][n] = older(upper[level-1][2*n], upper[level-1][2*n+1]);
-      end
+    if (level == 1) begin : gen_first
+      assign below = middle;
+    end else begin : gen_next
+      assign below = gen_upper[level-1].nodes;
+    end
+
+    for (genvar n = 0; n < NODES; n++) begin : gen_node
+      assign nodes[n*NODE_BITS +: NODE_BITS] = older(below[2*n*NODE_BITS +: NODE_BITS], below[(2*n+1)*NODE_BITS +: NODE_BITS]);
     end
   end
 
+  logic [NODE_BITS-1:0] root;
+
+  assign root = gen_upper[ENTRY_BITS-REGISTERED_LEVEL].nodes;
+
   always_ff @(posedge clk) begin
-    candidate_entry <= upper[LEVELS-REGISTERED_LEVEL][0].entry;
+    candidate_entry <= root[ENTRY_BITS-1:0];
     if (rst) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= upper[LEVELS-REGISTERED_LEVEL][0].valid;
+      candidate_valid <= root[NODE_BITS-1];
     end
   end
 

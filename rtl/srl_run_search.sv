@@ -32,7 +32,7 @@ module srl_run_search
     span[0] = window;
     for (int level = 1; level < 5; level++) begin
       span[level] = '0;
-      for (int i = 0; i + (1 << level) <= WINDOW; i++) begin
+      for (int i = 0; i <= WINDOW - (1 << level); i++) begin
         span[level][i] = span[level-1][i] & span[level-1][i + (1 << (level - 1))];
       end
     end

@@ -35,6 +35,7 @@ module srl_wait_buffer
 
   // slot 0 is the oldest
   slot_t                 slot [WAIT_DEPTH];
+  logic [ENTRY_BITS-1:0] slot_entry [WAIT_DEPTH];
   logic [WAIT_DEPTH-1:0] occupied;
   logic [WAIT_DEPTH-1:0] waiting;
   logic [WAIT_DEPTH-1:0] failed;
@@ -59,16 +60,19 @@ module srl_wait_buffer
     end
   end
 
-  assign pop_id = slot[pop_index].id;
-  assign pop_entry = slot[pop_index].entry;
-  assign pop_base = slot[pop_index].base;
+  slot_t oldest_ready;
+
+  assign oldest_ready = slot[pop_index];
+  assign pop_id = oldest_ready.id;
+  assign pop_entry = oldest_ready.entry;
+  assign pop_base = oldest_ready.base;
   assign pop_failed = failed[pop_index];
 
   // load ends seen by each slot
   logic [WAIT_DEPTH-1:0] wake;
 
   for (genvar i = 0; i < WAIT_DEPTH; i++) begin : gen_wake
-    assign wake[i] = done_valid && waiting[i] && slot[i].entry == done_entry;
+    assign wake[i] = done_valid && waiting[i] && slot_entry[i] == done_entry;
   end
 
   // slots above the popped one move down by one
@@ -111,13 +115,14 @@ module srl_wait_buffer
 
     always_ff @(posedge slot_clk) begin
       if (load[i]) begin
-        content <= '{id: push_id, entry: push_entry, base: push_base};
+        content <= {push_id, push_entry, push_base};
       end else begin
         content <= above;
       end
     end
 
     assign slot[i] = content;
+    assign slot_entry[i] = content.entry;
 
     always_ff @(posedge clk) begin
       if (rst) begin

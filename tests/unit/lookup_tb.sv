@@ -679,6 +679,47 @@ module lookup_tb;
     drain("seventeen states", 20000);
     check_entries("seventeen states");
 
+    // the least recently used idle entry is reclaimed, and a hit counts as a use
+    begin
+      int entry_of [17];
+      clear_table();
+      for (int s = 0; s < 16; s++) begin
+        submit(state_in_set(s + 8, 80), 4'd15);
+        drain("recency setup", 500);
+      end
+      submit(state_in_set(8, 80), 4'd15);
+      drain("recency hit", 500);
+      for (int s = 0; s < 16; s++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (entry_allocated[e] && !entry_dead[e] && entry_state_ptr[e] == state_in_set(s + 8, 80)) entry_of[s] = e;
+        end
+      end
+      submit(state_in_set(30, 81), 4'd15);
+      drain("recency reclaim", 2000);
+      for (int s = 0; s < 16; s++) begin
+        if (entry_dead[entry_of[s]] != (s == 1)) fail($sformatf("recency: state %0d reclaimed %0d", s, entry_dead[entry_of[s]]));
+      end
+    end
+
+    // the least recently used way of a full set is the victim
+    begin
+      logic [6:0] victim;
+      clear_table();
+      for (int i = 0; i < 4; i++) begin
+        submit(state_in_set(5, 110 + i), 4'd0);
+        drain("way recency setup", 500);
+      end
+      submit(state_in_set(5, 110), 4'd0);
+      drain("way recency hit", 500);
+      victim = 7'(0);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_allocated[e] && entry_state_ptr[e] == state_in_set(5, 111)) victim = 7'(e);
+      end
+      submit(state_in_set(5, 114), 4'd0);
+      drain("way recency miss", 500);
+      if (entry_state_ptr[victim] != state_in_set(5, 114)) fail("way recency: the least recently used way was not the victim");
+    end
+
     // reclaim racing a hit on the least recently used idle entry
     for (int lag = 0; lag < 4; lag++) begin
       clear_table();
