@@ -24,19 +24,25 @@ finish() {
 case "$view" in
   rtl)
     sources=()
+    replaced=0
     for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
       for replacement in "${arguments[@]}"; do
         if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
           echo "reset_xcheck: $file replaced by $replacement"
           file=$replacement
+          replaced=$((replaced + 1))
         fi
       done
       sources+=("$file")
     done
+    if [ "$replaced" -ne "${#arguments[@]}" ]; then
+      echo "reset_xcheck: a replacement matches no file of the design" >&2
+      finish FAIL error
+    fi
 
-    # Icarus reads neither named assignment patterns nor enum and struct
-    # selects of the RTL, so the design is elaborated by the synthesis front
-    # end first and simulated as processes without optimisation.
+    # Icarus rejects the RTL's named assignment patterns and some of its enum
+    # and struct forms, so the design is elaborated by the synthesis front end
+    # first and simulated as processes without optimisation.
     library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
     yosys -q -l "$work/elaborate.log" -p "
       read_liberty -lib $library/fakeram_256x64.lib $library/fakeregfile_32x46.lib
