@@ -40,23 +40,7 @@ case "$view" in
       finish FAIL error
     fi
 
-    # Icarus rejects the RTL's named assignment patterns and some of its enum
-    # and struct forms, so the design is elaborated by the synthesis front end
-    # first and simulated as processes without optimisation.
-    library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-    yosys -q -l "$work/elaborate.log" -p "
-      read_liberty -lib $library/fakeram_256x64.lib $library/fakeregfile_32x46.lib
-      read_liberty -lib $library/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
-      read_slang ${sources[*]}
-      hierarchy -top ivrea_srl
-      proc
-      opt_clean
-      write_verilog -noattr $work/rtl_elaborated.v" > /dev/null 2>&1
-    if [ $? -ne 0 ]; then
-      grep -B2 -A4 -m3 -i error "$work/elaborate.log"
-      finish FAIL error
-    fi
-    sources=("$work/rtl_elaborated.v" macros/*.sv tests/models/asap7_icg.sv)
+    sources+=(macros/*.sv tests/models/asap7_icg.sv)
     ;;
   netlist)
     netlist=${arguments[0]:-}
@@ -82,7 +66,7 @@ log=$work/$view.log
 iverilog -g2012 -o "$image" -s reset_xcheck_tb tests/xcheck/reset_xcheck_tb.sv "${sources[@]}" \
   > "$work/$view.compile.log" 2>&1
 if [ $? -ne 0 ]; then
-  tail -20 "$work/$view.compile.log"
+  grep -v sorry "$work/$view.compile.log" | tail -20
   finish FAIL error
 fi
 
