@@ -84,6 +84,7 @@ module srl_dma (
   logic [4:0] beat_id;
   logic beat_bad;
   logic beat_space;
+  logic ar_valid;
   logic beat_last;
   logic [127:0] beat_payload;
 
@@ -291,7 +292,6 @@ module srl_dma (
 
   // read address channel
   logic ar_clk;
-  logic ar_valid;
 
   assign ar_program = state == DMA_PROGRAM;
   assign ar_data = state == DMA_RUN && split_valid && free_found && !failed;
