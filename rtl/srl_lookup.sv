@@ -98,26 +98,38 @@ module srl_lookup
   logic                                  reclaim_valid;
   logic [ENTRY_BITS-1:0]                 reclaim_entry;
 
-  // tag read port: release and entry reads first, then an L1 reread, then the head
+  // input hold register, so head_ready comes from a flop and not from the L2 decision
+  logic  hold_valid;
+  task_t hold_task;
+  task_t head_task;
+  task_t next_task;
+  logic  next_valid;
+  logic  hold_load;
+  logic  hold_clk;
+
+  assign head_task = head_data;
+  assign head_ready = !rst && !hold_valid;
+  assign next_valid = hold_valid || head_valid;
+  assign next_task = hold_valid ? hold_task : head_task;
+
+  // tag read port: release and entry reads first, then an L1 reread, then the next task
   logic                  l1_valid;
   logic                  l1_stale;
   logic                  l2_valid;
   logic                  l2_go;
   logic                  l1_move;
-  logic                  head_accept;
+  logic                  next_accept;
   logic                  side_read;
   logic [ENTRY_BITS-1:0] side_entry;
   logic                  reread;
-  task_t                 head_task;
   task_t                 l1_task;
   logic                  read_enable;
   logic [SET_BITS-1:0]   read_set;
 
   assign reread = !side_read && l1_valid && l1_stale;
   assign l1_move = l1_valid && !l1_stale && (!l2_valid || l2_go);
-  assign head_ready = !rst && !side_read && !reread && (!l1_valid || l1_move);
-  assign head_accept = head_valid && head_ready;
-  assign read_enable = side_read || reread || head_accept;
+  assign next_accept = !rst && next_valid && !side_read && !reread && (!l1_valid || l1_move);
+  assign read_enable = side_read || reread || next_accept;
 
   always_comb begin
     if (side_read) begin
@@ -125,7 +137,30 @@ module srl_lookup
     end else if (reread) begin
       read_set = l1_task.set;
     end else begin
-      read_set = head_task.set;
+      read_set = next_task.set;
+    end
+  end
+
+  assign hold_load = head_valid && head_ready && !next_accept;
+
+  srl_clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (hold_load),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_task <= head_task;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (hold_valid) begin
+      hold_valid <= !next_accept;
+    end else begin
+      hold_valid <= hold_load;
     end
   end
 
@@ -138,8 +173,6 @@ module srl_lookup
   logic [WAYS-1:0] victim_onehot;
   logic [SET_BITS-1:0] write_set;
   tag_fields_t write_word;
-
-  assign head_task = head_data;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_tag_ram
     srl_tag_ram u_tag_ram (
@@ -158,13 +191,13 @@ module srl_lookup
 
   srl_clock_gate u_l1_gate (
     .clk        (clk),
-    .enable     (head_accept),
+    .enable     (next_accept),
     .test_enable(scan_en),
     .gated_clk  (l1_clk)
   );
 
   always_ff @(posedge l1_clk) begin
-    l1_task <= head_task;
+    l1_task <= next_task;
   end
 
   // a side read replaces the word that a waiting L1 task was given, so it reads again
@@ -173,7 +206,7 @@ module srl_lookup
       l1_valid <= 1'b0;
       l1_stale <= 1'b0;
     end else if (!l1_valid || l1_move) begin
-      l1_valid <= head_accept;
+      l1_valid <= next_accept;
       l1_stale <= 1'b0;
     end else begin
       l1_stale <= side_read || (l1_stale && !reread);
