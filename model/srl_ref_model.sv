@@ -26,8 +26,8 @@ package srl_ref_model_pkg;
   localparam int GRANULES = 256;
   localparam int WAIT_DEPTH = 8;
 
-  // memory layout used by the testbench: one source region per state, whose top
-  // 16 KB hold commands that must never be read and beats that answer SLVERR
+  // the testbench gives every state a source region whose top 16 KB hold
+  // commands that must never be read and beats that answer SLVERR
   localparam bit [31:0] REGION_BASE = 32'h2000_0000;
   localparam bit [31:0] REGION_END = 32'h4000_0000;
   localparam bit [31:0] REGION_SIZE = 32'h0002_0000;
@@ -40,9 +40,9 @@ package srl_ref_model_pkg;
   localparam int STATE_FAILED = 3;
 
   class srl_report;
-    static int errors;
+    static int errors = 0;
     static int error_limit = 30;
-    static longint cycle;
+    static longint cycle = 0;
 
     static function void fail(string message);
       errors++;
@@ -157,8 +157,8 @@ package srl_ref_model_pkg;
 
   // result of running one load program against the memory image
   class srl_load_image;
-    bit error;
-    int registers;
+    bit error = 0;
+    int registers = 0;
     bit [31:0] value[];
     bit known[];
 
@@ -208,21 +208,19 @@ package srl_ref_model_pkg;
     bit program_address[bit [31:0]];
     int program_fetches[bit [31:0]];
 
-    longint invalidate_start_cycle = -1;
     longint invalidate_end_cycle = -1;
 
     // counter expectations since the last clear
-    int unsigned issues;
-    int unsigned misses;
-    int unsigned frees;
-    int unsigned stray_frees;
-    int unsigned load_errors;
-    int unsigned range_reads;
+    int unsigned issues = 0;
+    int unsigned misses = 0;
+    int unsigned frees = 0;
+    int unsigned stray_frees = 0;
+    int unsigned load_errors = 0;
+    int unsigned range_reads = 0;
 
     // totals for the run
-    int unsigned total_issues;
-    int unsigned total_errors_issued;
-    int unsigned total_reads_checked;
+    int unsigned total_issues = 0;
+    int unsigned total_errors_issued = 0;
 
     function new(srl_memory memory);
       this.memory = memory;
@@ -243,7 +241,7 @@ package srl_ref_model_pkg;
       range_reads = 0;
     endfunction
 
-    // core reset clears every table; SRAM contents stay
+    // a core reset clears every table but not the SRAMs
     function void reset_core();
       tasks.delete();
       foreach (entries[i]) entries[i] = '{default: 0};
@@ -473,7 +471,7 @@ package srl_ref_model_pkg;
       tasks[id] = record;
     endfunction
 
-    // a free sent for a task that ran; the task record is retired
+    // a free for a task that ran, which retires the task
     function void task_freed(int id);
       int entry;
       if (!tasks.exists(id) || !tasks[id].issued) begin
@@ -501,7 +499,7 @@ package srl_ref_model_pkg;
       stray_frees++;
     endfunction
 
-    // a free that met a hit in an unknown cycle; the stray counter tells which way it went
+    // a free that met a hit in an unknown cycle, settled by the stray counter
     function void resolve_free(int entry, bit was_stray);
       if (was_stray) begin
         stray_frees++;
@@ -510,10 +508,6 @@ package srl_ref_model_pkg;
         else entries[entry].count--;
         frees++;
       end
-    endfunction
-
-    function void invalidate_started(longint cycle);
-      invalidate_start_cycle = cycle;
     endfunction
 
     function void invalidate_done(longint cycle);
@@ -576,7 +570,7 @@ package srl_ref_model_pkg;
       endcase
     endfunction
 
-    // ENTRY_INFO at quiescence; entries found free are dropped from the model
+    // ENTRY_INFO at quiescence, dropping entries found FREE from the model
     function void check_entry_info(int entry, bit [31:0] info);
       int count = int'(info[7:0]);
       int state = int'(info[9:8]);

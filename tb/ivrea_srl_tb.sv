@@ -39,6 +39,14 @@ module ivrea_srl_tb;
     int entry;
   } explicit_free_t;
 
+  typedef struct {
+    int entry;
+    int base;
+    bit error;
+    longint cycle;
+    longint accepted;
+  } issue_record_t;
+
   // clocks and resets
   real clk_period_ns = 1.25;
   real pclk_period_ns = 10.0;
@@ -166,7 +174,9 @@ module ivrea_srl_tb;
   );
 
   // helpers
-  logic read_flush = 0;
+  logic read_flush;
+
+  assign read_flush = !rst_n;
 
   srl_axi_memory u_memory (
     .clk    (clk),
@@ -244,7 +254,7 @@ module ivrea_srl_tb;
   srl_ref_model model;
   string test_name = "workload";
   int seed = 1;
-  longint cycle;
+  longint cycle = 0;
   longint cycle_limit = 200000;
   int num_banks = 16;
 
@@ -252,64 +262,60 @@ module ivrea_srl_tb;
   int state_by_pointer[bit [23:0]];
   longint state_last_use[int];
   int next_tag = 1;
-  bit set_touched[32];
+  bit set_touched[32] = '{default: 0};
 
   // task link
   bit [63:0] send_queue[$];
   longint send_after[$];
-  bit id_reserved[4096];
+  bit id_reserved[4096] = '{default: 0};
   int next_id = 1;
   int task_valid_percent = 100;
-  bit presenting_queue;
+  bit presenting_queue = 0;
 
   // issue side
   int ready_percent = 100;
-  bit ready_forced;
-  bit ready_forced_value;
-  bit previous_out_valid;
-  bit previous_out_ready;
-  bit [31:0] previous_out_payload;
-  longint entry_last_accept[128];
-  bit record_issues;
+  bit ready_forced = 0;
+  bit ready_forced_value = 0;
+  bit previous_out_valid = 0;
+  bit previous_out_ready = 0;
+  bit [32:0] previous_out_payload = 0;
+  longint entry_last_accept[128] = '{default: 0};
+  bit record_issues = 0;
+  issue_record_t issue_log[int];
   longint issue_cycles[$];
   int issue_entries[$];
-  int issue_ids[$];
-  int issued_total;
+  int issued_total = 0;
 
   // frees
   bit auto_free = 1;
   int auto_free_budget = -1;
-  bit frees_suspended;
   int free_delay_min = 4;
   int free_delay_max = 40;
   free_t free_schedule[$];
   explicit_free_t explicit_frees[$];
   bit free_pending[int];
   int running[$];
-  int free_sent_total;
-  longint explicit_free_cycle;
+  int free_sent_total = 0;
+  longint explicit_free_cycle = 0;
 
   // background traffic
-  bit traffic_on;
+  bit traffic_on = 0;
   int traffic_pool[$];
   int traffic_task_percent = 50;
   int traffic_read_percent = 0;
-  int traffic_tasks_sent;
 
   // resets
-  bit core_reset_request;
-  int core_low_edges;
-  int core_high_edges;
-  bit core_reset_seen;
-  int apb_low_edges;
-  int apb_high_edges;
-  bit apb_reset_seen;
-  int core_resets_done;
+  bit core_reset_request = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_seen = 0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  bit apb_reset_seen = 0;
 
   // pass-through
   logic [271:0] tex_sampled [8];
   int passthrough_delay = -1;
-  int passthrough_checked;
 
   // figures
   int latency_table [4][16];
@@ -385,11 +391,11 @@ module ivrea_srl_tb;
     bit [31:0] program_base = {states[index].program_ptr, 8'h00};
     int total = states[index].granules * 8;
     int half = total / 2;
-    int count;
-    int done;
-    int beats;
-    int first;
-    int length;
+    int count = 0;
+    int done = 0;
+    int beats = 0;
+    int first = 0;
+    int length = 0;
 
     foreach (words[i]) words[i] = {srl_random::next(), srl_random::next()};
 
@@ -499,11 +505,16 @@ module ivrea_srl_tb;
     int id = allocate_id();
     bit [63:0] word = {12'(id), 4'(states[index].granules - 1), states[index].program_ptr, states[index].state_ptr};
     id_reserved[id] = 1;
+    issue_log.delete(id);
     set_touched[states[index].state_ptr[4:0]] = 1;
     state_last_use[index] = cycle;
     send_queue.push_back(word);
     send_after.push_back(not_before);
     return id;
+  endfunction
+
+  function automatic bit issued(int id);
+    return issue_log.exists(id);
   endfunction
 
   function automatic void remove_running(int id);
@@ -547,7 +558,6 @@ module ivrea_srl_tb;
   always @(posedge clk) begin
     cycle++;
     srl_report::cycle = cycle;
-    read_flush <= 0;
 
     // core reset tracking
     if (!rst_n) begin
@@ -555,7 +565,6 @@ module ivrea_srl_tb;
       core_high_edges = 0;
       if (core_low_edges == 3) begin
         drop_bench_traffic();
-        read_flush <= 1;
         core_reset_seen = 1;
       end
     end else begin
@@ -603,15 +612,16 @@ module ivrea_srl_tb;
     // issue side
     if (previous_out_valid && !previous_out_ready && rst_n && core_low_edges == 0) begin
       if (!task_out_valid) srl_report::fail("task_out_valid dropped before task_out_ready");
-      else if ({task_out_id, task_out_base, task_out_entry} != previous_out_payload[31:0]) begin
+      else if ({task_out_id, task_out_base, task_out_entry, task_out_error} != previous_out_payload) begin
         srl_report::fail("task_out payload changed while waiting for task_out_ready");
       end
     end
     previous_out_valid = task_out_valid;
     previous_out_ready = task_out_ready;
-    previous_out_payload = {task_out_id, task_out_base, task_out_entry};
+    previous_out_payload = {task_out_id, task_out_base, task_out_entry, task_out_error};
 
-    if (task_out_valid && task_out_ready) begin
+    // outputs are not judged before the reset has acted
+    if (rst_n && task_out_valid && task_out_ready) begin
       automatic int id = int'(task_out_id);
       automatic int entry = int'(task_out_entry);
       if (model.task_active(id) && !model.task_issued_already(id)) begin
@@ -619,13 +629,14 @@ module ivrea_srl_tb;
           srl_report::fail($sformatf("task %0d issued on entry %0d ahead of an earlier task of that entry", id, entry));
         end
         entry_last_accept[entry] = model.tasks[id].accepted_cycle;
+        issue_log[id] = '{entry: entry, base: int'(task_out_base), error: task_out_error, cycle: cycle,
+                          accepted: model.tasks[id].accepted_cycle};
       end
       model.task_issued(id, int'(task_out_base), entry, task_out_error, cycle);
       issued_total++;
       if (record_issues) begin
         issue_cycles.push_back(cycle);
         issue_entries.push_back(entry);
-        issue_ids.push_back(id);
       end
       if (model.task_issued_already(id)) begin
         if (!task_out_error) running.push_back(id);
@@ -640,7 +651,7 @@ module ivrea_srl_tb;
 
     // frees
     task_free_valid <= 0;
-    if (rst_n && !core_reset_request && !frees_suspended) begin
+    if (rst_n && !core_reset_request) begin
       if (explicit_frees.size() > 0) begin
         automatic explicit_free_t request = explicit_frees.pop_front();
         task_free_valid <= 1;
@@ -675,7 +686,6 @@ module ivrea_srl_tb;
     if (traffic_on && rst_n && !core_reset_request) begin
       if (send_queue.size() < 3 && traffic_pool.size() > 0 && srl_random::chance(traffic_task_percent)) begin
         void'(send_task(traffic_pool[srl_random::range(0, traffic_pool.size() - 1)]));
-        traffic_tasks_sent++;
       end
       if (traffic_read_percent > 0 && running.size() > 0) begin
         for (int port = 0; port < 4; port++) begin
@@ -688,13 +698,11 @@ module ivrea_srl_tb;
       end
     end
 
-    // pass-through: tex_out must carry what was sampled two edges earlier
+    // tex_out carries the word sampled two edges earlier
     tex_sampled[cycle % 8] = tex_in;
     if (cycle > 8) begin
       if (tex_out != tex_sampled[(cycle - 2) % 8]) begin
         srl_report::fail("tex_out is not tex_in of two cycles before");
-      end else begin
-        passthrough_checked++;
       end
       if (passthrough_delay < 0) begin
         for (int delay = 1; delay < 8; delay++) begin
@@ -718,7 +726,7 @@ module ivrea_srl_tb;
     end
   end
 
-  // pclk domain: pready stays low through the APB reset
+  // pready stays low through the APB reset
   always @(posedge pclk) begin
     if (!presetn) begin
       apb_low_edges++;
@@ -747,6 +755,10 @@ module ivrea_srl_tb;
       if (cycle - start > timeout) begin
         srl_report::fail($sformatf("%0d tasks still waiting after %0d cycles", send_queue.size() + model.pending_tasks(),
                                    timeout));
+        foreach (model.tasks[id]) begin
+          if (!model.tasks[id].issued) srl_report::info($sformatf("  waiting: task %0d state %06h accepted in cycle %0d", id,
+                                                                  model.tasks[id].state_ptr, model.tasks[id].accepted_cycle));
+        end
         finish_bench();
       end
     end
@@ -768,41 +780,41 @@ module ivrea_srl_tb;
 
   // APB access wrappers
   task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error);
-    bit aborted;
+    bit aborted = 0;
     u_apb.access(0, address, 0, data, error, aborted);
     if (aborted) srl_report::fail($sformatf("APB read of %03h aborted", address));
   endtask
 
   task automatic apb_write(bit [11:0] address, bit [31:0] data, output bit error);
-    bit [31:0] unused;
-    bit aborted;
+    bit [31:0] unused = 0;
+    bit aborted = 0;
     u_apb.access(1, address, data, unused, error, aborted);
     if (aborted) srl_report::fail($sformatf("APB write of %03h aborted", address));
   endtask
 
   task automatic apb_expect(bit [11:0] address, bit [31:0] expected, string what);
-    bit [31:0] data;
-    bit error;
+    bit [31:0] data = 0;
+    bit error = 0;
     apb_read(address, data, error);
     if (error) srl_report::fail($sformatf("%s: read of %03h ended with PSLVERR", what, address));
     else if (data != expected) srl_report::fail($sformatf("%s: %03h read %08h, expected %08h", what, address, data, expected));
   endtask
 
   task automatic apb_write_ok(bit [11:0] address, bit [31:0] data);
-    bit error;
+    bit error = 0;
     apb_write(address, data, error);
     if (error) srl_report::fail($sformatf("write of %03h ended with PSLVERR", address));
   endtask
 
   task automatic read_entry_info(int entry, output bit [31:0] info);
-    bit error;
+    bit error = 0;
     apb_write_ok(REG_ENTRY_SELECT, 32'(entry));
     apb_read(REG_ENTRY_INFO, info, error);
     if (error) srl_report::fail($sformatf("ENTRY_INFO read of entry %0d ended with PSLVERR", entry));
   endtask
 
   task automatic check_entry(int entry, string what);
-    bit [31:0] info;
+    bit [31:0] info = 0;
     int errors = srl_report::errors;
     read_entry_info(entry, info);
     model.check_entry_info(entry, info);
@@ -810,7 +822,6 @@ module ivrea_srl_tb;
   endtask
 
   task automatic invalidate_all();
-    model.invalidate_started(cycle);
     apb_write_ok(REG_CONTROL, 1);
     model.invalidate_done(cycle);
   endtask
@@ -822,9 +833,9 @@ module ivrea_srl_tb;
 
   // counters, status and every entry of the sets in use, at quiescence
   task automatic audit(string what);
-    bit [31:0] data;
-    bit [31:0] info;
-    bit error;
+    bit [31:0] data = 0;
+    bit [31:0] info = 0;
+    bit error = 0;
     bit used[256];
     int granules_sum = 256 - model.capacity_granules();
     bit all_sets = 1;
@@ -883,7 +894,6 @@ module ivrea_srl_tb;
     #(clk_period_ns * 0.3);
     rst_n = 1;
     core_reset_request = 0;
-    core_resets_done++;
   endtask
 
   task automatic pulse_apb_reset(int cycles = RESET_APB_CYCLES);
@@ -896,8 +906,8 @@ module ivrea_srl_tb;
   endtask
 
   task automatic start_up();
-    bit [31:0] data;
-    bit error;
+    bit [31:0] data = 0;
+    bit error = 0;
     rst_n = 0;
     presetn = 0;
     repeat (6) @(posedge pclk);
@@ -926,9 +936,9 @@ module ivrea_srl_tb;
   // sustained hits, back-to-back issue against frees, then mixed traffic
   task automatic measure_refcount(int index, output int worst_gap);
     int ids[$];
-    int entry;
-    longint last_issue;
-    bit [31:0] info;
+    int entry = 0;
+    longint last_issue = 0;
+    bit [31:0] info = 0;
 
     worst_gap = 0;
     wait_quiet();
@@ -938,11 +948,10 @@ module ivrea_srl_tb;
     @(negedge clk);
     issue_cycles.delete();
     issue_entries.delete();
-    issue_ids.delete();
     record_issues = 1;
     for (int i = 0; i < 64; i++) ids.push_back(send_task(index));
     for (int i = 0; i < 64; i++) begin
-      while (!model.task_issued_already(ids[i])) @(posedge clk);
+      while (!issued(ids[i])) @(posedge clk);
       free_task(ids[i]);
     end
     wait_quiet();
@@ -964,7 +973,7 @@ module ivrea_srl_tb;
     @(negedge clk);
     for (int i = 0; i < 40; i++) ids.push_back(send_task(index));
     for (int i = 0; i < 24; i++) begin
-      while (!model.task_issued_already(ids[i])) @(posedge clk);
+      while (!issued(ids[i])) @(posedge clk);
       free_task(ids[i]);
     end
     wait_quiet();
@@ -985,9 +994,9 @@ module ivrea_srl_tb;
   task automatic test_workload();
     int pool[$];
     int ids[$];
-    int worst_gap;
+    int worst_gap = 0;
     real rate;
-    int window_issues;
+    int window_issues = 0;
 
     // warm-up: two dozen small states over twelve sets
     for (int i = 0; i < 24; i++) pool.push_back(create_state(i % 12, srl_random::range(1, 4), KIND_NORMAL));
@@ -1007,7 +1016,6 @@ module ivrea_srl_tb;
     @(negedge clk);
     issue_cycles.delete();
     issue_entries.delete();
-    issue_ids.delete();
     record_issues = 1;
     for (int i = 0; i < 400; i++) void'(send_task(pool[i % pool.size()]));
     wait_issued();
@@ -1051,18 +1059,18 @@ module ivrea_srl_tb;
 
   // conflict-free latency of every port to every bank
   task automatic test_latency();
-    int index;
-    int base;
+    int index = 0;
+    int base = 0;
     int latency_max = 0;
     string line;
     int banks[4];
-    int id;
+    int id = 0;
 
     auto_free = 0;
     index = create_state(3, 16, KIND_NORMAL);
     id = send_task(index);
     wait_issued();
-    base = model.tasks[id].base;
+    base = issue_log[id].base;
 
     for (int port = 0; port < 4; port++) begin
       for (int bank = 0; bank < num_banks; bank++) begin
@@ -1124,27 +1132,40 @@ module ivrea_srl_tb;
   endtask
 
   task automatic check_task_data(int id, int count);
-    int registers = 32 * (int'(model.tasks[id].granules_m1) + 1);
+    int registers;
+    if (!model.task_active(id)) begin
+      srl_report::fail($sformatf("bench reads the registers of task %0d after its free", id));
+      return;
+    end
+    registers = 32 * (int'(model.tasks[id].granules_m1) + 1);
     @(negedge clk);
-    for (int i = 0; i < count; i++) push_read(i % 4, model.tasks[id].base + srl_random::range(0, registers - 1), id);
+    for (int i = 0; i < count; i++) push_read(i % 4, issue_log[id].base + srl_random::range(0, registers - 1), id);
     wait_reads();
   endtask
 
   task automatic check_task_data_all(int id);
-    int registers = 32 * (int'(model.tasks[id].granules_m1) + 1);
+    int registers;
+    if (!model.task_active(id)) begin
+      srl_report::fail($sformatf("bench reads the registers of task %0d after its free", id));
+      return;
+    end
+    registers = 32 * (int'(model.tasks[id].granules_m1) + 1);
     for (int r = 0; r < registers; r += 2) begin
       if (read_backlog((r / 2) % 4) > 4) @(negedge clk);
-      push_read((r / 2) % 4, model.tasks[id].base + r + srl_random::range(0, 1), id);
+      push_read((r / 2) % 4, issue_log[id].base + r + srl_random::range(0, 1), id);
     end
     wait_reads();
   endtask
 
-  function automatic int fetches_of(int index);
-    return model.fetch_stamp(states[index].program_ptr);
+  function automatic int entry_of_state(int index);
+    foreach (model.entries[e]) begin
+      if (model.entries[e].valid && model.entries[e].state_ptr == states[index].state_ptr) return e;
+    end
+    return -1;
   endfunction
 
-  function automatic void expect_issued(int id, string what);
-    if (!model.task_issued_already(id)) srl_report::fail($sformatf("%s: task %0d has not issued", what, id));
+  function automatic int fetches_of(int index);
+    return model.fetch_stamp(states[index].program_ptr);
   endfunction
 
   function automatic void free_all_running();
@@ -1165,17 +1186,17 @@ module ivrea_srl_tb;
     return best;
   endfunction
 
-  // R2: three tasks of a new state back to back in a full set, then a second new state
+  // three tasks of a new state back to back in a full set, then a second new state
   task automatic case_same_set_misses();
     int filler[4];
     int filler_entry[4];
     int filler_ids[4];
-    int first;
-    int second;
+    int first = 0;
+    int second = 0;
     int ids[$];
-    bit [31:0] stalls_before;
-    bit [31:0] stalls_after;
-    bit error;
+    bit [31:0] stalls_before = 0;
+    bit [31:0] stalls_after = 0;
+    bit error = 0;
 
     // least recently used way first, all counts back to zero
     for (int way = 0; way < 4; way++) begin
@@ -1183,12 +1204,7 @@ module ivrea_srl_tb;
       filler_ids[way] = send_task(filler[way]);
       wait_quiet();
     end
-    for (int way = 0; way < 4; way++) filler_entry[way] = model.entries[0].valid ? 0 : 0;
-    foreach (model.entries[e]) begin
-      for (int way = 0; way < 4; way++) begin
-        if (model.entries[e].valid && model.entries[e].state_ptr == states[filler[way]].state_ptr) filler_entry[way] = e;
-      end
-    end
+    for (int way = 0; way < 4; way++) filler_entry[way] = entry_of_state(filler[way]);
 
     auto_free = 0;
     first = create_state(5, 2, KIND_NORMAL);
@@ -1202,15 +1218,15 @@ module ivrea_srl_tb;
       srl_report::fail($sformatf("back-to-back misses loaded the states %0d and %0d times", fetches_of(first), fetches_of(second)));
     end
     for (int i = 1; i < 3; i++) begin
-      if (model.tasks[ids[i]].entry != model.tasks[ids[0]].entry) srl_report::fail("tasks of one new state issued on two entries");
+      if (issue_log[ids[i]].entry != issue_log[ids[0]].entry) srl_report::fail("tasks of one new state issued on two entries");
     end
-    if (model.tasks[ids[3]].entry == model.tasks[ids[0]].entry) srl_report::fail("second state took the way just written");
-    if (model.tasks[ids[0]].entry != filler_entry[0]) begin
-      srl_report::fail($sformatf("first miss took entry %0d, least recently used way is entry %0d", model.tasks[ids[0]].entry,
+    if (issue_log[ids[3]].entry == issue_log[ids[0]].entry) srl_report::fail("second state took the way just written");
+    if (issue_log[ids[0]].entry != filler_entry[0]) begin
+      srl_report::fail($sformatf("first miss took entry %0d, least recently used way is entry %0d", issue_log[ids[0]].entry,
                                  filler_entry[0]));
     end
-    if (model.tasks[ids[3]].entry != filler_entry[1]) begin
-      srl_report::fail($sformatf("second miss took entry %0d, least recently used way is entry %0d", model.tasks[ids[3]].entry,
+    if (issue_log[ids[3]].entry != filler_entry[1]) begin
+      srl_report::fail($sformatf("second miss took entry %0d, least recently used way is entry %0d", issue_log[ids[3]].entry,
                                  filler_entry[1]));
     end
     check_task_data_all(ids[0]);
@@ -1237,14 +1253,14 @@ module ivrea_srl_tb;
     ids.push_back(send_task(first));
     ids.push_back(send_task(second));
     wait_cycles(300);
-    if (model.task_issued_already(ids[2])) srl_report::fail("a miss issued in a set with no victim");
+    if (issued(ids[2])) srl_report::fail("a miss issued in a set with no victim");
     apb_read(REG_STALL_COUNT, stalls_after, error);
     if (stalls_after - stalls_before < 200) srl_report::fail($sformatf("STALL_COUNT rose by %0d over a 300-cycle stall", stalls_after - stalls_before));
+    filler_entry[1] = issue_log[filler_ids[1]].entry;
     free_task(filler_ids[1]);
     wait_issued();
-    if (model.tasks[ids[2]].entry != model.tasks[filler_ids[1]].entry) begin
-    end
-    if (model.tasks[ids[2]].entry == model.tasks[ids[0]].entry) srl_report::fail("second state took the way just written");
+    if (issue_log[ids[2]].entry != filler_entry[1]) srl_report::fail("second state did not take the way freed for it");
+    if (issue_log[ids[2]].entry == issue_log[ids[0]].entry) srl_report::fail("second state took the way just written");
     if (fetches_of(first) != 1 || fetches_of(second) != 1) srl_report::fail("a state of the full set was loaded twice");
     check_task_data_all(ids[0]);
     check_task_data_all(ids[2]);
@@ -1271,14 +1287,14 @@ module ivrea_srl_tb;
     audit("after back-to-back misses of one set");
   endtask
 
-  // R4: a hit on a loading entry from well before to after the end of its load
+  // a hit on a loading entry from well before to after the end of its load
   task automatic case_hit_around_load_end();
-    int calibration;
-    int index;
-    int id;
-    int second;
-    longint start;
-    int duration;
+    int calibration = 0;
+    int index = 0;
+    int id = 0;
+    int second = 0;
+    longint start = 0;
+    int duration = 0;
 
     u_memory.latency_min = 24;
     u_memory.latency_max = 24;
@@ -1290,7 +1306,7 @@ module ivrea_srl_tb;
     start = cycle;
     id = send_task(calibration);
     wait_issued();
-    duration = int'(model.tasks[id].issued_cycle - start);
+    duration = int'(issue_log[id].cycle - start);
     wait_quiet();
 
     for (int offset = -16; offset <= 4; offset++) begin
@@ -1300,8 +1316,11 @@ module ivrea_srl_tb;
       repeat (duration + offset) @(negedge clk);
       second = send_task(index);
       wait_issued();
-      if (model.tasks[second].error || model.tasks[id].error) srl_report::fail("task around a load end issued with error");
-      if (model.tasks[second].entry != model.tasks[id].entry) srl_report::fail("hit around a load end issued on another entry");
+      if (issue_log[second].error || issue_log[id].error) srl_report::fail("task around a load end issued with error");
+      if (issue_log[second].entry != issue_log[id].entry) begin
+        srl_report::fail($sformatf("hit %0d cycles around the load end issued on entry %0d, the load's task on entry %0d", offset,
+                                   issue_log[second].entry, issue_log[id].entry));
+      end
       if (fetches_of(index) != 1) srl_report::fail($sformatf("hit %0d cycles around the load end loaded the state again", offset));
       wait_quiet();
     end
@@ -1310,18 +1329,18 @@ module ivrea_srl_tb;
     audit("after hits around the load end");
   endtask
 
-  // R9: a stray free against a hit, and a wait-buffer issue against a free
+  // a stray free against a hit, and a wait-buffer issue against a free
   task automatic case_issue_against_free();
-    int index;
-    int id;
-    int entry;
-    bit [31:0] strays;
-    bit [31:0] info;
-    bit error;
-    bit was_stray;
+    int index = 0;
+    int id = 0;
+    int entry = 0;
+    bit [31:0] strays = 0;
+    bit [31:0] info = 0;
+    bit error = 0;
+    bit was_stray = 0;
     bit seen_valid = 0;
     bit seen_stray = 0;
-    longint free_edge;
+    longint free_edge = 0;
     int ids[$];
 
     ready_forced = 1;
@@ -1329,8 +1348,7 @@ module ivrea_srl_tb;
     index = create_state(12, 1, KIND_SINGLE);
     id = send_task(index);
     wait_quiet();
-    entry = model.entries[0].valid ? 0 : 0;
-    foreach (model.entries[e]) if (model.entries[e].valid && model.entries[e].state_ptr == states[index].state_ptr) entry = e;
+    entry = entry_of_state(index);
 
     auto_free = 0;
     for (int delay = 0; delay <= 10; delay++) begin
@@ -1344,8 +1362,8 @@ module ivrea_srl_tb;
       apb_read(REG_STRAY_FREE_COUNT, strays, error);
       was_stray = strays == model.stray_frees + 1;
       if (!was_stray && strays != model.stray_frees) srl_report::fail($sformatf("STRAY_FREE_COUNT %0d, model %0d", strays, model.stray_frees));
-      if (was_stray && free_edge >= model.tasks[id].issued_cycle) srl_report::fail("a free after the issue was dropped as stray");
-      if (!was_stray && free_edge <= model.tasks[id].accepted_cycle) srl_report::fail("a free ahead of the hit took a reference");
+      if (was_stray && free_edge >= issue_log[id].cycle) srl_report::fail("a free after the issue was dropped as stray");
+      if (!was_stray && free_edge <= issue_log[id].accepted) srl_report::fail("a free ahead of the hit took a reference");
       if (was_stray && seen_valid) srl_report::fail("a later free was dropped after an earlier one counted");
       seen_valid |= !was_stray;
       seen_stray |= was_stray;
@@ -1368,7 +1386,7 @@ module ivrea_srl_tb;
       for (int i = 0; i < 4; i++) ids.push_back(send_task(index));
       wait_issued();
       wait_cycles(12);
-      entry = model.tasks[ids[1]].entry;
+      entry = issue_log[ids[1]].entry;
       check_entry(entry, $sformatf("free %0d cycles after a wait-buffer issue", delay));
       for (int i = 1; i < 4; i++) free_task(ids[i]);
       wait_quiet();
@@ -1380,15 +1398,51 @@ module ivrea_srl_tb;
     ready_forced = 0;
   endtask
 
-  // the deadlock case and R7: a hit on the reclaim candidate
+  // a hit on an entry at count 255 waits for a free
+  task automatic case_count_limit();
+    int index;
+    int entry;
+    int ids[$];
+    int extra;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    bit error;
+
+    auto_free = 0;
+    ready_forced = 1;
+    ready_forced_value = 1;
+    index = create_state(15, 1, KIND_SINGLE);
+    @(negedge clk);
+    for (int i = 0; i < 255; i++) ids.push_back(send_task(index));
+    wait_issued(4000);
+    entry = issue_log[ids[0]].entry;
+    apb_read(REG_STALL_COUNT, stalls_before, error);
+    extra = send_task(index);
+    wait_cycles(200);
+    if (issued(extra)) srl_report::fail("a hit issued on an entry at count 255");
+    apb_read(REG_STALL_COUNT, stalls_after, error);
+    if (stalls_after - stalls_before < 150) srl_report::fail($sformatf("STALL_COUNT rose by %0d while a hit waited at count 255", stalls_after - stalls_before));
+    check_entry(entry, "entry at count 255");
+    free_task(ids[0]);
+    wait_issued();
+    wait_cycles(8);
+    check_entry(entry, "entry back at count 255 after one free and the held hit");
+    free_all_issued();
+    auto_free = 1;
+    ready_forced = 0;
+    wait_quiet();
+    check_entry(entry, "entry released from count 255");
+  endtask
+
+  // reclaims against a hit on their candidate, first with its task right behind
   task automatic case_reclaim();
     int fill[$];
     int ids[$];
-    int newcomer;
-    int candidate;
-    int candidate_fetches;
-    int old_base;
-    int id;
+    int newcomer = 0;
+    int candidate = 0;
+    int candidate_fetches = 0;
+    int old_base = 0;
+    int id = 0;
     bit seen_hit = 0;
     bit seen_reload = 0;
 
@@ -1400,8 +1454,8 @@ module ivrea_srl_tb;
     foreach (fill[i]) ids.push_back(send_task(fill[i]));
     wait_issued();
     foreach (ids[i]) begin
-      if (model.tasks[ids[i]].base != 512 * i) begin
-        srl_report::fail($sformatf("fill state %0d got base %0d, lowest free run starts at %0d", i, model.tasks[ids[i]].base, 512 * i));
+      if (issue_log[ids[i]].base != 512 * i) begin
+        srl_report::fail($sformatf("fill state %0d got base %0d, lowest free run starts at %0d", i, issue_log[ids[i]].base, 512 * i));
       end
     end
     free_all_running();
@@ -1410,8 +1464,7 @@ module ivrea_srl_tb;
     // a miss that needs a reclaim, with the candidate's own task right behind it
     auto_free = 0;
     candidate = lru_resident();
-    old_base = model.entries[0].base_granule;
-    foreach (model.entries[e]) if (model.entries[e].valid && model.entries[e].state_ptr == states[candidate].state_ptr) old_base = model.entries[e].base_granule;
+    old_base = model.entries[entry_of_state(candidate)].base_granule;
     candidate_fetches = fetches_of(candidate);
     newcomer = create_state(20, 16, KIND_SINGLE);
     @(negedge clk);
@@ -1419,7 +1472,7 @@ module ivrea_srl_tb;
     ids.push_back(send_task(newcomer));
     ids.push_back(send_task(candidate));
     wait_issued(4000);
-    if (model.tasks[ids[0]].base != 32 * old_base) srl_report::fail("the reclaiming miss did not take the least recently used run");
+    if (issue_log[ids[0]].base != 32 * old_base) srl_report::fail("the reclaiming miss did not take the least recently used run");
     if (fetches_of(candidate) != candidate_fetches + 1) srl_report::fail("the task behind the reclaim was not looked up again");
     check_task_data(ids[0], 32);
     check_task_data(ids[1], 32);
@@ -1463,16 +1516,16 @@ module ivrea_srl_tb;
     end
   endfunction
 
-  // case 5: invalidate with tasks issued, waiting and in flight
+  // invalidate with tasks issued, waiting and in flight
   task automatic case_invalidate();
-    int index;
-    int slow;
+    int index = 0;
+    int slow = 0;
     int old_ids[$];
     int slow_ids[$];
     int stream_ids[$];
-    int late;
-    int old_entry;
-    bit [31:0] region;
+    int late = 0;
+    int old_entry = 0;
+    bit [31:0] region = 0;
 
     auto_free = 0;
     index = create_state(24, 2, KIND_NORMAL);
@@ -1480,7 +1533,7 @@ module ivrea_srl_tb;
     old_ids.push_back(send_task(index));
     old_ids.push_back(send_task(index));
     wait_issued();
-    old_entry = model.tasks[old_ids[0]].entry;
+    old_entry = issue_log[old_ids[0]].entry;
 
     region = states[slow].region;
     memory.add_delay(region, region + 32'h1_BFFF, 400);
@@ -1501,9 +1554,9 @@ module ivrea_srl_tb;
     late = send_task(index);
     wait_issued(4000);
 
-    if (model.tasks[late].entry == old_entry) srl_report::fail("a task after the invalidate hit the old entry");
+    if (issue_log[late].entry == old_entry) srl_report::fail("a task after the invalidate hit the old entry");
     if (fetches_of(index) != 2) srl_report::fail($sformatf("the invalidated state was loaded %0d times, expected 2", fetches_of(index)));
-    foreach (slow_ids[i]) if (model.tasks[slow_ids[i]].error) srl_report::fail("a task waiting across the invalidate failed");
+    foreach (slow_ids[i]) if (issue_log[slow_ids[i]].error) srl_report::fail("a task waiting across the invalidate failed");
     check_task_data_all(old_ids[0]);
     check_task_data_all(late);
     check_task_data(slow_ids[0], 16);
@@ -1515,8 +1568,8 @@ module ivrea_srl_tb;
   endtask
 
   task automatic test_lookup_hazards();
-    int worst_gap;
-    int index;
+    int worst_gap = 0;
+    int index = 0;
     case_same_set_misses();
     case_hit_around_load_end();
     case_issue_against_free();
@@ -1524,14 +1577,15 @@ module ivrea_srl_tb;
     void'(send_task(index));
     wait_quiet();
     measure_refcount(index, worst_gap);
+    case_count_limit();
     case_invalidate();
     case_reclaim();
     $display("FIGURE refcount_update_cycles %0d", worst_gap);
     if (worst_gap != 1) srl_report::fail($sformatf("one entry issued with gaps of up to %0d cycles against frees", worst_gap));
   endtask
   task automatic check_status_granules(string what);
-    bit [31:0] data;
-    bit error;
+    bit [31:0] data = 0;
+    bit error = 0;
     apb_read(REG_STATUS, data, error);
     if (error) srl_report::fail({what, ": STATUS read ended with PSLVERR"});
     else if (int'(data[8:0]) != model.granules_in_use()) begin
@@ -1539,24 +1593,18 @@ module ivrea_srl_tb;
     end
   endtask
 
-  function automatic int entry_of_state(int index);
-    foreach (model.entries[e]) begin
-      if (model.entries[e].valid && model.entries[e].state_ptr == states[index].state_ptr) return e;
-    end
-    return -1;
-  endfunction
 
-  // R5: each way of failing a load, with tasks waiting, then a miss in the same set
+  // each way of failing a load, with tasks waiting, then a miss in the same set
   task automatic test_load_errors();
     int kinds[5] = '{KIND_PROGRAM_SLVERR, KIND_COPY_SLVERR, KIND_SOURCE_MISALIGNED, KIND_DEST_MISALIGNED, KIND_OUT_OF_RANGE};
     int ids[$];
-    int bad;
-    int good;
-    int entry;
-    int id;
+    int bad = 0;
+    int good = 0;
+    int entry = 0;
+    int id = 0;
     int holders[3];
-    longint start;
-    bit [31:0] region;
+    longint start = 0;
+    bit [31:0] region = 0;
 
     u_memory.latency_min = 2;
     u_memory.latency_max = 30;
@@ -1569,8 +1617,8 @@ module ivrea_srl_tb;
         @(negedge clk);
         for (int i = 0; i < 3; i++) ids.push_back(send_task(bad));
         wait_issued();
-        foreach (ids[i]) if (!model.tasks[ids[i]].error) srl_report::fail($sformatf("a task of a failing load (kind %0d) issued without error", kinds[k]));
-        entry = model.tasks[ids[0]].entry;
+        foreach (ids[i]) if (!issue_log[ids[i]].error) srl_report::fail($sformatf("a task of a failing load (kind %0d) issued without error", kinds[k]));
+        entry = issue_log[ids[0]].entry;
         wait_cycles(16);
         check_entry(entry, $sformatf("failed load of kind %0d with three tasks", kinds[k]));
         check_status_granules("failed entry held by three tasks");
@@ -1598,7 +1646,7 @@ module ivrea_srl_tb;
     end
     audit("after failed loads");
 
-    // case 2: a failing load whose first copy is slow, and its run loaded again
+    // a failing load whose first copy is slow, and its run loaded again
     pulse_core_reset();
     wait_cycles(8);
     auto_free = 0;
@@ -1615,16 +1663,16 @@ module ivrea_srl_tb;
       void'(send_task(holders[i]));
     end
     wait_issued(4000);
-    if (model.tasks[ids[0]].issued_cycle - start < 500) srl_report::fail("a failing load ended before its slow reads returned");
-    entry = model.tasks[ids[0]].entry;
+    if (issue_log[ids[0]].cycle - start < 500) srl_report::fail("a failing load ended before its slow reads returned");
+    entry = issue_log[ids[0]].entry;
     free_task(ids[0]);
     free_task(ids[1]);
     wait_cycles(20);
     good = create_state(30, 4, KIND_NORMAL);
     id = send_task(good);
     wait_issued();
-    if (model.tasks[id].entry != entry) srl_report::fail("the new state did not take the failed entry's way");
-    if (model.tasks[id].base != 0) srl_report::fail($sformatf("the new state got base %0d, the failed run starts at 0", model.tasks[id].base));
+    if (issue_log[id].entry != entry) srl_report::fail("the new state did not take the failed entry's way");
+    if (issue_log[id].base != 0) srl_report::fail($sformatf("the new state got base %0d, the failed run starts at 0", issue_log[id].base));
     wait_cycles(600);
     check_task_data_all(id);
     memory.clear_ranges();
@@ -1634,7 +1682,7 @@ module ivrea_srl_tb;
     audit("after a failed load with slow reads");
   endtask
 
-  // sixteen commands of eight beats, each across a 4 KB page: 32 bursts
+  // sixteen commands of eight beats, each across a 4 KB page, make 32 bursts
   function automatic int create_split_state(int set);
     int index = create_state(set, 16, KIND_NORMAL);
     bit [31:0] program_base = {states[index].program_ptr, 8'h00};
@@ -1647,16 +1695,16 @@ module ivrea_srl_tb;
   task automatic test_load_pressure();
     int pool[$];
     int ids[$];
-    int owner;
-    int index;
-    bit [31:0] data;
-    bit [31:0] program_base;
-    bit [127:0] command;
-    bit error;
+    int owner = 0;
+    int index = 0;
+    bit [31:0] data = 0;
+    bit [31:0] program_base = 0;
+    bit [127:0] command = 0;
+    bit error = 0;
     int fill_max = 0;
     bit busy_seen = 0;
 
-    // R3: twelve misses to new states against slow memory
+    // twelve misses to new states against slow memory
     u_memory.latency_min = 300;
     u_memory.latency_max = 400;
     for (int i = 0; i < 12; i++) pool.push_back(create_state(i, srl_random::range(1, 2), KIND_NORMAL));
@@ -1675,7 +1723,7 @@ module ivrea_srl_tb;
     wait_quiet();
     audit("after misses beyond the wait buffer");
 
-    // case 3: one program, several state pointers
+    // one program, several state pointers
     u_memory.latency_min = 2;
     u_memory.latency_max = 60;
     auto_free = 0;
@@ -1694,7 +1742,7 @@ module ivrea_srl_tb;
     auto_free = 1;
     wait_quiet();
 
-    // case 4: overlapping copies whose first copy is slow
+    // overlapping copies whose first copy is slow
     for (int i = 0; i < 4; i++) begin
       auto_free = 0;
       index = create_state(20 + i, 4, KIND_OVERLAP);
@@ -1752,7 +1800,7 @@ module ivrea_srl_tb;
     audit("after load pressure");
   endtask
   task automatic read_counters(output bit [31:0] values[9]);
-    bit error;
+    bit error = 0;
     for (int i = 0; i < 9; i++) begin
       apb_read(12'(REG_HIT_COUNT + 4 * i), values[i], error);
       if (error) srl_report::fail($sformatf("counter at %03h ended with PSLVERR", REG_HIT_COUNT + 4 * i));
@@ -1760,21 +1808,21 @@ module ivrea_srl_tb;
   endtask
 
   task automatic test_apb_regs();
-    bit [31:0] data;
+    bit [31:0] data = 0;
     bit [31:0] old_values[9];
     bit [31:0] new_values[9];
-    bit error;
+    bit error = 0;
     bit [31:0] selects[5] = '{32'h5A, 32'h7F, 32'hFFFF_FFFF, 32'h80, 32'h13};
     bit [11:0] unmapped[10] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
-    bit [31:0] config_value;
+    bit [31:0] config_value = 0;
     int pool[$];
     int ids[$];
-    int index;
-    int slow;
-    int entry;
-    int low;
-    int high;
-    bit [31:0] info;
+    int index = 0;
+    int slow = 0;
+    int entry = 0;
+    int low = 0;
+    int high = 0;
+    bit [31:0] info = 0;
 
     // fixed values and read-only registers
     apb_read(REG_CONFIG, config_value, error);
@@ -1909,20 +1957,20 @@ module ivrea_srl_tb;
   endtask
 
   task automatic test_conflicts();
-    int index;
-    int other;
-    int id;
-    int other_id;
-    int base;
-    int row;
+    int index = 0;
+    int other = 0;
+    int id = 0;
+    int other_id = 0;
+    int base = 0;
+    int row = 0;
     int latency_max = 0;
-    int entry;
+    int entry = 0;
 
     auto_free = 0;
     index = create_state(3, 16, KIND_SINGLE);
     id = send_task(index);
     wait_issued();
-    base = model.tasks[id].base;
+    base = issue_log[id].base;
 
     // every port on one bank, then on one pair, in one cycle
     for (int bank = 0; bank < num_banks; bank++) begin
@@ -1957,7 +2005,7 @@ module ivrea_srl_tb;
     u_memory.reorder = 0;
     other = create_state(4, 16, KIND_LONG);
     other_id = send_task(other);
-    while (!model.task_issued_already(other_id)) begin
+    while (!issued(other_id)) begin
       @(negedge clk);
       for (int port = 0; port < 4; port++) begin
         if (read_backlog(port) < 4) push_read(port, base + srl_random::range(0, 511), id);
@@ -2016,16 +2064,16 @@ module ivrea_srl_tb;
     free_delay_max = free_delay_min + srl_random::range(0, 300);
   endfunction
 
-  // the model keeps no store contents across a core reset: loads cut short may have changed them
+  // loads cut short by a core reset leave the store contents unknown to the model
   function automatic void forget_store();
     foreach (model.store_known[r]) model.store_known[r] = 0;
   endfunction
 
   // a task, a read on every port and an APB read in the first cycle after a core reset
   task automatic access_after_core_reset(int index);
-    int id;
-    bit [31:0] data;
-    bit error;
+    int id = 0;
+    bit [31:0] data = 0;
+    bit error = 0;
     longint start = cycle;
     int responses = u_read0.responses + u_read1.responses + u_read2.responses + u_read3.responses;
 
@@ -2038,7 +2086,7 @@ module ivrea_srl_tb;
     if (u_read0.responses + u_read1.responses + u_read2.responses + u_read3.responses != responses + 4) begin
       srl_report::fail("reads sent in the first cycle after a core reset were not all answered");
     end
-    while (model.task_active(id) && !model.task_issued_already(id)) begin
+    while (!issued(id)) begin
       @(posedge clk);
       if (cycle - start > 4000) begin
         srl_report::fail("the task sent in the first cycle after a core reset did not issue");
@@ -2047,13 +2095,13 @@ module ivrea_srl_tb;
     end
   endtask
 
-  // R8: a core reset at every cycle of an APB read and of an APB write
+  // a core reset at every cycle of an APB read and of an APB write
   task automatic sweep_core_reset_over_apb();
-    bit [31:0] data;
-    bit error;
-    bit aborted;
-    bit [31:0] select;
-    bit [31:0] unused;
+    bit [31:0] data = 0;
+    bit error = 0;
+    bit aborted = 0;
+    bit [31:0] select = 0;
+    bit [31:0] unused = 0;
 
     for (int offset = 0; offset < 56; offset++) begin
       fork
@@ -2093,9 +2141,9 @@ module ivrea_srl_tb;
   endtask
 
   task automatic test_reset_core();
-    bit [31:0] data;
-    bit error;
-    int fresh;
+    bit [31:0] data = 0;
+    bit error = 0;
+    int fresh = 0;
 
     make_traffic_pool(20);
     for (int round = 0; round < 4; round++) begin
@@ -2135,12 +2183,12 @@ module ivrea_srl_tb;
   endtask
 
   task automatic test_reset_apb();
-    bit [31:0] data;
-    bit [31:0] unused;
-    bit error;
-    bit aborted;
-    int normal_wait;
-    int ready_seen;
+    bit [31:0] data = 0;
+    bit [31:0] unused = 0;
+    bit error = 0;
+    bit aborted = 0;
+    int normal_wait = 0;
+    int ready_seen = 0;
 
     apb_read(REG_ID, data, error);
     normal_wait = u_apb.last_wait;
@@ -2195,9 +2243,9 @@ module ivrea_srl_tb;
   endtask
 
   task automatic test_reset_both();
-    bit [31:0] data;
-    bit error;
-    bit aborted;
+    bit [31:0] data = 0;
+    bit error = 0;
+    bit aborted = 0;
 
     make_traffic_pool(20);
     for (int round = 0; round < 6; round++) begin
@@ -2246,11 +2294,11 @@ module ivrea_srl_tb;
 
   // random traffic against the model, with APB reads and invalidates on the side
   task automatic test_random();
-    bit [31:0] data;
-    bit [31:0] previous_issues;
-    bit error;
+    bit [31:0] data = 0;
+    bit [31:0] previous_issues = 0;
+    bit error = 0;
     int pool[$];
-    int owner;
+    int owner = 0;
 
     for (int i = 0; i < 36; i++) begin
       int kind;

@@ -17,10 +17,10 @@ module srl_apb_master (
   import srl_ref_model_pkg::*;
 
   int timeout_cycles = 200;
-  longint cycle;
-  int accesses;
-  int wait_cycles_max;
-  int last_wait;
+  longint cycle = 0;
+  int accesses = 0;
+  int wait_cycles_max = 0;
+  int last_wait = 0;
 
   initial begin
     psel = 0;
@@ -34,7 +34,7 @@ module srl_apb_master (
     cycle++;
   end
 
-  // one APB3 transfer; aborted is set when presetn cuts it short
+  // one APB3 transfer, aborted when presetn cuts it short
   task automatic access(input bit write, input bit [11:0] address, input bit [31:0] data,
                         output bit [31:0] read_data, output bit error, output bit aborted);
     int waited = 0;

@@ -41,21 +41,21 @@ module srl_axi_memory (
   bit interleave = 0;
 
   // statistics
-  longint cycle;
-  longint last_beat_cycle;
-  int bursts_accepted;
-  int beats_returned;
-  int outstanding_max;
+  longint cycle = 0;
+  longint last_beat_cycle = 0;
+  int bursts_accepted = 0;
+  int beats_returned = 0;
+  int outstanding_max = 0;
 
   burst_t bursts[$];
-  bit id_busy[32];
+  bit id_busy[32] = '{default: 0};
   int locked_id = -1;
 
-  bit previous_arvalid;
-  bit previous_arready;
-  bit [31:0] previous_araddr;
-  bit [4:0] previous_arid;
-  bit [7:0] previous_arlen;
+  bit previous_arvalid = 0;
+  bit previous_arready = 0;
+  bit [31:0] previous_araddr = 0;
+  bit [4:0] previous_arid = 0;
+  bit [7:0] previous_arlen = 0;
 
   initial begin
     arready = 0;
@@ -124,7 +124,7 @@ module srl_axi_memory (
   endfunction
 
   always @(posedge clk) begin
-    int index;
+    int index = 0;
     cycle++;
 
     if (!rst_n) begin

@@ -22,14 +22,14 @@ module srl_read_port (
   } read_t;
 
   srl_ref_model model;
-  int port;
+  int port = 0;
 
   int valid_percent = 100;
-  longint cycle;
-  int last_latency;
-  int latency_max;
-  int responses;
-  int checked;
+  longint cycle = 0;
+  int last_latency = 0;
+  int latency_max = 0;
+  int responses = 0;
+  int checked = 0;
 
   read_t requests[$];
   read_t inflight[$];
