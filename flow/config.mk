@@ -44,6 +44,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_scan_enable.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

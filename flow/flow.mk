@@ -55,7 +55,7 @@ $(FLOW_STAMPS)/floorplan.outputs: $(FLOW_STAMPS)/floorplan.done
 
 # global placement, scan chains, repair and detailed placement
 $(FLOW_STAMPS)/place.inputs: $(FLOW_STAMPS)/floorplan.outputs FORCE
-	$(call flow_hash,$< flow/scripts/scan_stitch.tcl $(FLOW_COMMON_INPUTS))
+	$(call flow_hash,$< flow/scripts/scan_stitch.tcl $(wildcard flow/scripts/place_*.tcl) $(FLOW_COMMON_INPUTS))
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.inputs
 	$(ORFS) do-place
@@ -70,4 +70,4 @@ flow-check: $(FLOW_STAMPS)/place.done
 flow-picture: $(FLOW_STAMPS)/place.done
 	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_BOXES=$(FLOW_WORK)/layout_boxes.txt \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/layout_boxes.txt doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/layout_boxes.txt doc/placement.png

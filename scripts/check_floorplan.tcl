@@ -232,10 +232,14 @@ if {![info exists ::env(CHECK_SYNTH_STAT)] || ![file readable $::env(CHECK_SYNTH
   if {$synth_area eq ""} {
     fail "the synthesis report has no area for ivrea_srl"
   } else {
+    # yosys counts the macros at their Liberty area, which differs from the LEF
     set macro_area 0.0
     foreach inst [concat $banks $tags] {
-      set master [$inst getMaster]
-      set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      set name [[$inst getMaster] getName]
+      set liberty [open [file join $::env(FLOW_HOME) platforms asap7 lib NLDM $name.lib]]
+      regexp {area\s*:\s*([0-9.]+)} [read $liberty] -> area
+      close $liberty
+      set macro_area [expr {$macro_area + $area}]
     }
     set start [expr {100.0 * ($synth_area - $macro_area) / $row_area}]
     puts [format "synthesised cells %.0f um2, starting utilization %.1f%%" [expr {$synth_area - $macro_area}] $start]

@@ -15,8 +15,7 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$pclk_outside -max $scan_budget_pclk [get_ports {scan_out[8]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[8]}]
 
-# scan enable reaches the flops and clock gates of both clocks
+# The tester launches the scan enable with the core clock. Its pclk loads are
+# then reached through the bounded crossing.
 set_input_delay {*}$clk_outside -max $scan_budget_clk [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$pclk_outside -max $scan_budget_pclk -add_delay [get_ports scan_en]
-set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
