@@ -70,7 +70,6 @@ module srl_lookup
     logic [TASK_ID_BITS-1:0] id;
     logic [GRANULE_BITS-1:0] base;
     logic [ENTRY_BITS-1:0]   entry;
-    logic                    error;
   } issue_t;
 
   // entry state flops
@@ -632,6 +631,7 @@ module srl_lookup
   logic [GRANULE_BITS-1:0] wait_push_base;
   logic                    wait_push_waiting;
   issue_t                  wait_issue;
+  logic                    wait_issue_error;
 
   // a hit on an entry whose load ends in this cycle must not wait for it
   assign wait_push = loading_go || miss_go;
@@ -657,7 +657,7 @@ module srl_lookup
     .pop_id      (wait_issue.id),
     .pop_entry   (wait_issue.entry),
     .pop_base    (wait_issue.base),
-    .pop_failed  (wait_issue.error),
+    .pop_failed  (wait_issue_error),
     .fill        (wait_fill),
     .space       (wait_space)
   );
@@ -666,6 +666,8 @@ module srl_lookup
   issue_t out_head;
   issue_t out_skid;
   issue_t issue_new;
+  logic   skid_error;
+  logic   issue_new_error;
   logic   issue_push;
   logic   out_pop;
   logic   skid_valid;
@@ -675,7 +677,8 @@ module srl_lookup
   logic   skid_clk;
 
   assign issue_push = wait_pop || (l2_valid && ready_go);
-  assign issue_new = wait_pop ? wait_issue : {l2_task.id, hit_base, hit_entry, 1'b0};
+  assign issue_new = wait_pop ? wait_issue : {l2_task.id, hit_base, hit_entry};
+  assign issue_new_error = wait_pop && wait_issue_error;
   assign out_pop = task_out_valid && task_out_ready;
   assign out_space = !skid_valid;
   assign head_load = (!task_out_valid || out_pop) && (skid_valid || issue_push);
@@ -699,8 +702,20 @@ module srl_lookup
     out_head <= skid_valid ? out_skid : issue_new;
   end
 
+  // the error flag is a control output, so it is reset with the valid
+  logic out_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_error <= 1'b0;
+    end else if (head_load) begin
+      out_error <= skid_valid ? skid_error : issue_new_error;
+    end
+  end
+
   always_ff @(posedge skid_clk) begin
     out_skid <= issue_new;
+    skid_error <= issue_new_error;
   end
 
   always_ff @(posedge clk) begin
@@ -722,7 +737,7 @@ module srl_lookup
   assign task_out_id = out_head.id;
   assign task_out_base = {out_head.base, 5'b0};
   assign task_out_entry = out_head.entry;
-  assign task_out_error = out_head.error;
+  assign task_out_error = out_error;
 
   // load request
   logic load_clk;
