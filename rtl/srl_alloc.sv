@@ -52,7 +52,7 @@ module srl_alloc
   endfunction
 
   // releases reach the map a cycle late to keep the commit decision off the
-  // mask; until then the granules only look used, which is safe
+  // mask, and until then the granules only look used
   logic                          freeing;
   logic [GRANULE_BITS-1:0]       freeing_base;
   logic [GRANULE_COUNT_BITS-1:0] freeing_granules_m1;

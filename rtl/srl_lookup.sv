@@ -111,7 +111,7 @@ module srl_lookup
   assign next_valid = hold_valid || head_valid;
   assign next_task = hold_valid ? hold_task : head_task;
 
-  // tag read port: release and entry reads first, then an L1 reread, then the next task
+  // tag read port, side reads ahead of an L1 reread and the next task
   logic                  l1_valid;
   logic                  l1_stale;
   logic                  l2_valid;
@@ -163,15 +163,15 @@ module srl_lookup
     end
   end
 
-  // L0: tag read
-  tag_fields_t ram_word [WAYS];
+  // L0 tag read
+  tag_fields_t           ram_word [WAYS];
   // verilator lint_off UNUSEDSIGNAL
   logic [SPARE_BITS-1:0] ram_spare [WAYS];
   // verilator lint_on UNUSEDSIGNAL
-  logic      tag_write;
-  logic [WAYS-1:0] victim_onehot;
-  logic [SET_BITS-1:0] write_set;
-  tag_fields_t write_word;
+  logic                  tag_write;
+  logic [WAYS-1:0]       victim_onehot;
+  logic [SET_BITS-1:0]   write_set;
+  tag_fields_t           write_word;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_tag_ram
     srl_tag_ram u_tag_ram (
@@ -186,7 +186,7 @@ module srl_lookup
   end
 
   // L1 registers
-  logic  l1_clk;
+  logic l1_clk;
 
   srl_clock_gate u_l1_gate (
     .clk        (clk),
@@ -241,7 +241,7 @@ module srl_lookup
     end
   end
 
-  // L1: compare
+  // L1 compare
   task_t                         l2_task;
   logic [WAYS-1:0]               l1_match;
   logic [WAYS-1:0][GRANULE_BITS-1:0]       l1_base;
@@ -254,9 +254,9 @@ module srl_lookup
   assign l2_same_state = l2_task.set == l1_task.set && l2_task.tag == l1_task.tag;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_compare
-    logic      rewritten;
+    logic        rewritten;
     tag_fields_t word;
-    logic      forward;
+    logic        forward;
 
     assign rewritten = lw_valid && lw_set == l1_task.set && lw_way == WAY_BITS'(w);
     assign word = rewritten ? lw_word : ram_word[w];
@@ -267,7 +267,7 @@ module srl_lookup
     assign l1_stamp[w] = stamps[{l1_task.set, WAY_BITS'(w)}*STAMP_BITS +: STAMP_BITS];
   end
 
-  // way recency order, index breaks ties; stamps stay within half their range
+  // way recency order, ties broken by index
   function automatic logic older_or_equal(logic [STAMP_BITS-1:0] first, logic [STAMP_BITS-1:0] second);
     logic [STAMP_BITS-1:0] difference;
     difference = second - first;
@@ -313,7 +313,7 @@ module srl_lookup
     end
   end
 
-  // L2: present state of the set's ways
+  // L2 present state of the set's ways
   entry_state_t    way_state [WAYS];
   logic [WAYS-1:0] way_current;
   logic [WAYS-1:0] way_zero;
@@ -336,7 +336,7 @@ module srl_lookup
     end
   end
 
-  // L2: hit
+  // L2 hit
   logic [WAYS-1:0]         way_ready;
   logic [WAYS-1:0]         way_loading;
   logic [WAYS-1:0]         way_free;
@@ -372,7 +372,7 @@ module srl_lookup
 
   assign hit_base = l2_base[hit_way];
 
-  // L2: victim, free ways first, then the least recently used
+  // L2 victim, free ways before the least recently used
   logic [WAYS-1:0]     eligible;
   logic [WAYS-1:0]     precedes [WAYS];
   logic [WAYS-1:0]     lru_onehot;
@@ -418,14 +418,14 @@ module srl_lookup
   assign victim_way = any_free ? free_way : lru_way;
   assign victim_onehot = WAYS'(1) << victim_way;
 
-  // L2: run for the new state
+  // L2 run for the new state
   logic                    run_ok;
   logic [GRANULE_BITS-1:0] run_base;
 
   assign run_ok = run_valid && run_found[l2_task.granules_m1];
   assign run_base = run_start[l2_task.granules_m1*GRANULE_BITS +: GRANULE_BITS];
 
-  // L2: decision
+  // L2 decision
   logic wait_space;
   logic wait_ready;
   logic wait_pop;
@@ -437,6 +437,7 @@ module srl_lookup
   logic miss;
   logic victim_release;
   logic reclaim_wanted;
+  logic engine_commit;
 
   assign wait_pop = wait_ready && out_space;
   assign load_space = !load_valid;
@@ -445,7 +446,6 @@ module srl_lookup
   assign ready_go = hit_ready && !hit_full && out_space && !wait_ready;
   assign loading_go = hit_loading && !hit_full && wait_space;
   assign miss = l2_valid && !hit && has_victim;
-  logic engine_commit;
 
   // a release by the engine in the same cycle goes first, the victim waits a cycle
   assign victim_release = miss && !any_free && !engine_commit;
@@ -469,8 +469,8 @@ module srl_lookup
   assign alloc_valid = miss_go;
   assign alloc_base = run_base;
 
-  // release engine: failed and stale entries at count zero first, then a
-  // reclaim; each release reads its extent from the tag RAM
+  // release engine, failed and stale entries at count zero before a reclaim,
+  // and every release reads its extent from the tag RAM
   typedef enum logic [1:0] {
     RELEASE_IDLE,
     RELEASE_READ,
@@ -553,7 +553,7 @@ module srl_lookup
   assign side_base = side_word.base;
   assign side_granules_m1 = side_word.granules_m1;
 
-  // the entry is checked while its word is read; the check is dropped if
+  // the entry is checked while its word is read, and the check is dropped if
   // L2 takes the entry as its victim in that cycle
   logic                  release_reading;
   logic [ENTRY_BITS-1:0] probe_entry;
@@ -808,8 +808,8 @@ module srl_lookup
     .granules_used      (granules_used)
   );
 
-  // entry information: the extent is read once the selection changes and
-  // follows every tag write to the selected entry afterwards
+  // the selected entry's extent is read once the selection changes and then
+  // follows every tag write to that entry
   logic [GRANULE_BITS-1:0]       info_base;
   logic [GRANULE_COUNT_BITS-1:0] info_granules_m1;
   logic                          info_clk;

@@ -35,10 +35,9 @@ module srl_refcount
       .gated_clk  (gated_clk)
     );
 
-    // a bit toggles when every lower bit is one on the way up or zero on the
-    // way down; both are formed ahead of the late increment, so only a select
-    // and an exclusive-or follow it; the gate opens only for reset or for
-    // exactly one of the two changes
+    // a bit toggles when all lower bits are one going up or zero going down,
+    // so only a select and an exclusive-or follow the late increment, and the
+    // gate opens only for reset or for exactly one of the two changes
     logic [COUNT_BITS-1:0] ones_below;
     logic [COUNT_BITS-1:0] zeros_below;
     logic [COUNT_BITS-1:0] toggle;
