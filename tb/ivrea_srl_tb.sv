@@ -15,6 +15,8 @@ module ivrea_srl_tb;
   localparam int KIND_PROGRAM_SLVERR = 6;
   localparam int KIND_LONG = 7;
   localparam int KIND_SINGLE = 8;
+  localparam int KIND_ERROR_HELD = 9;
+  localparam int KIND_ERROR_EARLY = 10;
 
   localparam bit [23:0] PROGRAM_PTR_BASE = 24'hF0_0000;
   localparam int DATA_LIMIT = 'h1_C000;
@@ -411,6 +413,15 @@ module ivrea_srl_tb;
                                   i == count - 1 && count < 16);
           done += beats;
         end
+        if (srl_random::chance(50)) begin
+          for (int i = count - 1; i > 0; i--) begin
+            int j = srl_random::range(0, i);
+            bit [127:0] word = words[i];
+            words[i] = words[j];
+            words[j] = word;
+          end
+          for (int i = 0; i < count; i++) words[i][63] = i == count - 1 && count < 16;
+        end
       end
       KIND_SINGLE: begin
         words[0] = command_word(source_offset(index, 4096 * srl_random::range(0, DATA_LIMIT / 4096 - 1)), 0, total, 1);
@@ -448,6 +459,14 @@ module ivrea_srl_tb;
         words[1] = command_word(source_offset(index, int'(ERROR_OFFSET) + 16 * srl_random::range(0, 64)),
                                 4 * half, total - half, 1);
       end
+      KIND_ERROR_HELD: begin
+        words[0] = command_word(source_offset(index, int'(ERROR_OFFSET) + 'h100), 0, half, 0);
+        words[1] = command_word(source_offset(index, random_data_offset(total)), 0, total, 1);
+      end
+      KIND_ERROR_EARLY: begin
+        // the copy runs from the last failing words of this region into the next region's data
+        words[0] = command_word(source_offset(index, int'(REGION_SIZE) - 256), 0, total, 1);
+      end
       KIND_PROGRAM_SLVERR: begin
         memory.add_error(program_base, program_base + 255);
         words[0] = command_word(source_offset(index, int'(POISON_OFFSET)), 0, half, 0);
@@ -484,10 +503,6 @@ module ivrea_srl_tb;
     states.push_back(state);
     state_by_pointer[state.state_ptr] = index;
     return index;
-  endfunction
-
-  function automatic bit expected_error(int index);
-    return states[index].kind >= KIND_SOURCE_MISALIGNED && states[index].kind <= KIND_PROGRAM_SLVERR;
   endfunction
 
   // task link
@@ -1596,7 +1611,8 @@ module ivrea_srl_tb;
 
   // each way of failing a load, with tasks waiting, then a miss in the same set
   task automatic test_load_errors();
-    int kinds[5] = '{KIND_PROGRAM_SLVERR, KIND_COPY_SLVERR, KIND_SOURCE_MISALIGNED, KIND_DEST_MISALIGNED, KIND_OUT_OF_RANGE};
+    int kinds[7] = '{KIND_PROGRAM_SLVERR, KIND_COPY_SLVERR, KIND_SOURCE_MISALIGNED, KIND_DEST_MISALIGNED, KIND_OUT_OF_RANGE,
+                     KIND_ERROR_HELD, KIND_ERROR_EARLY};
     int ids[$];
     int bad = 0;
     int good = 0;
@@ -1613,7 +1629,8 @@ module ivrea_srl_tb;
         int set = 2 + k + 8 * pass;
         auto_free = 0;
         ids.delete();
-        bad = create_state(set, srl_random::range(1, 4), kinds[k]);
+        u_memory.arready_percent = kinds[k] == KIND_ERROR_EARLY ? 20 : 100;
+        bad = create_state(set, kinds[k] == KIND_ERROR_EARLY ? 16 : srl_random::range(1, 4), kinds[k]);
         @(negedge clk);
         for (int i = 0; i < 3; i++) ids.push_back(send_task(bad));
         wait_issued();
@@ -1644,6 +1661,7 @@ module ivrea_srl_tb;
         wait_quiet();
       end
     end
+    u_memory.arready_percent = 100;
     audit("after failed loads");
 
     // a failing load whose first copy is slow, and its run loaded again
@@ -1813,7 +1831,8 @@ module ivrea_srl_tb;
     bit [31:0] new_values[9];
     bit error = 0;
     bit [31:0] selects[5] = '{32'h5A, 32'h7F, 32'hFFFF_FFFF, 32'h80, 32'h13};
-    bit [11:0] unmapped[10] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
+    bit [11:0] unmapped[14] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'hFFC,
+                                12'h001, 12'h002, 12'h013, 12'h023};
     bit [31:0] config_value = 0;
     int pool[$];
     int ids[$];
@@ -1897,7 +1916,8 @@ module ivrea_srl_tb;
     check_entry(entry, "invalidated entry released");
     audit("after invalidate");
 
-    // each counter clears alone
+    // each counter clears alone, with back-to-back transfers
+    u_apb.back_to_back = 1;
     read_counters(old_values);
     for (int i = 0; i < 9; i++) begin
       apb_write_ok(12'(REG_HIT_COUNT + 4 * i), srl_random::range(0, 1) ? 32'h0 : 32'(srl_random::next()));
@@ -1908,6 +1928,7 @@ module ivrea_srl_tb;
       end
     end
     model.clear_counters();
+    u_apb.back_to_back = 0;
 
     // a read and a clear taken while ISSUE_COUNT counts every cycle
     index = create_state(10, 1, KIND_SINGLE);
@@ -2008,7 +2029,7 @@ module ivrea_srl_tb;
     while (!issued(other_id)) begin
       @(negedge clk);
       for (int port = 0; port < 4; port++) begin
-        if (read_backlog(port) < 4) push_read(port, base + srl_random::range(0, 511), id);
+        if (read_backlog(port) < 8) push_read(port, base + srl_random::range(0, 511), id);
       end
     end
     wait_reads();
@@ -2317,6 +2338,7 @@ module ivrea_srl_tb;
 
     for (int phase = 0; phase < 5; phase++) begin
       randomize_traffic();
+      u_apb.back_to_back = srl_random::chance(50);
       traffic_on = 1;
       previous_issues = 0;
       repeat (srl_random::range(8, 14)) begin

@@ -17,6 +17,8 @@ module srl_apb_master (
   import srl_ref_model_pkg::*;
 
   int timeout_cycles = 200;
+  bit back_to_back = 0;
+  realtime last_end = -1.0;
   longint cycle = 0;
   int accesses = 0;
   int wait_cycles_max = 0;
@@ -42,7 +44,8 @@ module srl_apb_master (
     error = 0;
     aborted = 0;
 
-    @(posedge pclk);
+    // a transfer called in the cycle the last one ended goes straight to its setup phase
+    if (!back_to_back || $realtime != last_end) @(posedge pclk);
     while (!presetn) @(posedge pclk);
     psel <= 1;
     penable <= 0;
@@ -78,6 +81,7 @@ module srl_apb_master (
 
     psel <= 0;
     penable <= 0;
+    last_end = $realtime;
     accesses++;
     last_wait = waited;
     if (waited > wait_cycles_max) wait_cycles_max = waited;
