@@ -27,11 +27,19 @@ module srl_lru_tree
     return second;
   endfunction
 
+  // eligibility is registered to keep the count decode off the first levels;
+  // it settles to zero within a cycle of reset, so it needs no reset of its own
+  logic [ENTRIES-1:0] eligible_q;
+
+  always_ff @(posedge clk) begin
+    eligible_q <= eligible;
+  end
+
   // leaves to the registered level
   logic [ENTRIES*NODE_BITS-1:0] leaves;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_leaf
-    assign leaves[e*NODE_BITS +: NODE_BITS] = {eligible[e], stamps[e*STAMP_BITS +: STAMP_BITS], ENTRY_BITS'(e)};
+    assign leaves[e*NODE_BITS +: NODE_BITS] = {eligible_q[e], stamps[e*STAMP_BITS +: STAMP_BITS], ENTRY_BITS'(e)};
   end
 
   for (genvar level = 1; level <= REGISTERED_LEVEL; level++) begin : gen_lower
