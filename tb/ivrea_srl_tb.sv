@@ -899,13 +899,14 @@ module ivrea_srl_tb;
     else srl_report::info($sformatf("audit %s: counters, status and entries agree (%0d granules in use)", what, data[8:0]));
   endtask
 
-  // resets
+  // resets of the minimum length are held one period short, as the first edge
+  // after an asynchronous fall may miss it, so exactly cycles - 1 edges see them
   task automatic pulse_core_reset(int cycles = RESET_CORE_CYCLES);
     core_reset_request = 1;
     @(posedge clk);
     #(clk_period_ns * 0.3);
     rst_n = 0;
-    repeat (cycles) @(posedge clk);
+    repeat (cycles - 1) @(posedge clk);
     #(clk_period_ns * 0.3);
     rst_n = 1;
     core_reset_request = 0;
@@ -915,7 +916,7 @@ module ivrea_srl_tb;
     @(posedge pclk);
     #(pclk_period_ns * 0.3);
     presetn = 0;
-    repeat (cycles) @(posedge pclk);
+    repeat (cycles - 1) @(posedge pclk);
     #(pclk_period_ns * 0.3);
     presetn = 1;
   endtask
@@ -1126,6 +1127,12 @@ module ivrea_srl_tb;
     $display("FIGURE read_latency_max_cycles %0d", latency_max);
     $display("FIGURE passthrough_cycles %0d", passthrough_delay);
     if (latency_max > 6) srl_report::fail($sformatf("read latency of %0d cycles", latency_max));
+    for (int port = 0; port < 4; port++) begin
+      for (int bank = 0; bank < num_banks; bank++) begin
+        if (latency_table[port][bank] != 5) srl_report::fail($sformatf("port %0d bank %0d answers in %0d cycles, not 5", port, bank,
+                                                                       latency_table[port][bank]));
+      end
+    end
     if (passthrough_delay != 2) srl_report::fail($sformatf("pass-through takes %0d cycles", passthrough_delay));
     free_task(id);
     auto_free = 1;
