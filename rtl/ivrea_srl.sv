@@ -278,6 +278,7 @@ module ivrea_srl #(
   srl_apb u_apb (
     .pclk         (pclk),
     .prst         (prst),
+    .scan_en      (scan_en),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),

@@ -1,6 +1,7 @@
 module srl_apb (
   input  logic        pclk,
   input  logic        prst,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -120,12 +121,19 @@ module srl_apb (
   end
 
   // request fields, held while req is high
-  always_ff @(posedge pclk) begin
-    if (start) begin
-      req_write <= apb_pwrite;
-      req_addr <= apb_paddr;
-      req_wdata <= apb_pwdata;
-    end
+  logic request_clk;
+
+  srl_clock_gate u_request_gate (
+    .clk        (pclk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_write <= apb_pwrite;
+    req_addr <= apb_paddr;
+    req_wdata <= apb_pwdata;
   end
 
   // response
@@ -139,10 +147,19 @@ module srl_apb (
     end
   end
 
-  always_ff @(posedge pclk) begin
+  logic response_clk;
+
+  srl_clock_gate u_response_gate (
+    .clk        (pclk),
+    .enable     (respond_reset || respond_ok),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (respond_reset) begin
       apb_prdata <= '0;
-    end else if (respond_ok) begin
+    end else begin
       apb_prdata <= ack_rdata;
     end
   end
