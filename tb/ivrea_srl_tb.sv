@@ -1420,6 +1420,48 @@ module ivrea_srl_tb;
     ready_forced = 0;
   endtask
 
+  // a free that reaches an entry while it is still loading
+  task automatic case_free_while_loading();
+    int index;
+    int ids[$];
+    int entry = -1;
+    bit [31:0] info;
+
+    auto_free = 0;
+    index = create_state(11, 2, KIND_SINGLE);
+    memory.add_delay(states[index].region, states[index].region + 32'(DATA_LIMIT - 1), 1200);
+    @(negedge clk);
+    for (int i = 0; i < 3; i++) ids.push_back(send_task(index));
+    wait_cycles(60);
+    for (int way = 0; way < 4; way++) begin
+      read_entry_info(44 + way, info);
+      if (info[9:8] == 2'(STATE_LOADING)) entry = 44 + way;
+    end
+    if (entry < 0) begin
+      srl_report::fail("no entry of set 11 is loading");
+      return;
+    end
+    explicit_frees.push_back('{id: -2, entry: entry});
+    wait_cycles(8);
+    read_entry_info(entry, info);
+    if (info[9:8] != 2'(STATE_LOADING) || info[7:0] != 2) begin
+      srl_report::fail($sformatf("ENTRY_INFO %08h after a free on a loading entry with three tasks", info));
+    end
+    wait_issued(4000);
+    model.resolve_free(entry, 0);
+    wait_cycles(8);
+    check_entry(entry, "after a free that reached it while loading");
+    memory.clear_ranges();
+    free_task(ids[0]);
+    free_task(ids[1]);
+    wait_cycles(8);
+    check_entry(entry, "after the remaining frees");
+    free_task(ids[2]);
+    auto_free = 1;
+    wait_quiet();
+    audit("after a free on a loading entry");
+  endtask
+
   // a hit on an entry at count 255 waits for a free
   task automatic case_count_limit();
     int index;
@@ -1600,6 +1642,7 @@ module ivrea_srl_tb;
     wait_quiet();
     measure_refcount(index, worst_gap);
     case_count_limit();
+    case_free_while_loading();
     case_invalidate();
     case_reclaim();
     $display("FIGURE refcount_update_cycles %0d", worst_gap);
