@@ -10,11 +10,12 @@ the block in two fixed register stages. Configuration, status and event
 counters sit behind an APB slave.
 
 The block is one flat level in ASAP7 with 16 single-port bank RAMs
-(``fakeram_256x64``), 4 two-port tag RAMs (``fakeregfile_32x46``) and about
-51,000 standard cells. The core clock ``clk`` runs at 800 MHz and the APB clock
-``pclk`` at 100 MHz, asynchronous to it. Ports, the task word, the copy command
-and the registers are defined in the interface specification, which also gives
-the outcome of every collision seen at the ports.
+(``fakeram_256x64``) and 4 two-port tag RAMs (``fakeregfile_32x46``). The
+first synthesis gave 66,346 standard cells, of which 51,231 are neither
+inverters nor buffers. The core clock ``clk`` runs at 800 MHz and the APB
+clock ``pclk`` at 100 MHz, asynchronous to it. Ports, the task word, the copy
+command and the registers are defined in the interface specification, which
+also gives the outcome of every collision seen at the ports.
 
 Block structure
 ---------------
@@ -27,32 +28,56 @@ memory into the store. Tasks that wait for a load are held in an 8-entry wait
 buffer and issue when the load ends. A free from the execution side returns one
 reference on the entry that a task was issued with.
 
-=====================  ===================================================  =======
-unit                   function                                             cells
-=====================  ===================================================  =======
-``srl_task_queue``     16-entry task FIFO                                   2,000
-``srl_lookup``         tag RAMs, lookup pipeline, issue decision, wait      6,000
-                       buffer, entry states
-``srl_refcount``       128 counts of 8 bits, one-cycle read-modify-write    4,000
-``srl_alloc``          256-bit occupancy map, run search, recency, reclaim  12,000
-``srl_dma``            load FIFO, program fetch, copy commands, 32 reads    8,000
-                       outstanding, write beats
-``srl_store``          port queues, bank arbitration, bank RAMs, two-level  14,000
-                       read crossbar, write lane
-``srl_feedthrough``    two register stages of 272 bits                      600
-``srl_apb``            APB slave and its side of the crossing (``pclk``)    4,000
-``srl_regs``           registers and counters (``clk``)
-=====================  ===================================================  =======
+The cell counts below come from the first synthesis at 16 banks, with the
+estimates of the plan beside them.
 
-``srl_refcount``, ``srl_alloc`` and the wait buffer are instantiated inside
-``srl_lookup``. The cell counts are estimates. They total about 51,000 before the hold buffers
-on the RAM inputs, with about 11,500 flip-flops. SRAMs, clock gates and
-synchronisers are used only through the wrappers ``srl_bank_ram``,
-``srl_tag_ram``, ``srl_clock_gate``, ``srl_sync`` and ``srl_reset_sync``.
+=====================  ==============================================  ==========  =======
+unit                   function                                        cells       planned
+=====================  ==============================================  ==========  =======
+``srl_task_queue``     16-entry task FIFO (``srl_flop_fifo``)          3,296       2,000
+``srl_lookup``         tag RAMs, lookup pipeline, issue decision,      36,374      22,000
+                       entry states, wait buffer
+                       (``srl_wait_buffer``), and the two units below
+``srl_refcount``       128 counts of 8 bits, one-cycle                 8,513       4,000
+                       read-modify-write
+``srl_alloc``          256-bit occupancy map, run search               not given   12,000
+                       (``srl_run_search``, 2,421 cells), last-use
+                       stamps, recency tree (``srl_lru_tree``, 5,506
+                       cells)
+``srl_dma``            load FIFO, program fetch, copy commands, 32     8,547       8,000
+                       reads outstanding, write beats
+``srl_store``          port queues, bank arbitration, bank RAMs,       14,536      14,000
+                       two-level read crossbar, write lanes
+``srl_feedthrough``,   pass-through stages, APB slave (``pclk``),      3,613       4,600
+``srl_apb``,           registers and counters (``clk``), reset
+``srl_regs``           synchronisers
+=====================  ==============================================  ==========  =======
 
-``NUM_BANKS`` sets the store size. It is even, from 12 to 16, and 16 is
-planned. The value is set from the first synthesis so that the block comes
-nearest 50,000 cells. Every figure below is for 16 banks.
+The counts and the allocator are instantiated inside ``srl_lookup``, and both
+the figure and the plan of ``srl_lookup`` include them. The synthesis report
+does not give the allocator as a whole. About 10,400 of the inverters follow a
+flip-flop, because the kit's flip-flop has an inverted output only, so the
+count without inverters and buffers (51,231) is the one to compare with the
+plan's 51,000. The block has 10,407 flip-flops. The counts, the recency tree
+and the run search are larger than planned, and the task queue holds 1,024
+bits of storage that the plan did not count. The hold buffers on the RAM
+inputs are added in placement and come on top.
+
+The other modules are ``srl_pair_decode``, ``srl_row_decode``,
+``srl_request_queue``, ``srl_bank_arbiter``, ``srl_read_crossbar`` and
+``srl_half_select`` in the store, and ``srl_program_buffer``,
+``srl_read_tracker``, ``srl_burst_split`` and ``srl_overlap_check`` in the load
+engine. SRAMs, clock gates and synchronisers are used only through the wrappers
+``srl_bank_ram``, ``srl_tag_ram``, ``srl_clock_gate``, ``srl_sync`` and
+``srl_reset_sync``.
+
+``NUM_BANKS`` sets the store size. It is even, from 12 to 16. The whole design
+was synthesised at 12, 14 and 16 banks and gave 66,449, 66,488 and 66,346
+cells. Fewer banks remove arbitration and read-select logic, but a bank count
+that is not a power of two needs a division by 12 or 14 in the bank and row
+decode of every port and write lane, which costs about as much. ``NUM_BANKS``
+is therefore 16, which gives the lowest count and the full store of 8,192
+registers. Every figure below is for 16 banks.
 
 Lookup and issue
 ----------------
@@ -67,11 +92,16 @@ kept in flip-flops, because the RAMs are not reset.
 =====  ============================================================
 stage  work
 =====  ============================================================
-L0     the queue head's set is read from the four tag RAMs
-L1     the four tags are compared with the head's tag
+L0     the next task's set is read from the four tag RAMs
+L1     the four tags are compared with the task's tag
 L2     hit or miss is decided, the count is updated, the task is
        issued, put into the wait buffer, or held
 =====  ============================================================
+
+The task for L0 comes from the queue head or from an input hold register. The
+head is taken into the hold register when L0 cannot take it, so the queue's
+``head_ready`` is a flip-flop output and does not depend on the L2 decision.
+While the pipeline flows the hold register is bypassed and adds no cycle.
 
 A hit is a tag match on an entry that is READY or LOADING and whose
 ``current`` bit is set.
@@ -91,29 +121,62 @@ A hit is a tag match on an entry that is READY or LOADING and whose
 
 Hits issue one task per cycle. A waiting task becomes issuable whenever its
 entry is no longer LOADING, which is evaluated in every cycle, so a task that
-enters the buffer in the cycle its load ends still issues. Issuable waiting
-tasks go out in arrival order, ahead of new hits. A task whose entry failed to
-load issues with ``task_out_error`` set.
+enters the buffer in the cycle its load ends still issues. The wait buffer
+issues the oldest issuable task. A task whose entry is still LOADING does not
+hold back younger tasks whose loads have ended. Issuable waiting tasks go out
+ahead of new hits, and a READY hit in L2 waits while any waiting task is
+issuable. Tasks of one state still issue in arrival order, because loads end in
+the order of their requests. A task whose entry failed to load issues with
+``task_out_error`` set.
 
-L2 holds its task back when the wait buffer is full, the load request register
-is still occupied (the load FIFO is full), the set has no victim, the entry's
-count is 255, no run of granules is free, or the issue skid register is
-occupied. Each such cycle is counted in STALL_COUNT. A miss whose set has no
-FREE way first releases its victim's granules, which takes one held cycle, and
-then waits for the run search to settle. The issue register has a skid
-register behind it, so ``task_out_ready`` does not reach the L2 decision.
+L2 holds its task back when:
 
-Three bypasses keep back-to-back tasks of one set consistent.
+* the wait buffer is full (for a LOADING hit or a miss),
+* the load request register is occupied (for a miss), which is the case while
+  the load FIFO is full,
+* the set has no victim, or the miss releases its victim in this cycle,
+* no run of granules is free, or the run answer is not valid,
+* the entry's count is 255 (for a hit),
+* the issue skid register is occupied or a waiting task is issuable (for a
+  READY hit).
 
-* The tag that L2 writes is forwarded into the L1 compare of the same cycle.
-* A tag RAM read on the edge that writes the same set returns the old word.
-  A copy of the last tag write is kept, and L1 takes the way from it when set
-  and way agree.
-* L2 reads the state flip-flops again before it acts, so an entry that was
-  reclaimed or that left LOADING after L1 is judged by its present state.
+The conditions use the fill levels at the start of the cycle, so a task that
+leaves the wait buffer in the same cycle does not make room for L2. Each held
+cycle is counted in STALL_COUNT. The issue register has a skid register behind
+it, so ``task_out_ready`` does not reach the L2 decision.
+
+A miss whose set has no FREE way first releases its victim. The victim becomes
+FREE in one held cycle, and its granules reach the occupancy map one cycle
+later. The miss then takes the FREE way with the run answer of the map as it
+was before the release, so the victim's granules are not available to the
+miss that releases them until the run search has swept the new map.
+
+Bypasses
+~~~~~~~~
+
+The tag RAM returns the old word for a read on the edge that writes the same
+set, and the L2 decision acts on a word read two cycles earlier. Three
+mechanisms keep back-to-back tasks of one set consistent, and no task is sent
+back to L0.
+
+* The word that L2 writes (tag, base and size) is forwarded into the L1
+  compare of the same cycle when L1 holds a task of the written set.
+* A register holds the set, way and word of the last tag write. When the L1
+  task's set and a way agree with it, L1 takes that way's word from the
+  register in place of the RAM output. This corrects an L0 read made on the
+  edge of the write.
+* L2 reads the state flip-flops, the counts and the ``current`` bits again
+  before it acts, so an entry that was reclaimed, released or that left
+  LOADING after L1 is judged by its present state.
 
 With these, tasks of one new state that arrive back to back cause exactly one
 allocation and one load.
+
+The tag RAM read port is shared with side reads, which fetch the extent of an
+entry for the release engine and for ENTRY_INFO. A side read takes the port
+ahead of L0, and no new task enters L0 in that cycle. A task that waits in L1
+while a side read replaces the RAM output reads its own set again before it
+moves to L2.
 
 Reference counts
 ~~~~~~~~~~~~~~~~
@@ -141,7 +204,12 @@ FAILED     load failed, granules held until the count is zero      no
 
 A load that ends turns LOADING into READY or FAILED. A FAILED entry, and a
 READY entry whose ``current`` bit is clear, returns its granules and becomes
-FREE when its count reaches zero, or at once if the count is already zero.
+FREE once its count is zero. These releases go through the release engine
+(see "Allocation and reclaim") and take at least three cycles from the cycle
+in which the count is zero, longer while the engine is busy with other
+entries. Until then the entry holds its granules, counts in STATUS and
+ENTRY_INFO, and can be taken as a victim by a miss in its set, which then
+releases it in L2.
 
 Invalidate
 ~~~~~~~~~~
@@ -149,7 +217,8 @@ Invalidate
 A write of 1 to CONTROL.INVALIDATE clears the ``current`` bit of every entry in
 one cycle, the cycle in which the register write takes effect in the core.
 Tasks that reach L2 in that cycle or later do not hit the old entries and load
-their state again. Tasks already waiting or issued are not affected. A LOADING
+their state again. A miss decided in L2 in that cycle allocates an entry whose
+``current`` bit is set. Tasks already waiting or issued are not affected. A LOADING
 entry finishes its load and its waiting tasks issue normally. Old entries
 return their granules when their counts reach zero. This is the only way to
 discard cached state without a reset.
@@ -160,40 +229,62 @@ Allocation and reclaim
 The occupancy map holds one bit per 32-register granule, 256 bits for 16 banks.
 Granule ``g`` covers registers ``g * 32`` to ``g * 32 + 31``. With fewer banks
 the granules at or beyond ``NUM_BANKS * 16`` are marked used at reset and never
-change. A background pipeline keeps, for every run length from 1 to 16, the
-lowest free start, so that L2 reads a ready answer. A change of the map makes
-the answers invalid for a fixed number of cycles, during which a miss that
-needs a run waits.
+change. An allocation sets the bits of its run at the end of the cycle of the
+miss. A release clears them one cycle after it is committed, and until then
+the granules look used.
 
-When a FREE way exists but no run fits, the least recently used entry in the
-whole table that is READY and current with count zero is reclaimed. Its
-granules return to the map and the search runs again. FAILED and non-current
-entries do not need this, because they are released by themselves as soon as
-their count is zero. Recency is counted in allocations. Every use of an entry
-(a hit or its allocation) stamps it with the number of allocations made so far
-(6 bits), and entries last used 16 or more allocations ago count as equally
-old. Among equally old candidates the lowest entry index is taken. The stamps
-are compared in a tree with two register stages, so the candidate is some
-cycles old, and the reclaim checks the candidate's present state and count
-when it commits.
+The run search sweeps the map in 16 steps of 16 granules, one step per cycle,
+and keeps for every run length from 1 to 16 the lowest free start found so
+far. No run wraps past the top of the map. Every change of the map restarts
+the sweep, and the answers are valid again 16 cycles later, so L2 reads a
+ready answer but cannot allocate more than once in 17 cycles. A miss waits
+while the answers are not valid.
 
-A reclaim commits only while L2 holds a miss that found no run. No hit in L2
-can meet it, and it does not wait for the task in L1. If that task matched the
-candidate, it finds the entry FREE when it reaches L2 and misses, so it loads
-its state again. Were the reclaim to wait for that task instead, the task would
-wait for the miss ahead of it and the miss for the reclaim, and the pipeline
-would deadlock.
+Reclaim
+~~~~~~~
+
+When a FREE way exists but no run fits, L2 wants a reclaim. The candidate is
+the least recently used entry in the whole table that is READY, current and at
+count zero. Recency is counted in allocations. Every use of an entry (a hit or
+its allocation) stamps it with the number of allocations made so far, in 6
+bits. A sweep visits one entry per cycle and moves every stamp older than 16
+allocations to exactly 16 allocations old, so such entries count as equally
+old and no stamp ages past half its range. Among equally old candidates the
+lowest entry index is taken. The recency tree registers the eligible entries,
+compares the stamps in two further register stages, so the candidate is up
+to three cycles old.
+
+The release engine returns the granules of one entry at a time. It takes an
+entry in one cycle, reads the entry's base and size from its tag RAM in a side
+read in the next, checks the entry's present state, count and ``current`` bit
+in the same cycle, and commits in the third. FAILED and non-current entries
+at count zero go first, and a reclaim is taken only when none of them is
+waiting. A reclaim starts one cycle after L2 wants it and commits only if L2
+has held the same miss since the cycle before, so no hit in L2 can meet it.
+The check is dropped if L2 takes the entry as its victim in the check cycle,
+and the engine yields the map's release port to a victim release of L2 in the
+commit cycle.
+
+A reclaim does not look at the task in L1. If that task matched the candidate,
+its L2 check of the state flip-flops finds the entry FREE, so it misses and
+loads its state again. Were the reclaim to wait for that task instead, the task
+would wait for the miss ahead of it and the miss for the reclaim, and the
+pipeline would deadlock. The outcome is the same as sending the L1 task back
+to L0.
 
 The granules in use always equal the sum of the extents of the entries that
-are not FREE. STATUS reports this sum.
+are not FREE, including entries that wait for the release engine. STATUS
+reports this sum, which follows the map within one cycle.
 
 Load engine
 -----------
 
-Load requests from L2 wait in an 8-entry FIFO inside ``srl_dma``. A request
-carries the entry, ``program_ptr``, ``state_ptr``, the base granule and
-``granules_m1``. Every pending load keeps its missing task in the wait buffer,
-and a full FIFO stalls L2, so the FIFO never overflows.
+L2 places a load request in a register at the end of the cycle of the miss,
+and the request moves from there into an 8-entry FIFO inside ``srl_dma``. The
+head of the FIFO is the load being run. A request carries the entry,
+``program_ptr``, ``state_ptr``, the base granule and ``granules_m1``. Every
+pending load keeps its missing task in the wait buffer, and a miss waits while
+the request register is occupied, so the FIFO never overflows.
 
 Loads run one at a time, in the order of the FIFO. A load first fetches its
 program as one 16-beat INCR burst of 128-bit beats at byte address
@@ -212,8 +303,9 @@ at most one outstanding burst, so at most 32 bursts are outstanding. A table
 per ID holds the destination of its next beat, so beats of different IDs may
 arrive interleaved. Every data beat (four registers, pairs ``p`` and ``p + 1``
 with ``p`` even) passes through a 2-entry buffer to the store's write lane.
-``axi_rready`` is the registered space in that buffer. A beat whose ID has no
-outstanding burst is taken and dropped.
+``axi_rready`` is the buffer's registered space flag, gated with the
+synchronised reset. A beat whose ID has no outstanding burst is taken and
+dropped.
 
 A copy whose destination range meets the span from the lowest to the highest
 register of earlier copies of the same load that still have reads outstanding
@@ -250,7 +342,8 @@ Register ``a`` belongs to pair ``p = a[12:1]``, held in bank
 zero and are counted, for all ports together, in RANGE_READ_COUNT.
 
 Each read port has a 4-entry request queue next to the arbiter, and
-``rpN_ready`` is registered from its fill level. In every cycle each bank is
+``rpN_ready`` is registered from its fill level and gated with the
+synchronised reset. In every cycle each bank is
 granted to one of its five requesters (four ports and the write lane) in round
 robin, so a requester waits at most four cycles for a bank. Requests of one
 port are served in order and its responses return in request order. Read data
@@ -287,9 +380,12 @@ bank like a port, so the two halves may be written in different cycles. The
 write lane is ready when both queues have room. ``wr_idle`` is high when no
 accepted beat is left unwritten.
 
-A read port decodes bank, half and row before its input register. An
-out-of-range request takes no bank. It passes the pipeline with a zero result
-and the usual latency.
+A read port decodes the bank before its input register, from the residues of
+4-bit slices of the pair number so that no divider sits on the input path. The
+row is decoded behind the queue, where it has until the end of arbitration.
+The head of the queue is the port input register while no request waits
+behind it. An out-of-range request takes no bank. It passes the pipeline with
+a zero result and the usual latency.
 
 Texture pass-through
 --------------------
@@ -326,16 +422,23 @@ when the core is reset still returns the value read.
 The slave also sees the core reset through two flip-flops of its own. While
 that copy is high, every access ends at once with PSLVERR and read data 0,
 including one that was waiting for ``ack`` when the reset began. A request
-dropped this way is still held when a short core reset ends, so the core may
-perform it and acknowledge it late. The slave therefore waits three ``pclk``
-cycles after dropping a request for a core reset, and then for ``ack`` to be
-low, before it raises the next request. Neither of the slave's synchronisers
-is reset, so after an APB reset the slave still sees an acknowledge that the
-core holds high.
+dropped this way can still be high when a short core reset ends, so the core
+may perform it and acknowledge it late. The slave raises a new request only
+while its synchronised ``ack`` is low, and a late acknowledge reaches that
+synchroniser no later than the idle cycle after the PSLVERR response, so it is
+never taken for the acknowledge of the next access. Neither of the slave's
+synchronisers is reset, so after an APB reset the slave still sees an
+acknowledge that the core holds high.
 
-Events reach the counters through one register stage, which keeps the counters
-off the lookup's paths. An event is therefore counted at the end of the cycle
-after it occurs.
+The slave's request fields (address, write data, direction) and its read-data
+register are loaded through clock gates, at the start of an access and at its
+response. The core's read-data holding register is gated in the same way and
+loaded in the cycle of the access.
+
+Every event reaches its counter through two register stages, one in the unit
+that raises it and one in ``srl_regs``, which keeps the counters off the
+lookup's paths. A counter therefore changes two cycles after the cycle of its
+event.
 
 Clocks and resets
 -----------------
@@ -365,9 +468,19 @@ allocator map, DMA state and outstanding-read tracking, write lane, registers
 and counters. SRAM contents are kept. An APB reset alone clears the APB slave
 only. The core finishes any access it had already received and completes the
 handshake by itself. Either reset may be asserted alone or with the other, at
-any time, in any order. No port accepts a transfer while the logic behind it is
-in reset, and no port presents one. The outcome of each reset at every point of
-an APB access is given in the interface specification.
+any time, in any order. The outcome of each reset at every point of an APB
+access is given in the interface specification.
+
+No port accepts a transfer while the logic behind it is in reset. The
+registers behind ``task_in_ready``, ``rpN_ready``, ``axi_rready``,
+``axi_arvalid`` and ``rpN_rvalid`` clear at the first edge on which ``rst`` is
+high, one cycle too late for the first cycle of the reset. Each of these
+outputs is therefore its register ANDed with the inverse of ``rst``, one gate
+after the register, and is low in every cycle in which ``rst`` is high. The
+store's ``wr_ready`` is masked in the same way. ``task_out_valid`` is not
+masked. It is low from the first edge of the reset on, and an issue that it
+presents in the first cycle of the reset can still be taken at that edge. Such
+a task counts as issued before the reset.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -425,11 +538,11 @@ Test
 
 The block has full scan with mux-D flip-flops (SDFH), swapped in and stitched
 by the project's own scripts after placement. There are nine chains: chains 0
-to 7 on ``clk`` and chain 8 on ``pclk``, so no chain mixes clocks. With about
-11,400 ``clk`` flip-flops, a ``clk`` chain is about 1,430 flip-flops long, and
-the ``pclk`` chain holds the slave's roughly 100 flip-flops. Until the chains are
-stitched, ``scan_in`` is left unconnected and ``scan_out`` is tied to 0 in the
-RTL.
+to 7 on ``clk`` and chain 8 on ``pclk``, so no chain mixes clocks. The first
+placement holds 10,335 scan flip-flops. A ``clk`` chain holds about 1,280 of
+them, and the ``pclk`` chain holds the APB slave and its reset synchroniser,
+about 90. Until the chains are stitched, ``scan_in`` is left unconnected and
+``scan_out`` is tied to 0 in the RTL.
 
 ===========  ===========  ==========================================
 mode         ``scan_en``  clocks
@@ -447,10 +560,13 @@ the pass-through stages and the SRAM clocks are not gated.
 Floorplan
 ---------
 
-The outline and the region sizes below come from the estimated cell count.
-The outline is recomputed from the first synthesised cell area and fixed at
-RTL freeze. The RTL is not frozen yet, so every size in this section is
-provisional.
+The outline was first derived from the estimated cell count, as below. It was
+then sized again for 52% of the cell area of the first synthesis, which gives
+a die of 227.34 x 150.12 um and a core of 223.02 x 145.80 um (4,130 sites by
+540 rows). The macro arrangement is the same, so the central band is about
+58 um tall between the macro halos and the centre column about 41 um wide.
+The outline is fixed at RTL freeze. The RTL is not frozen yet, so every size
+in this section is provisional.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -635,12 +751,15 @@ ports                       budget       left inside the block (period less
 ``scan_*`` (``shift``)      5 ns         4.7 ns
 ==========================  ===========  =======================================
 
-Every output leaves from a register. Inputs reach their first register
-through little logic. The longest such paths are the read-port address decode
+Every output leaves from a register, through at most the reset mask of
+``task_in_ready``, ``rpN_ready``, ``axi_rready``, ``axi_arvalid`` and
+``rpN_rvalid`` (see "Clocks and resets"). Inputs reach their first register
+through little logic. The longest such paths are the read-port bank decode
 ahead of the port input register and the free, whose entry decode, 8-bit
-decrement and zero test complete in the cycle the free arrives. Port registers at all four edges must lie
-within the port-skew window of 5% of the period (62.5 ps) of the mean clock
-arrival at every corner.
+decrement and zero test complete in the cycle the free arrives. Port registers
+at all four edges must lie within the port-skew window of 5% of the period
+(62.5 ps) of the mean clock arrival at every corner. The sign-off command
+measures this skew on the routed design.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -668,6 +787,12 @@ register is not planned. The lookup decision is the tightest stage, because
 the compare, the count read-modify-write and the allocator's answer all feed
 the issue decision in one cycle.
 
+The first placement, with setup repair before legalisation, reached a worst
+slack of -7.7 ps and a total negative slack of -19 ps at the slow corner in
+``func``, at 65% utilization of the rows. These figures come before clock tree
+synthesis and routing, and paths through the SRAMs rest on their typical view,
+so they are estimates.
+
 Crossings
 ~~~~~~~~~
 
@@ -676,8 +801,9 @@ synchroniser or at a register that a synchronised level qualifies. Each keeps
 a bound of 1.25 ns (one core period) with ``set_max_delay
 -ignore_clock_latency`` and has its hold check removed, so that the held buses
 settle before the qualifying level has passed its two flip-flops. The reset
-pins end at the reset synchronisers and keep the same bound. The clock tree starts from a trunk at the
-die centre, and clock tree synthesis builds and balances every branch below
+pins end at the reset synchronisers and keep the same bound.
+
+The clock tree starts from a trunk at the die centre, and clock tree synthesis builds and balances every branch below
 it, gated ones included. The SRAM clock pins are hung on the register tree
 after it is built.
 
@@ -686,55 +812,94 @@ Verification plan
 
 The testbench is self-checking, is written from this specification and the
 interface specification, and checks the block against the transaction-level
-reference model (``srl_ref_model``) in its scoreboard. Its runs are:
+reference model (``srl_ref_model``) in its scoreboard. It reaches the block at
+its ports only. Its runs are:
 
 ==========================  ========================================================
 run                         what it covers
 ==========================  ========================================================
-``+test=workload``          sustained hits offered every cycle, with frees and
-                            reads, giving the activity for power
-``+test=latency``           every port to every bank without conflicts
-``+test=lookup_hazards``    back-to-back misses of one set, a victim that was just
-                            written, a hit on a loading entry around the end of its
-                            load, reclaim against a hit, the deadlock case,
-                            invalidate against tasks in flight, issue against free
-``+test=load_errors``       SLVERR on a program fetch and on a copy, misaligned
-                            offsets and a copy outside its allocation, each with
-                            tasks waiting and followed by a miss in the same set
-``+test=load_pressure``     more misses to distinct states than the wait buffer
-                            holds with long AXI latency, overlapping copies, 32
-                            outstanding reads
-``+test=reset_core``        core reset alone in mid-traffic, at its minimum length
-                            and in each cycle of an APB access, then an access in
-                            the first cycle after it
-``+test=reset_apb``         APB reset alone, the same cases
-``+test=reset_both``        both resets together from a random state at their
-                            minimum lengths
-``+test=apb_regs``          every register, unmapped offsets, counter read and clear
-                            against counting
-``+test=conflicts``         several ports and the write lane on one bank and on one
-                            pair, stray frees, out-of-range reads
-``+test=random +seed=1``    random tasks, frees, reads and APB accesses against the
-                            reference model
+``+test=workload``          sustained hits offered every cycle, back-to-back issue
+                            of one entry against frees, then mixed traffic with
+                            reads on every port, giving the activity for power
+``+test=latency``           every port to every bank without conflicts, and four
+                            ports on four banks in one cycle
+``+test=lookup_hazards``    three tasks of a new state back to back in a full set
+                            and a second state behind them, a set with no victim,
+                            alternating new states with the issue side stalled, a
+                            hit swept from 16 cycles before to 4 cycles after the
+                            end of its load, a stray free swept across a hit, a
+                            free against wait-buffer issues, a hit at count 255,
+                            a free that reaches a loading entry, invalidate with
+                            tasks issued, waiting and in flight, reclaims against
+                            a hit on their candidate 0 to 8 cycles later
+``+test=load_errors``       SLVERR on the program and on a copy, a misaligned
+                            source and destination, a copy outside its allocation,
+                            an error while a copy is held and while it is still
+                            issuing, each with three tasks waiting and followed by
+                            a miss in the same set, and a failing load with slow
+                            reads whose run is loaded again
+``+test=load_pressure``     twelve misses to new states against slow memory, one
+                            program for several states, overlapping copies whose
+                            first copy is slow, 32 bursts outstanding, interleaved
+                            beats with address and data back-pressure
+``+test=reset_core``        core resets at the minimum length in mid-traffic, a
+                            task, a read on every port and an APB read in the
+                            first cycle after each, APB accesses during a long
+                            core reset, a core reset at every cycle of an APB read
+                            and of an APB write
+``+test=reset_apb``         an APB reset at every cycle of a read and of a write
+                            with the core busy, and an access held on the bus
+                            through the APB reset
+``+test=reset_both``        both resets, alone and together, from random traffic
+                            at their minimum lengths, and both at every ``pclk``
+                            cycle of an APB read
+``+test=apb_regs``          every register, unmapped and unaligned offsets, every
+                            counter moving and clearing, a read and a clear while
+                            a counter counts every cycle, STALL_COUNT, ENTRY_INFO
+                            and STATUS during a load, invalidate
+``+test=conflicts``         every port on one bank and on one pair in one cycle,
+                            streams into one bank, the write lane against reads of
+                            every bank, stray frees
+``+test=random +seed=1``    random tasks, frees, reads, APB reads and invalidates
+                            against the reference model, with failing states and
+                            states that share a program
 ``+test=random +seed=2``    the same with another seed
 ==========================  ========================================================
 
-It prints these figures, which are judged against the specification's limits:
+Resets of the minimum length are driven one edge short, as when the first edge
+misses the fall of the pin. A monitor checks in every cycle of a core reset,
+from the second edge after the synchronised reset rises, that no port takes or
+presents a transfer. The load FIFO is inside the block and is not observed.
+Its bound is covered by the misses of ``+test=load_pressure``, which must all
+issue. The granules in use (STATUS) are compared with the live extents of the
+reference model at the end of every case. No out-of-range read can be made
+with 16 banks, so the range-read path is not exercised.
 
-====================================  =============================  ==========
-figure                                run                            limit
-====================================  =============================  ==========
-``FIGURE hit_issue_rate``             workload                       1.0
-``FIGURE read_latency_max_cycles``    latency, every port and bank,  at most 6
+The testbench prints these figures, which are judged against the
+specification's limits:
+
+====================================  =============================  ==========  ========
+figure                                run                            limit       measured
+====================================  =============================  ==========  ========
+``FIGURE hit_issue_rate``             workload                       1.0         1.0
+``FIGURE read_latency_max_cycles``    latency, every port and bank,  at most 6   5
                                       also printed as a table
-``FIGURE passthrough_cycles``         workload                       exactly 2
-``FIGURE refcount_update_cycles``     workload, back-to-back issue   at most 1
-                                      and free
-====================================  =============================  ==========
+``FIGURE passthrough_cycles``         workload, latency              exactly 2   2
+``FIGURE refcount_update_cycles``     workload, lookup_hazards       at most 1   1
+====================================  =============================  ==========  ========
 
-Assertions in the testbench hold that the load FIFO never overflows, that the
-granules in use equal the sum of the live extents, and that no port accepts or
-presents a transfer in reset.
+Results
+~~~~~~~
+
+``signoff run --only lock,design,bench,coverage`` has been run on the RTL of
+this revision. The bench check passes with all 16 of its items, every one of
+the 12 runs above included. Coverage passes with 98.7% of lines and 98.0% of
+branches against a limit of 90%. The case of a free that reaches a loading
+entry was added to ``+test=lookup_hazards`` after that run. The mutant check
+has not passed. In its reference run without mutants, ``+test=reset_core``
+failed on the design as Yosys reads it (an APB write to ENTRY_SELECT ended with
+PSLVERR), and the cause is not yet known. The testbench has not been run on a
+netlist.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -742,7 +907,8 @@ Protocol models
 Two Murphi models check the protocol at the smallest size at which requests
 collide: one set of two ways, three states (one of them two granules long),
 three granules, three tasks, a wait buffer and a load FIFO of two each, and
-counts up to 2. ``make model`` runs them.
+counts up to 2. ``make model`` runs them, and they pass. Their sizes, results
+and counterexamples are given in the protocol models document.
 
 * ``task_protocol.m`` models the messages between the scheduler, the lookup,
   the load engine and the execution side (task, hit, miss, reclaim, wait,
@@ -750,7 +916,10 @@ counts up to 2. ``make model`` runs them.
   a state does not expect is an error.
 * ``lookup_pipeline.m`` models L0, L1 and L2 cycle by cycle with the tag RAM,
   the entry flops, the counts, the occupancy map, the wait buffer and the load
-  FIFO, and with only the stalls and bypasses stated above.
+  FIFO, and with only the stalls and bypasses stated above. It runs once in
+  the form of the plan (an L0 replay and an L1 replay) and once in the form of
+  the RTL (the copy of the last tag write, no L1 replay, the victim release
+  cycle and the release engine).
 
 Both check that a granule belongs to at most one live entry and to exactly its
 own, that a count equals the tasks holding the entry, that a running task
@@ -758,23 +927,46 @@ keeps its registers, that one state has at most one current live entry, and
 that every accepted task issues and is freed. The pipeline model also checks
 that the tag RAM agrees with the entry flops.
 
-The models leave out the AXI IDs, bursts and copy commands (a load writes its
-granules one at a time, in any order), the read ports and the APB crossing.
-Recency is reduced to the least recently used of the two ways. The pipeline
-model reaches the bypass outcomes by replaying an L0 read of a set being
-written and by sending the task in L1 back to L0 when a reclaim passes its
-hit. The RTL reaches the same outcomes with the copy of the last tag write and
-with the state check in L2.
+The rules leave some points open, and the models and the RTL take these
+choices:
 
-Every counterexample that a model finds becomes a directed test in the
-testbench. Neither model had been run against this revision of the
-specification when it was written.
+* The wait buffer issues the oldest issuable task. A task whose entry is still
+  LOADING does not hold back younger ones.
+* The stall conditions of L2 use the fill levels at the start of the cycle.
+* An invalidate counts for the L2 decision of the same cycle, and the entry
+  that L2 allocates in that cycle keeps ``current`` set.
+* The run answer is taken from the map before a victim's release, so the miss
+  that releases a victim cannot use its granules in the same search.
+* The word forwarded from L2 to L1 is the whole tag word (tag, base, size).
+
+The models leave out the AXI IDs, bursts and copy commands (a load writes its
+granules one at a time, in any order), the read ports, the APB crossing and
+the resets. Recency is reduced to the least recently used of the two ways, the
+run answer is invalid for one cycle after a change of the map rather than 16,
+and the side reads of the tag RAM are not modelled.
 
 Own checks
 ~~~~~~~~~~
 
-The project's own scripts cover what the sign-off command does not measure: a
-scan shift simulation through every chain, a four-state reset simulation in
-Icarus in which no control output is unknown after reset, the SLVT share, the
-utilization of each region, the skew at port registers, and the floorplan
-rules (pin sides, macro orientation, keep-outs, chains and routing layers).
+The sign-off command measures the skew at port registers with its own clock
+check on the routed design, so the project has no script for it. The
+project's own scripts cover what the command does not measure.
+
+=================================  ==============================================
+script                             check
+=================================  ==============================================
+``scripts/scan_shift.sh``          a shift simulation through every chain of the
+                                   placed database or a netlist
+``scripts/reset_xcheck.sh``        a four-state simulation in Icarus, of the RTL
+                                   and of the synthesised netlist, in which no
+                                   control output may be unknown after reset
+``scripts/vt_share.py``            the SLVT share, at most 32% of the standard
+                                   cells
+``scripts/check_floorplan.tcl``    outline and aspect, starting and placed
+                                   utilization, macro rows, mirroring and halos,
+                                   pin sides and layers, routing layers, scan
+                                   chains and their clocks
+=================================  ==============================================
+
+The floorplan check measures the utilization of all rows together, not of each
+region. The first placement has 65% utilization of the rows.
