@@ -33,7 +33,7 @@ Task link
 port                 dir   width  function
 ===================  ====  =====  ===========================================
 ``task_in_valid``    in    1      a task is offered
-``task_in_ready``    out   1      the task queue has room (registered)
+``task_in_ready``    out   1      the task queue has room
 ``task_in_data``     in    64     task word
 ``task_out_valid``   out   1      a task is issued
 ``task_out_ready``   in    1      the issue is taken
@@ -72,7 +72,7 @@ port                dir   width  function
 ``axi_arsize``      out   3      always ``3'b100`` (16 bytes)
 ``axi_arburst``     out   2      always ``2'b01`` (INCR)
 ``axi_rvalid``      in    1      read data valid
-``axi_rready``      out   1      read data ready (registered)
+``axi_rready``      out   1      read data ready
 ``axi_rdata``       in    128    read data
 ``axi_rid``         in    5      ID of the beat
 ``axi_rresp``       in    2      response, OKAY is ``2'b00``
@@ -86,7 +86,7 @@ Read ports (N = 0 to 3)
 port             dir   width  function
 ===============  ====  =====  ================================================
 ``rpN_valid``    in    1      read request
-``rpN_ready``    out   1      the port's request queue has room (registered)
+``rpN_ready``    out   1      the port's request queue has room
 ``rpN_addr``     in    13     register number
 ``rpN_rvalid``   out   1      read data valid, no back-pressure
 ``rpN_rdata``    out   64     ``{reg[a | 1], reg[a & ~1]}``
@@ -122,11 +122,15 @@ Task link
 ---------
 
 A task is taken when ``task_in_valid`` and ``task_in_ready`` are high.
-``task_in_ready`` is a register output. It is low in reset and when the
-16-entry queue is full. Tasks are looked up in arrival order, and a task whose
-state is resident issues in the order it arrived relative to other hits.
-Tasks that waited for a load issue ahead of new hits, in their own arrival
-order, so the issue order is not the arrival order in general.
+``task_in_ready`` comes from a register through the reset mask (see "Resets").
+It is low in reset and when the 16-entry queue is full.
+
+Tasks are looked up in arrival order, and a task whose state is resident
+issues in the order it arrived relative to other hits. Tasks whose loads have
+ended leave the wait buffer ahead of new hits, oldest first, and a waiting
+task whose load has not ended does not hold back younger ones. Tasks of one
+state issue in arrival order, but the issue order is not the arrival order in
+general.
 
 Sustained hits issue one task per cycle while ``task_out_ready`` is high. A
 task issued with ``task_out_error`` set carries the entry and base of a state
@@ -183,15 +187,16 @@ outstanding. The program fetch uses ID 0, and each data burst takes the
 lowest free ID. Beats of different IDs may be
 interleaved, and the beats of one ID must arrive in order with ``axi_rlast``
 on the last. ``axi_rready`` is low in reset and while the engine's two-entry
-beat buffer is full, which happens when the store's write lane holds back. ``axi_arvalid`` is low in reset. The interconnect shares ``rst_n``,
+beat buffer is full, which happens when the store's write lane holds back.
+``axi_arvalid`` is low in reset. The interconnect shares ``rst_n``,
 so reads outstanding at a core reset are dropped on both sides.
 
 Read ports
 ----------
 
 A request is taken when ``rpN_valid`` and ``rpN_ready`` are high.
-``rpN_ready`` is a register output driven from the fill level of the port's
-4-entry queue. It is low in reset. A port takes one request per cycle while
+``rpN_ready`` comes from a register driven from the fill level of the port's
+4-entry queue, through the reset mask. It is low in reset. A port takes one request per cycle while
 it is ready.
 
 Every request returns exactly one ``rpN_rvalid`` cycle with ``rpN_rdata``, in
@@ -242,13 +247,15 @@ offset      name                  access      content
 ``0x040``   STALL_COUNT           RO, W clr   cycles in which L2 held a task back
 ==========  ====================  ==========  =================================================
 
-With 16 banks CONFIG reads ``32'h0008_7F10``. STATUS does not count the
-granules beyond the store that fewer banks leave unused. DMA busy is high while
+With 16 banks CONFIG reads ``32'h0008_7F10``. STATUS counts the granules of
+every entry that is not FREE, including a FAILED or invalidated entry at count
+zero that waits for its release, which takes at least three cycles. It does
+not count the granules beyond the store that fewer banks leave unused. DMA busy is high while
 a load runs or waits in the load FIFO.
 
 The counters are 32 bits and wrap. A write of any value to a counter clears
-it. An event is counted at the end of the cycle after it occurs.
-RANGE_READ_COUNT can rise by up to 4 in one cycle.
+it. A counter changes two cycles after the cycle of its event. RANGE_READ_COUNT
+can rise by up to 4 in one cycle.
 
 Reads of unused bits and of CONTROL return 0. A write to ID, CONFIG, STATUS or
 ENTRY_INFO is ignored and ends without error. An access to any other offset,
@@ -296,6 +303,10 @@ Task path
    * - ``task_out_ready`` low with a task issued.
      - The issue register holds the task, and L2 and the wait buffer hold
        theirs.
+   * - A miss in a set whose FAILED or invalidated entry has reached count
+       zero but is not yet released.
+     - The entry may be taken as the victim. The miss releases it in L2, and
+       the pending release of the entry is dropped.
 
 Invalidate
 ~~~~~~~~~~
@@ -409,15 +420,20 @@ because every entry is FREE. An APB reset alone clears the APB slave only.
 A domain is in reset while its synchronised reset is high. That is from the
 second edge after the pin falls (the third if the fall comes too close to an
 edge) to the second edge after the pin rises. In every cycle of that time the
-ports behave as follows.
+ports behave as follows. ``task_in_ready``, ``rpN_ready``, ``axi_rready``,
+``axi_arvalid`` and ``rpN_rvalid`` are each a register ANDed with the inverse
+of the synchronised reset, so they are low from the first cycle of the reset.
 
 =================================  ===========================================
 port                               during its domain's reset
 =================================  ===========================================
 ``task_in_ready``, ``rpN_ready``,  low, nothing is taken
 ``axi_rready``
-``task_out_valid``,                low
-``axi_arvalid``, ``rpN_rvalid``
+``axi_arvalid``, ``rpN_rvalid``    low
+``task_out_valid``                 low from the first edge of the reset on.
+                                   An issue presented before that edge can
+                                   still be taken at it, and counts as issued
+                                   before the reset
 ``task_free_valid``                ignored
 ``apb_pready``                     low during the APB reset. During a core
                                    reset every access ends at once with
@@ -474,7 +490,7 @@ not hold, because the core's read-data holding register is not reset.
 
 After a core reset the slave serves accesses normally once its copy of the
 reset has fallen, two or three ``pclk`` edges after ``rst`` falls. If it had
-dropped a request for the reset, its next request waits a further three
-``pclk`` cycles and for a late acknowledge to fall. After an APB reset of at
+dropped a request for the reset, its next request waits until a late
+acknowledge of the dropped request has fallen. After an APB reset of at
 least the minimum length, an access in the first cycle raises its request at
 once.
