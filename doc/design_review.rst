@@ -6,13 +6,13 @@ and who had only the statement of work and the plan. They worked concrete
 cases through it by reading and arithmetic, recomputed its budgets, and
 reported only faults that they could show with a failing case (R1 to R12). A
 second review of the corrected plan, made in the same way, found cases 1 to 5.
-The plan and this specification have been corrected for every finding. Each
+The plan and the specification have been corrected for every finding. Each
 row names the test or run that covers it. The status column is updated from
 the runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 4 26 7 25 20 18
 
    * - id
      - failing case
@@ -30,7 +30,9 @@ the runs.
      - ``+test=latency`` (``FIGURE read_latency_max_cycles`` and the table
        per port and bank), placed timing of the arbiter to farthest-bank path
        in the first placement
-     - not run yet
+     - ``+test=latency`` passes, with 5 cycles for every port and bank. The
+       first placement does not report the arbiter to farthest-bank path on
+       its own (worst slack of the whole design -7.7 ps).
    * - R2
      - Three tasks of one new state in one set arrive back to back. The first
        misses and writes way w in L2 while the second holds the old tags in L1
@@ -44,7 +46,8 @@ the runs.
      - ``model/murphi/lookup_pipeline.m`` with these bypasses only,
        ``+test=lookup_hazards`` (three same-set tasks of a new state, and a
        second state whose victim is the written way)
-     - not run yet
+     - ``lookup_pipeline.m`` passes in the plan's form and in the RTL's form.
+       ``+test=lookup_hazards`` passes.
    * - R3
      - Six misses to distinct states while AXI is slow. The engine holds one
        load and the 4-entry FIFO four, so the sixth load had no place and
@@ -52,9 +55,9 @@ the runs.
      - serious
      - The load FIFO is 8 deep, as deep as the wait buffer, and a full FIFO
        stalls L2.
-     - ``+test=load_pressure``, with an assertion that the FIFO never
-       overflows
-     - not run yet
+     - ``+test=load_pressure`` (twelve misses to new states against slow
+       memory, every task must issue)
+     - ``+test=load_pressure`` passes. The FIFO bound itself is not observed.
    * - R4
      - A task hits a loading entry in L2 in the cycle its load ends. It enters
        the wait buffer after the entry's only wake-up, never issues, and the
@@ -64,7 +67,8 @@ the runs.
        evaluated in every cycle.
      - ``model/murphi/task_protocol.m``, ``+test=lookup_hazards`` (hit swept
        from two cycles before to two cycles after the end of the load)
-     - not run yet
+     - ``task_protocol.m`` passes. ``+test=lookup_hazards`` passes, with the hit
+       swept from 16 cycles before to 4 cycles after the end of the load.
    * - R5
      - A load fails with three tasks waiting. The entry was made invalid at
        count 3, and the next miss in the set took it as a victim. The old
@@ -74,9 +78,10 @@ the runs.
      - Entries are FREE, LOADING, READY or FAILED. A victim has count zero
        and is not loading. A failed entry never hits and returns its granules
        at count zero.
-     - ``+test=load_errors``, with an assertion that the granules in use
-       equal the sum of the live extents
-     - not run yet
+     - ``+test=load_errors``, with the granules in use (STATUS) checked
+       against the live extents of the reference model after each case
+     - ``+test=load_errors`` passes, including the STATUS check after every
+       case.
    * - R6
      - The centre column was given the tag RAMs, the control units and the
        DMA, about 28,000 cells, in about fourteen times too little room.
@@ -85,7 +90,9 @@ the runs.
        derived again (farthest bank about 180 um from the arbiter).
      - first placement (utilization per region, layout picture, placed
        arbiter to farthest-bank path)
-     - not run yet
+     - Partly covered. The first placement has 65% utilization of all rows and
+       a layout picture. Utilization per region and the farthest-bank path are
+       not reported.
    * - R7
      - The reclaim candidate comes from a pipelined recency tree some cycles
        old. A hit takes its count from 0 to 1 while the allocator reclaims it
@@ -98,7 +105,9 @@ the runs.
      - ``model/murphi/lookup_pipeline.m`` with reclaim,
        ``+test=lookup_hazards`` (a hit on the least recently used zero-count
        entry in the cycle a reclaim picks it)
-     - not run yet
+     - ``lookup_pipeline.m`` passes in both forms. ``+test=lookup_hazards``
+       passes, with the candidate's task right behind the reclaiming miss and
+       2 to 8 cycles after it, and both outcomes seen.
    * - R8
      - The core raises the APB acknowledge with read data, the slave's
        synchroniser catches it, and the core is then reset. Data and
@@ -107,7 +116,8 @@ the runs.
      - The core's read-data holding register has no reset.
      - ``+test=reset_core`` (a core reset in each cycle of a read of a
        non-zero register: the value or PSLVERR, never zero with OKAY)
-     - not run yet
+     - ``+test=reset_core`` passes (a read of ID across a core reset at every
+       cycle).
    * - R9
      - The count rules disagreed at zero. A stray free meeting a hit on an
        idle entry left count 0 under a running task, and an issue from the
@@ -118,7 +128,8 @@ the runs.
      - ``+test=lookup_hazards`` (a stray free in the cycle of a hit, a
        wait-buffer issue in the cycle of a free), counts checked against the
        reference model
-     - not run yet
+     - ``+test=lookup_hazards`` passes, with the stray free swept from 0 to 10
+       cycles after the hit.
    * - R10
      - The pass-through stage crosses about 210 um, beyond the plan's bound
        of 160 um for any stage. It still closes in about 400 ps at the slow
@@ -126,7 +137,9 @@ the runs.
      - minor
      - The bound is corrected and the span stated.
      - first placement (placed timing from stage one to stage two)
-     - not run yet
+     - Not yet covered. The first placement does not report the stage on its
+       own. Its worst slack over all paths is -7.7 ps at the slow corner in
+       ``func``.
    * - R11
      - The allocator's search for every run length and its recency tree come
        to at least 11,000 cells against 8,000 planned, with the hold buffers
@@ -135,7 +148,8 @@ the runs.
      - The allocator is carried at 12,000 cells and the total at about
        51,000 before buffers. The outline is sized from the first synthesis.
      - first synthesis (cells per module, ``NUM_BANKS`` set from it)
-     - not run yet
+     - Done. 66,346 cells, 51,231 without inverters and buffers, per unit in
+       the specification. ``NUM_BANKS`` stays 16.
    * - R12
      - A hand-built trunk leaves the branches behind clock gates unbalanced
        (84 ps with 72 gates on this kit), and the ungated pass-through
@@ -144,9 +158,9 @@ the runs.
      - minor
      - Clock tree synthesis builds and balances every branch below the centre
        trunk. Port-register skew is measured at every corner.
-     - first clock tree run (port-register skew at the slow and fast
-       corners)
-     - not run yet
+     - first clock tree run, port-register skew at the slow and fast
+       corners from the sign-off command's own clock check
+     - Not run yet.
    * - 1
      - A miss in L2 waits for a run, and the only reclaim candidate is the
        least recently used entry, which the next task in L1 hits. The hit
@@ -157,7 +171,9 @@ the runs.
        entry FREE when it reaches L2, misses and loads its state again.
      - ``model/murphi/lookup_pipeline.m`` (deadlock check),
        ``+test=lookup_hazards``
-     - not run yet
+     - ``lookup_pipeline.m`` passes. With the reclaim made to wait for the L1
+       hit it fails (deadlock, and liveness in the RTL form).
+       ``+test=lookup_hazards`` passes.
    * - 2
      - A load fails on one beat while other reads of it are still
        outstanding. The entry leaves LOADING at once, reaches count zero and
@@ -167,7 +183,7 @@ the runs.
      - A load ends only when every read issued for it has returned and every
        taken beat has been written. Only then does the entry leave LOADING.
      - ``model/murphi/task_protocol.m``, ``+test=load_errors``
-     - not run yet
+     - ``task_protocol.m`` passes. ``+test=load_errors`` passes.
    * - 3
      - The copy command carried a source address with no stated base. Read as
        absolute, the data loaded depends on the program alone and not on
@@ -178,7 +194,7 @@ the runs.
        wrap.
      - ``+test=load_pressure``, every loaded register checked against the
        reference model
-     - not run yet
+     - ``+test=load_pressure`` passes.
    * - 4
      - Two copies of one load write overlapping registers. Their reads are
        outstanding on different IDs and the interconnect returns the later
@@ -187,9 +203,8 @@ the runs.
      - serious
      - A copy whose destination meets the span of earlier copies with reads
        outstanding waits until those reads have landed.
-     - ``+test=load_pressure`` (overlapping copies with responses reordered
-       across IDs)
-     - not run yet
+     - ``+test=load_pressure`` (overlapping copies whose first copy is slow)
+     - ``+test=load_pressure`` passes.
    * - 5
      - State in memory behind a ``state_ptr`` changes, and entries that hold
        the old contents keep hitting. Only a core reset discards them.
@@ -199,4 +214,30 @@ the runs.
        their granules at count zero.
      - ``+test=lookup_hazards`` (invalidate against tasks in the queue, the
        pipeline, the wait buffer and issued), ``+test=apb_regs``
-     - not run yet
+     - ``+test=lookup_hazards`` and ``+test=apb_regs`` pass.
+
+Runs behind the status
+----------------------
+
+The testbench rows rest on one run of ``signoff run --only
+lock,design,bench,coverage`` on the RTL of this revision. Every one of the 12
+runs passed, the bench check passed all 16 of its items, and coverage passed
+with 98.7% of lines and 98.0% of branches. The figures were
+``hit_issue_rate`` 1, ``read_latency_max_cycles`` 5, ``passthrough_cycles`` 2
+and ``refcount_update_cycles`` 1. The model rows rest on ``make model``, in
+which both Murphi models pass, the pipeline model in both forms, and every rule
+switched off is caught.
+
+The first synthesis covers R11. The first placement, with the outline sized
+from that synthesis, reached a worst slack of -7.7 ps and a total negative
+slack of -19 ps at the slow corner in ``func``, at 65% utilization of the rows.
+Clock tree synthesis, routing, timing with extracted parasitics and the
+netlist simulations have not been run yet, so R12 and the placed-path parts of
+R1, R6 and R10 are open. The mutant check has not passed, because its
+reference run of ``+test=reset_core`` on the design as Yosys reads it failed.
+
+The RTL reaches the outcomes of R2 and case 1 without the L0 and L1 replays
+that the plan states. It corrects a read made on the edge of a tag write from
+a copy of the last write, and it lets the L2 check of the state flip-flops make
+the L1 task miss. The pipeline model was run in this form as well, and the
+specification describes it.
