@@ -21,7 +21,9 @@ run at 10 ns.
 Every port budget counts from the mean clock arrival at the block's port
 registers. The environment must keep its own part of each path within the
 budget, with a driver no weaker than ``BUFx4_ASAP7_75t_R`` and a load of about
-10 fF per output.
+10 fF per output. Every output leaves from a register. ``task_in_ready``,
+``rpN_ready``, ``axi_rready``, ``axi_arvalid`` and ``rpN_rvalid`` pass one
+further gate, the mask that holds them low during a core reset.
 
 ==========================  ===========  ==========
 ports                       budget       clock
@@ -53,7 +55,9 @@ outstanding at a core reset are dropped on both sides. The APB bridge is
 expected to share ``presetn``.
 
 The execution side must not send a free, after a core reset ends, for a task
-that was issued before the reset began. A core reset sets every count to zero,
+that was issued before the reset began. This includes a task taken from
+``task_out_*`` at the first edge of the reset, because ``task_out_valid`` is
+cleared by that edge and is not masked before it. A core reset sets every count to zero,
 and a late free could take the reference of a new task. The scheduler should
 also drop any tasks it believes to be outstanding in the block, because the
 task queue, the wait buffer and the issue register are cleared.
@@ -86,8 +90,8 @@ mode           settings
 =============  ====================================================
 
 There are nine chains of mux-D flip-flops. Chains 0 to 7 are clocked by
-``clk`` and hold about 1,430 flip-flops each, and chain 8 is clocked by
-``pclk`` and holds the APB slave. ``scan_en`` drives the test enable of every
+``clk`` and hold about 1,280 flip-flops each in the first placement, and chain
+8 is clocked by ``pclk`` and holds the APB slave, about 90 flip-flops. ``scan_en`` drives the test enable of every
 clock gate, so every flip-flop shifts when it is high. The SRAMs and the tag
 RAMs are not on the chains. Chain lengths are final only after scan stitching
 in the layout, and the exact figures come with the netlist.
@@ -110,9 +114,8 @@ which no task sees, because every entry starts FREE.
 Physical view
 -------------
 
-The block is a rectangle of about 217 x 144 um, near 3:2. The size is
-recomputed from the first synthesis and fixed at RTL freeze, which has not
-happened yet. Signals use M1 to M7. M8 and M9 carry the block's power straps
+The block is a rectangle of 227.34 x 150.12 um, near 3:2, sized from the
+first synthesis. It is fixed at RTL freeze, which has not happened yet. Signals use M1 to M7. M8 and M9 carry the block's power straps
 only, and the chip connects its supply to the M9 straps. The block's
 static-drop budget of 3% per rail assumes an ideal supply at one bump per rail
 in every 50 x 50 um on those straps, so the chip must budget its own drop down
