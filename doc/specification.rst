@@ -173,7 +173,8 @@ With these, tasks of one new state that arrive back to back cause exactly one
 allocation and one load.
 
 The tag RAM read port is shared with side reads, which fetch the extent of an
-entry for the release engine and for ENTRY_INFO. A side read takes the port
+entry for the release engine and, after each change of ENTRY_SELECT, for
+ENTRY_INFO. A side read takes the port
 ahead of L0, and no new task enters L0 in that cycle. A task that waits in L1
 while a side read replaces the RAM output reads its own set again before it
 moves to L2.
@@ -207,8 +208,8 @@ READY entry whose ``current`` bit is clear, returns its granules and becomes
 FREE once its count is zero. These releases go through the release engine
 (see "Allocation and reclaim") and take at least three cycles from the cycle
 in which the count is zero, longer while the engine is busy with other
-entries. Until then the entry holds its granules, counts in STATUS and
-ENTRY_INFO, and can be taken as a victim by a miss in its set, which then
+entries. Until then the entry holds its granules, is counted in STATUS and
+shown in ENTRY_INFO, and can be taken as a victim by a miss in its set, which then
 releases it in L2.
 
 Invalidate
@@ -218,8 +219,8 @@ A write of 1 to CONTROL.INVALIDATE clears the ``current`` bit of every entry in
 one cycle, the cycle in which the register write takes effect in the core.
 Tasks that reach L2 in that cycle or later do not hit the old entries and load
 their state again. A miss decided in L2 in that cycle allocates an entry whose
-``current`` bit is set. Tasks already waiting or issued are not affected. A LOADING
-entry finishes its load and its waiting tasks issue normally. Old entries
+``current`` bit is set. Tasks already waiting or issued are not affected. A
+LOADING entry finishes its load and its waiting tasks issue normally. Old entries
 return their granules when their counts reach zero. This is the only way to
 discard cached state without a reset.
 
@@ -250,9 +251,9 @@ its allocation) stamps it with the number of allocations made so far, in 6
 bits. A sweep visits one entry per cycle and moves every stamp older than 16
 allocations to exactly 16 allocations old, so such entries count as equally
 old and no stamp ages past half its range. Among equally old candidates the
-lowest entry index is taken. The recency tree registers the eligible entries,
-compares the stamps in two further register stages, so the candidate is up
-to three cycles old.
+lowest entry index is taken. The recency tree registers the eligible entries
+and compares the stamps over two further register stages, so the candidate is
+up to three cycles old.
 
 The release engine returns the granules of one entry at a time. It takes an
 entry in one cycle, reads the entry's base and size from its tag RAM in a side
@@ -261,9 +262,10 @@ in the same cycle, and commits in the third. FAILED and non-current entries
 at count zero go first, and a reclaim is taken only when none of them is
 waiting. A reclaim starts one cycle after L2 wants it and commits only if L2
 has held the same miss since the cycle before, so no hit in L2 can meet it.
-The check is dropped if L2 takes the entry as its victim in the check cycle,
-and the engine yields the map's release port to a victim release of L2 in the
-commit cycle.
+The check is dropped if L2 takes the entry as its victim in the check cycle.
+The engine and the victim release of L2 share the map's release port. When
+both want it in one cycle the engine commits, and the victim release of L2
+waits one cycle.
 
 A reclaim does not look at the task in L1. If that task matched the candidate,
 its L2 check of the state flip-flops finds the entry FREE, so it misses and
@@ -938,6 +940,12 @@ choices:
 * The run answer is taken from the map before a victim's release, so the miss
   that releases a victim cannot use its granules in the same search.
 * The word forwarded from L2 to L1 is the whole tag word (tag, base, size).
+
+Every counterexample of the models is to become a directed test, and the
+protocol models document lists them. Two are not yet in the testbench in the
+form given there: two tasks of one new state with gaps of 0 to 3 cycles (only
+back-to-back tasks and alternating states are sent), and a miss in a set with
+no FREE way one cycle after the last free of a failed entry.
 
 The models leave out the AXI IDs, bursts and copy commands (a load writes its
 granules one at a time, in any order), the read ports, the APB crossing and
