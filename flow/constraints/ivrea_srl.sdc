@@ -9,7 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# functional mode
+# the scan enable is held low in the functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
@@ -86,7 +86,14 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# scan ports
-set scan_budget_clk 440
-set scan_budget_pclk 5000
-source flow/constraints/ivrea_srl_scan.sdc
+# The scan ports carry no data in the functional mode, where the scan enable
+# deselects every scan input and scan_out is not sampled. They get no budget
+# and are bounded by one core period instead.
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$clk_outside 0 $core_chain_inputs
+set_output_delay {*}$clk_outside 0 $core_chain_outputs
+set_input_delay {*}$pclk_outside 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$pclk_outside 0 [get_ports {scan_out[8]}]
+set_max_delay 1250 -from [get_ports {scan_in[*]}]
+set_max_delay 1250 -to [get_ports {scan_out[*]}]

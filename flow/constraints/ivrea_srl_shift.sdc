@@ -8,7 +8,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode
+# the scan enable is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -30,43 +30,19 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
-# task link, south edge
-set task_inputs [get_ports {task_in_valid task_in_data[*] task_out_ready task_free_valid task_free_entry[*]}]
-set task_outputs [get_ports {task_in_ready task_out_valid task_out_id[*] task_out_base[*] task_out_entry[*] task_out_error}]
-set_input_delay {*}$clk_outside -max 440 $task_inputs
-set_input_delay {*}$clk_outside -min 0 $task_inputs
-set_output_delay {*}$clk_outside -max 440 $task_outputs
-set_output_delay {*}$clk_outside -min 0 $task_outputs
-
-# axi read master, north edge
-set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
-set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
-set_input_delay {*}$clk_outside -max 600 $axi_inputs
-set_input_delay {*}$clk_outside -min 0 $axi_inputs
-set_output_delay {*}$clk_outside -max 600 $axi_outputs
-set_output_delay {*}$clk_outside -min 0 $axi_outputs
-
-# read ports, east edge
-set read_inputs [get_ports {rp*_valid rp*_addr[*]}]
-set read_outputs [get_ports {rp*_ready rp*_rvalid rp*_rdata[*]}]
-set_input_delay {*}$clk_outside -max 560 $read_inputs
-set_input_delay {*}$clk_outside -min 0 $read_inputs
-set_output_delay {*}$clk_outside -max 560 $read_outputs
-set_output_delay {*}$clk_outside -min 0 $read_outputs
-
-# texture pass-through, west in and east out
-set_input_delay {*}$clk_outside -max 625 [get_ports {tex_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {tex_in[*]}]
-set_output_delay {*}$clk_outside -max 625 [get_ports {tex_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {tex_out[*]}]
-
-# apb slave, south edge
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay {*}$pclk_outside -max 5000 $apb_inputs
-set_input_delay {*}$pclk_outside -min 0 $apb_inputs
-set_output_delay {*}$pclk_outside -max 5000 $apb_outputs
-set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+# The functional ports carry no data while the chains shift, because the scan
+# enable deselects every D input and no output is sampled. They get no budget
+# and are bounded by one shift period instead.
+set core_inputs [get_ports -filter "direction == input" {task_* axi_* rp* tex_in[*]}]
+set core_outputs [get_ports -filter "direction == output" {task_* axi_* rp* tex_out[*]}]
+set apb_inputs [get_ports -filter "direction == input" {apb_*}]
+set apb_outputs [get_ports -filter "direction == output" {apb_*}]
+set_input_delay {*}$clk_outside 0 $core_inputs
+set_output_delay {*}$clk_outside 0 $core_outputs
+set_input_delay {*}$pclk_outside 0 $apb_inputs
+set_output_delay {*}$pclk_outside 0 $apb_outputs
+set_max_delay 10000 -from [concat $core_inputs $apb_inputs]
+set_max_delay 10000 -to [concat $core_outputs $apb_outputs]
 
 # reset pins
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
@@ -79,13 +55,12 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk are asynchronous. Only the apb request and acknowledge cross,
 # with data held stable by the four-phase handshake for at least two sampling
-# periods, so one core period bounds every crossing and hold is not checked.
+# periods, so one functional core period bounds every crossing and hold is not
+# checked.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # scan ports
-set scan_budget_clk 5000
-set scan_budget_pclk 5000
 source flow/constraints/ivrea_srl_scan.sdc
