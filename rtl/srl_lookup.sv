@@ -671,6 +671,7 @@ module srl_lookup
   logic   issue_push;
   logic   out_pop;
   logic   skid_valid;
+  logic   out_valid;
   logic   head_load;
   logic   skid_load;
   logic   head_clk;
@@ -681,8 +682,8 @@ module srl_lookup
   assign issue_new_error = wait_pop && wait_issue_error;
   assign out_pop = task_out_valid && task_out_ready;
   assign out_space = !skid_valid;
-  assign head_load = (!task_out_valid || out_pop) && (skid_valid || issue_push);
-  assign skid_load = issue_push && task_out_valid && !out_pop;
+  assign head_load = (!out_valid || out_pop) && (skid_valid || issue_push);
+  assign skid_load = issue_push && out_valid && !out_pop;
 
   srl_clock_gate u_head_gate (
     .clk        (clk),
@@ -720,11 +721,11 @@ module srl_lookup
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      task_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (!task_out_valid || out_pop) begin
-        task_out_valid <= skid_valid || issue_push;
+      if (!out_valid || out_pop) begin
+        out_valid <= skid_valid || issue_push;
       end
       if (skid_valid) begin
         skid_valid <= !out_pop;
@@ -733,6 +734,9 @@ module srl_lookup
       end
     end
   end
+
+  // the valid register clears one edge after reset rises, so the port is masked
+  assign task_out_valid = out_valid && !rst;
 
   assign task_out_id = out_head.id;
   assign task_out_base = {out_head.base, 5'b0};
