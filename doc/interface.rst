@@ -247,7 +247,9 @@ offset      name                  access      content
 ``0x040``   STALL_COUNT           RO, W clr   cycles in which L2 held a task back
 ==========  ====================  ==========  =================================================
 
-With 16 banks CONFIG reads ``32'h0008_7F10``. STATUS counts the granules of
+With 16 banks CONFIG reads ``32'h0008_7F10``. ENTRY_INFO always shows the
+present extent of the selected entry. When that entry is allocated again, the
+new base and size appear without a new write to ENTRY_SELECT. STATUS counts the granules of
 every entry that is not FREE, including a FAILED or invalidated entry at count
 zero that waits for its release, which takes at least three cycles. It does
 not count the granules beyond the store that fewer banks leave unused. DMA busy is high while
@@ -344,6 +346,13 @@ Frees for tasks issued before a core reset must not arrive after it. The core
 reset sets every count to zero, so such a free is dropped as stray if its
 entry is still unused, but it would take a reference from a new task if the
 entry has been allocated again.
+
+Read requests that are outstanding on a read port when the core reset starts
+return nothing. These are the requests taken before the reset whose
+``rpN_rvalid`` cycle has not come by the first cycle of the reset, without a
+bank conflict those taken in the last five cycles before it. The execution
+cluster must therefore be reset with the block, or discard its outstanding
+reads at a core reset. Requests taken after the reset return normally.
 
 Load engine
 ~~~~~~~~~~~
@@ -488,9 +497,29 @@ resets the access is abandoned, and whatever it did in the core is cleared by
 the core reset. A read never ends with OKAY and a value that the register did
 not hold, because the core's read-data holding register is not reset.
 
-After a core reset the slave serves accesses normally once its copy of the
-reset has fallen, two or three ``pclk`` edges after ``rst`` falls. If it had
-dropped a request for the reset, its next request waits until a late
-acknowledge of the dropped request has fallen. After an APB reset of at
+After a core reset the slave answers PSLVERR until its copy of the reset has
+fallen. ``rst`` falls at the second ``clk`` edge after ``rst_n`` rises, or at
+the third if the rise comes too close to an edge, so it falls within 2.5 ns of
+the rise. The copy falls at the second ``pclk`` edge after ``rst`` falls, or at
+the third. Because 2.5 ns is shorter than one ``pclk`` period, the copy has
+fallen by the third ``pclk`` edge after ``rst_n`` rises. Counting the
+``pclk`` edges from the rise of ``rst_n``, an access has this outcome according
+to the edge that samples its setup phase.
+
+==========================  ==================================================
+edge of the setup phase     outcome
+==========================  ==================================================
+first or second             PSLVERR with read data 0, no effect
+third                       PSLVERR with no effect, or served normally,
+                            depending on the phase of ``pclk`` to ``clk``
+fourth or later             served normally
+==========================  ==================================================
+
+In general the copy has fallen at most 2 ``clk`` periods plus 2 ``pclk``
+periods after ``rst_n`` rises (22.5 ns here), and an access is served normally
+when its setup phase is sampled by a later ``pclk`` edge. The fourth edge is at
+least 30 ns after the rise, so it always qualifies. If the slave had dropped a
+request for the reset, its next request waits until a late acknowledge of the
+dropped request has fallen. After an APB reset of at
 least the minimum length, an access in the first cycle raises its request at
 once.

@@ -134,7 +134,8 @@ L2 holds its task back when:
 * the wait buffer is full (for a LOADING hit or a miss),
 * the load request register is occupied (for a miss), which is the case while
   the load FIFO is full,
-* the set has no victim, or the miss releases its victim in this cycle,
+* the set has no victim, the miss releases its victim in this cycle, or the
+  victim release waits because the release engine commits in this cycle,
 * no run of granules is free, or the run answer is not valid,
 * the entry's count is 255 (for a hit),
 * the issue skid register is occupied or a waiting task is issuable (for a
@@ -174,8 +175,11 @@ allocation and one load.
 
 The tag RAM read port is shared with side reads, which fetch the extent of an
 entry for the release engine and, after each change of ENTRY_SELECT, for
-ENTRY_INFO. A side read takes the port
-ahead of L0, and no new task enters L0 in that cycle. A task that waits in L1
+ENTRY_INFO. ENTRY_INFO keeps a copy of the selected entry's base and size. The
+side read fills the copy after a change of ENTRY_SELECT, and every tag write of
+L2 to the selected entry loads it again from the written word, so the copy
+follows a new allocation of the entry without a write to ENTRY_SELECT. A side
+read takes the port ahead of L0, and no new task enters L0 in that cycle. A task that waits in L1
 while a side read replaces the RAM output reads its own set again before it
 moves to L2.
 
@@ -428,7 +432,9 @@ dropped this way can still be high when a short core reset ends, so the core
 may perform it and acknowledge it late. The slave raises a new request only
 while its synchronised ``ack`` is low, and a late acknowledge reaches that
 synchroniser no later than the idle cycle after the PSLVERR response, so it is
-never taken for the acknowledge of the next access. Neither of the slave's
+never taken for the acknowledge of the next access. The copy falls two or
+three ``pclk`` edges after ``rst``. The first access that is served normally
+after a core reset is derived in the interface specification, "Resets". Neither of the slave's
 synchronisers is reset, so after an APB reset the slave still sees an
 acknowledge that the core holds high.
 
@@ -466,8 +472,12 @@ see the reset because ``rst`` forces the gate's enable. The synchronised reset
 asserts two edges after the pin falls and releases two edges after it rises.
 
 A core reset alone clears the whole ``clk`` domain: queue, lookup, counts,
-allocator map, DMA state and outstanding-read tracking, write lane, registers
-and counters. SRAM contents are kept. An APB reset alone clears the APB slave
+allocator map, DMA state and outstanding-read tracking, write lane, the request
+queues of the read ports, the read pipeline (arbitration, SRAM read, half
+select and output registers), registers and counters. SRAM contents are kept.
+Read requests in the port queues or the read pipeline when the reset starts
+are dropped and never return, like the frees of tasks issued before it. The
+integration rules of the interface specification cover both. An APB reset alone clears the APB slave
 only. The core finishes any access it had already received and completes the
 handshake by itself. Either reset may be asserted alone or with the other, at
 any time, in any order. The outcome of each reset at every point of an APB
