@@ -80,7 +80,8 @@ check fail lookup_pipeline lookup_pipeline_without_wake_every_cycle WAKE_EVERY_C
 
 check pass lookup_pipeline lookup_pipeline_rtl $rtl
 check fail lookup_pipeline lookup_pipeline_rtl_without_write_copy $rtl L1_WRITE_COPY=false
-check fail lookup_pipeline lookup_pipeline_rtl_without_engine_yield $rtl ENGINE_YIELDS_TO_VICTIM=false
+check fail lookup_pipeline lookup_pipeline_rtl_without_victim_wait $rtl VICTIM_WAITS_FOR_ENGINE=false
+check fail lookup_pipeline lookup_pipeline_rtl_without_check_drop $rtl CHECK_DROPPED_BY_VICTIM=false
 check fail lookup_pipeline lookup_pipeline_rtl_without_reclaim_past_l1 $rtl RECLAIM_PAST_L1_HIT=false
 
 if [ "$failures" -ne 0 ]; then

@@ -14,7 +14,8 @@ const
   L0_REPLAY: true;
   RECLAIM_PAST_L1_HIT: true;
   WAKE_EVERY_CYCLE: true;
-  ENGINE_YIELDS_TO_VICTIM: true;
+  VICTIM_WAITS_FOR_ENGINE: true;
+  CHECK_DROPPED_BY_VICTIM: true;
 
   -- mechanisms of the RTL, false for the replay form
   L1_WRITE_COPY: false;
@@ -43,6 +44,8 @@ type
   l2_action: enum { EMPTY, STALL, ISSUE_HIT, WAIT_HIT, ALLOCATE, RELEASE_VICTIM };
 
   done_kind: enum { NO_DONE, DONE_OK, DONE_FAILED };
+
+  release_phase_kind: enum { RELEASE_IDLE, RELEASE_READ, RELEASE_CHECK };
 
   entry_record: record
     state: entry_state;
@@ -114,9 +117,10 @@ var
   invalidates_left: 0..INVALIDATE_LIMIT;
 
   -- release engine of the RTL
-  release_pending: boolean;
+  release_phase: release_phase_kind;
   release_reclaim: boolean;
   release_way: way_id;
+  release_ok: boolean;
   reclaim_wanted_q: boolean;
 
 function state_size(state: state_id): size_range;
@@ -266,13 +270,14 @@ end;
 function candidate_used(invalidate: boolean): boolean;
 begin
   if RELEASE_ENGINE then
-    return reclaim_wanted_q & first_release_needed() = WAY_COUNT;
+    return release_phase = RELEASE_IDLE & reclaim_wanted_q & first_release_needed() = WAY_COUNT;
   end;
   return reclaim_wanted(invalidate);
 end;
 
 procedure release(way: way_id);
 begin
+  assert entries[way].state != FREE "release of a FREE entry";
   for g: granule_id do
     if covers(entries[way].base, entries[way].size, g) then
       assert occupied[g] "granule released twice";
@@ -371,9 +376,10 @@ begin
   undefine engine;
   in_system := 0;
   invalidates_left := budget;
-  release_pending := false;
+  release_phase := RELEASE_IDLE;
   release_reclaim := false;
   undefine release_way;
+  release_ok := false;
   reclaim_wanted_q := false;
 end;
 end;
@@ -405,7 +411,10 @@ ruleset arrival: 0..STATE_COUNT;
     reclaim_request: boolean;
     reclaimed: way_pick;
     idle_returned: boolean;
-    release_ok: boolean;
+    engine_commit: boolean;
+    probe_ok: boolean;
+    victim_read: boolean;
+    port_lost: way_pick;
     release_next: way_pick;
     replay_l1: boolean;
     l1_match: array[way_id] of boolean;
@@ -465,6 +474,22 @@ ruleset arrival: 0..STATE_COUNT;
         end;
       end;
     end;
+
+    -- the release engine commits first, and L2 holds its victim release a cycle
+    engine_commit := RELEASE_ENGINE & release_phase = RELEASE_CHECK & release_ok
+                   & (!release_reclaim | reclaim_wanted_q);
+    cover "victim release meets an engine commit"
+      !RELEASE_ENGINE | (engine_commit & action = RELEASE_VICTIM);
+    port_lost := WAY_COUNT;
+    if engine_commit & action = RELEASE_VICTIM then
+      if VICTIM_WAITS_FOR_ENGINE then
+        action := STALL;
+      elsif victim != release_way then
+        -- one release port carries the engine's extent
+        port_lost := victim;
+      end;
+    end;
+
     write_tag := action = ALLOCATE;
     if write_tag then
       written_tag := l2.state;
@@ -496,30 +521,33 @@ ruleset arrival: 0..STATE_COUNT;
     reclaimed := WAY_COUNT;
     idle_returned := false;
     release_next := first_release_needed();
+    probe_ok := false;
+    victim_read := false;
     if RELEASE_ENGINE then
-      if release_pending then
+      if engine_commit then
+        idle_returned := !release_reclaim;
         if release_reclaim then
-          release_ok := reclaim_request & entries[release_way].state = READY
-                      & entries[release_way].count = 0 & entries[release_way].current;
-        else
-          release_ok := entries[release_way].count = 0
-                      & (entries[release_way].state = FAILED
-                         | (entries[release_way].state = READY & !entries[release_way].current));
+          reclaimed := release_way;
         end;
-        if release_ok & (action != RELEASE_VICTIM | !ENGINE_YIELDS_TO_VICTIM) then
-          idle_returned := !release_reclaim;
-          if release_reclaim then
-            reclaimed := release_way;
-          end;
-          if action != RELEASE_VICTIM then
-            to_release[release_way] := true;
-          elsif release_way != victim then
-            -- with one release port the entry becomes FREE and its granules stay set
-            entries[release_way].state := FREE;
-            entries[release_way].current := false;
-            undefine entries[release_way].base;
-            undefine entries[release_way].size;
-          end;
+        to_release[release_way] := true;
+        if port_lost != WAY_COUNT then
+          to_release[port_lost] := false;
+        end;
+      end;
+
+      -- the read cycle checks the present state of the picked entry
+      if release_phase = RELEASE_READ then
+        if release_reclaim then
+          probe_ok := entries[release_way].count = 0 & entries[release_way].state = READY
+                    & entries[release_way].current;
+        else
+          probe_ok := entries[release_way].count = 0
+                    & (entries[release_way].state = FAILED
+                       | (entries[release_way].state = READY & !entries[release_way].current));
+        end;
+        victim_read := action = RELEASE_VICTIM & victim = release_way;
+        if victim_read & CHECK_DROPPED_BY_VICTIM then
+          probe_ok := false;
         end;
       end;
     else
@@ -551,6 +579,7 @@ ruleset arrival: 0..STATE_COUNT;
       end;
     end;
 
+    cover "victim taken while the engine reads it" !RELEASE_ENGINE | victim_read;
     cover "reclaim while a task waits in L1" reclaimed != WAY_COUNT & l1.valid;
     cover "load ends in the cycle of a hit on it"
       engine_busy & done != NO_DONE & action = WAIT_HIT & hit_way = engine.way;
@@ -657,6 +686,11 @@ ruleset arrival: 0..STATE_COUNT;
       if to_release[w] then
         release(w);
         changed := true;
+      elsif w = port_lost then
+        entries[w].state := FREE;
+        entries[w].current := false;
+        undefine entries[w].base;
+        undefine entries[w].size;
       elsif !RELEASE_ENGINE & entries[w].count = 0 & entries[w].state != FREE
             & entries[w].state != LOADING
             & (entries[w].state = FAILED | !entries[w].current) then
@@ -719,14 +753,26 @@ ruleset arrival: 0..STATE_COUNT;
 
     map_changed := changed;
 
+    -- release engine stages
     if RELEASE_ENGINE then
-      release_pending := release_next != WAY_COUNT | reclaim_wanted_q;
-      release_reclaim := release_pending & release_next = WAY_COUNT;
-      if release_next != WAY_COUNT then
-        release_way := release_next;
-      elsif release_pending then
-        release_way := candidate;
-      else
+      switch release_phase
+      case RELEASE_IDLE:
+        if release_next != WAY_COUNT | reclaim_wanted_q then
+          release_phase := RELEASE_READ;
+          release_reclaim := release_next = WAY_COUNT;
+          if release_next != WAY_COUNT then
+            release_way := release_next;
+          else
+            release_way := candidate;
+          end;
+        end;
+      case RELEASE_READ:
+        release_phase := RELEASE_CHECK;
+        release_ok := probe_ok;
+      case RELEASE_CHECK:
+        release_phase := RELEASE_IDLE;
+        release_reclaim := false;
+        release_ok := false;
         undefine release_way;
       end;
       reclaim_wanted_q := reclaim_request;
