@@ -119,17 +119,28 @@ constant                    mechanism when true
                             way, and a reclaim is wanted only while a FREE way
                             exists
 ``RELEASE_ENGINE``          FAILED and invalidated entries at count zero are
-                            released one at a time by an engine that registers
-                            its pick and checks it again before it commits,
-                            and reclaims go through the same engine one cycle
-                            after they are wanted
+                            released one at a time by an engine in the three
+                            stages of the RTL, and reclaims go through the
+                            same engine one cycle after they are wanted
 ==========================  ==================================================
 
-The engine has one release port to the map, shared with the victim release of
-L2. It stands back in a cycle in which L2 releases a victim
-(``ENGINE_YIELDS_TO_VICTIM``). With the engine, a FAILED or invalidated entry
-can sit at count zero for a few cycles before it becomes FREE, and it can be
-taken as a victim in that time.
+The engine follows the RTL stage by stage. In its idle stage it picks an
+entry, a FAILED or invalidated entry at count zero ahead of the reclaim
+candidate. In the read stage it checks the entry's state, count and
+``current`` bit at the start of the cycle. In the check stage it commits, and
+a reclaim commits only if L2 wanted a reclaim in the read cycle as well. It
+then returns to idle, so it releases at most one entry in three cycles.
+
+The engine and the victim release of L2 share the map's one release port. When
+both want it in one cycle the engine commits, and L2 holds its task for that
+cycle (``VICTIM_WAITS_FOR_ENGINE``). In the next cycle L2 decides again. The
+model has one set, so the engine has then freed a way of that set, and L2
+allocates it once a run is found. In the RTL the engine's entry can be in
+another set, and L2 then releases its victim in the next cycle. The
+check of the read stage is dropped when L2 releases the picked entry as its
+victim in the same cycle (``CHECK_DROPPED_BY_VICTIM``). With the engine, a
+FAILED or invalidated entry can sit at count zero for a few cycles before it
+becomes FREE, and it can be taken as a victim in that time.
 
 Properties
 ----------
@@ -185,9 +196,9 @@ the check.
 =========================================  =========  =========  =====  ========
 model                                      states     rules      time   result
 =========================================  =========  =========  =====  ========
-``task_protocol.m``                        1,019,890  3,533,626  52 s   no error
-``lookup_pipeline.m``                      214,578    1,106,222  34 s   no error
-``lookup_pipeline.m``, RTL form            231,710    1,027,860  39 s   no error
+``task_protocol.m``                        1,019,890  3,533,626  45 s   no error
+``lookup_pipeline.m``                      214,578    1,106,222  33 s   no error
+``lookup_pipeline.m``, RTL form            358,750    1,450,222  53 s   no error
 =========================================  =========  =========  =====  ========
 
 Times are wall-clock times on the project's build machine with 2 threads and
@@ -238,8 +249,13 @@ model                      rule switched off            result
                                                         its state
 ``lookup_pipeline``, RTL   ``L1_WRITE_COPY``            two current entries for one
                                                         state
-``lookup_pipeline``, RTL   ``ENGINE_YIELDS_TO_VICTIM``  granule set in the map with no
-                                                        owner
+``lookup_pipeline``, RTL   ``VICTIM_WAITS_FOR_ENGINE``  granule set in the map with no
+                           (victim released in the      owner
+                           cycle of an engine commit)
+``lookup_pipeline``, RTL   ``CHECK_DROPPED_BY_VICTIM``  release of a FREE entry
+                           (engine commits an entry
+                           that L2 released in the
+                           read cycle)
 ``lookup_pipeline``, RTL   ``RECLAIM_PAST_L1_HIT``      liveness violated
 =========================  ===========================  ================================
 
@@ -326,23 +342,51 @@ Directed test, ``+test=lookup_hazards``: a hit on a loading entry placed in
 each cycle from two cycles before to two cycles after the load ends. Every
 task must issue, and the tasks of one state in arrival order.
 
-Release engine and victim release in one cycle (``ENGINE_YIELDS_TO_VICTIM``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Victim release in the cycle of an engine commit (``VICTIM_WAITS_FOR_ENGINE``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====  =====================================================================
 edge   event
 =====  =====================================================================
-1-6    A takes way 0 at granule 0 and loads, B takes way 1 at granule 1
-7-9    A's task issues, B's load fails and its task issues with the error
-10-11  both tasks are freed, so A is READY and B is FAILED at count zero
-12     the release engine registers B, a new task of state B reaches L2
-13     that task misses (B is FAILED), the set has no FREE way, so L2
-       releases its victim A. The engine commits B in the same cycle through
-       the same port, so B becomes FREE and granule 1 stays set with no owner.
+1-9    A takes way 0 at granule 0 and loads, B takes way 1 at granule 1 and
+       its load fails, and both tasks issue
+10     A's task is freed, so A is READY at count zero
+11     B's task is freed, so B is FAILED at count zero, and a new task of B
+       enters the queue
+12     the engine picks B
+13     the engine reads and checks B, and the task of B reaches L2
+14     the engine commits B. The task misses (B is FAILED), the set has no
+       FREE way, and L2 releases its victim A through the same port, which
+       carries B's extent. A becomes FREE, and granule 0 stays set with no
+       owner.
 =====  =====================================================================
 
-Directed test, ``+test=load_errors``: a failed load whose last free comes one
-cycle before a miss to the same state in a set with no FREE way. STATUS must
+Directed test, ``+test=load_errors``: a failed load and a READY entry at count
+zero in one set, and a miss to the failed state that L2 decides 1 to 4 cycles
+after the last free of the failed entry. STATUS must return to the granules of
+the live entries after the miss.
+
+Engine commit after a victim release (``CHECK_DROPPED_BY_VICTIM``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =====================================================================
+edge   event
+=====  =====================================================================
+1-6    A takes way 0 at granule 0 and its load fails, B takes way 1 at
+       granule 1 and stays LOADING
+7-8    A's task issues with the error flag, and a new task of A enters the
+       queue
+9      A's task is freed, so A is FAILED at count zero
+10     the engine picks A, and the new task of A reaches L2
+11     the task misses (A is FAILED), the set has no FREE way, and L2
+       releases its victim A. The engine reads A in the same cycle, and its
+       check passes on the state at the start of the cycle.
+12     the engine commits A, which is already FREE, and would release
+       granule 0 a second time
+=====  =====================================================================
+
+Directed test, ``+test=load_errors``: the same sweep with the other way of
+the set LOADING, so that the failed entry itself is the victim. STATUS must
 return to the granules of the live entries after the miss.
 
 Victim with a non-zero count (``VICTIM_NEEDS_ZERO_COUNT``)
@@ -382,6 +426,8 @@ choices.
   granules are therefore not available to the miss that releases them. When no
   other run fits, the reclaim frees granules first (the victim can be its
   candidate). The RTL form releases the victim in a cycle of its own.
+* In the RTL form the release engine has the release port ahead of the victim
+  release, and L2 holds its task in that cycle.
 * The tag word forwarded from L2 to L1 is the whole word (tag, base, size),
   because the issued base comes from it.
 * The release of an entry's granules (a free to zero, an invalidate, a
@@ -419,5 +465,13 @@ What the models leave out
   which the RTL reads the set of a waiting L1 task again.
 * The release engine in the protocol model. It returns granules at once, as
   the pipeline model does in its replay form.
+* The validity flag of the recency tree. The reclaim candidate is any entry
+  and always valid, which covers a stale answer. An answer that is not valid
+  only delays the engine.
+* The one-cycle delay between a release and the map. In the RTL the run answer
+  from before the release stays valid in the cycle after it, while the model
+  treats the answer as not valid in that cycle. Both answers see the released
+  granules as used, so the model only misses an allocation that the RTL makes
+  one cycle earlier.
 * Liveness under fairness. The liveness check shows that the block can always
   empty, not that every schedule empties it.

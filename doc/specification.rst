@@ -931,7 +931,8 @@ and counterexamples are given in the protocol models document.
   FIFO, and with only the stalls and bypasses stated above. It runs once in
   the form of the plan (an L0 replay and an L1 replay) and once in the form of
   the RTL (the copy of the last tag write, no L1 replay, the victim release
-  cycle and the release engine).
+  cycle, and the release engine in its three stages with the release port
+  ahead of the victim release).
 
 Both check that a granule belongs to at most one live entry and to exactly its
 own, that a count equals the tasks holding the entry, that a running task
@@ -954,8 +955,9 @@ choices:
 Every counterexample of the models is to become a directed test, and the
 protocol models document lists them. Two are not yet in the testbench in the
 form given there: two tasks of one new state with gaps of 0 to 3 cycles (only
-back-to-back tasks and alternating states are sent), and a miss in a set with
-no FREE way one cycle after the last free of a failed entry.
+back-to-back tasks and alternating states are sent), and a miss to a failed
+state decided 1 to 4 cycles after the last free of its entry, in a set whose
+other ways are READY at count zero or LOADING.
 
 The models leave out the AXI IDs, bursts and copy commands (a load writes its
 granules one at a time, in any order), the read ports, the APB crossing and
