@@ -216,6 +216,87 @@ the runs.
        pipeline, the wait buffer and issued), ``+test=apb_regs``
      - ``+test=lookup_hazards`` and ``+test=apb_regs`` pass.
 
+Second review of the implemented plan
+-------------------------------------
+
+The plan as implemented was reviewed again by a reviewer who had no part in it
+and had only the statement of work and the plan, and the faults A1 to A4 were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 20 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - ``rst_n`` rises and an APB access follows in the next ``pclk`` cycles.
+       The slave's copy of the core reset falls two or three ``pclk`` edges
+       after ``rst``, which itself falls two ``clk`` edges after the pin, so
+       the access ends with PSLVERR although the core has left reset.
+     - serious
+     - The slave keeps answering PSLVERR while its copy is high, because a
+       waiting access must end at once during a core reset. The interface
+       gives the outcome by the ``pclk`` edge that samples the setup phase:
+       PSLVERR at the first and second edge after ``rst_n`` rises, either
+       outcome at the third, and normal service from the fourth. An access
+       answered with PSLVERR has no effect.
+     - ``+test=reset_core`` must hold: an access whose setup phase is sampled
+       at the fourth ``pclk`` edge after ``rst_n`` rises is served normally,
+       and one sampled at the third ends with PSLVERR and no effect or is
+       served normally with its effect
+     - Testbench case not yet written.
+   * - A2
+     - ENTRY_SELECT names an entry, which is released and allocated again for
+       another state with no new write to ENTRY_SELECT. As the plan was
+       worded, the extent is fetched only after a change of ENTRY_SELECT, so
+       ENTRY_INFO would show the base and size of the old allocation.
+     - minor
+     - The fault is in the wording only. The RTL loads its copy of the
+       selected extent from the L2 tag write whenever L2 allocates the
+       selected entry. The specification and the interface now state this.
+     - RTL as built, ``+test=apb_regs`` (ENTRY_INFO of the selected entry
+       before and after it is allocated again, with no write to ENTRY_SELECT
+       between)
+     - Fixed in the specification. The directed case is not yet written,
+       because every ENTRY_INFO read of the testbench writes ENTRY_SELECT
+       first.
+   * - A3
+     - The protocol models document and the RTL form of the pipeline model
+       gave the release port to the victim release of L2, while the
+       specification and the RTL let the release engine commit first and
+       defer the victim release one cycle. The model did not check the
+       design as built.
+     - minor
+     - The RTL form of ``model/murphi/lookup_pipeline.m`` follows the RTL.
+       The engine has three stages (pick, read with the state check,
+       commit), it commits ahead of the victim release, L2 holds its task in
+       that cycle, and the check is dropped when L2 takes the picked entry as
+       its victim in the read cycle.
+     - ``make model``, with ``VICTIM_WAITS_FOR_ENGINE`` and
+       ``CHECK_DROPPED_BY_VICTIM`` each switched off in the RTL form
+     - ``lookup_pipeline.m`` passes in the RTL form (358,750 states, 53 s).
+       Each rule switched off is caught. Their directed cases in
+       ``+test=load_errors`` are not yet written.
+   * - A4
+     - The execution cluster sends read requests in the last cycles before a
+       core reset. The reset clears the port queues and the read pipeline, so
+       those requests never return, and a cluster that waits for them hangs.
+     - minor
+     - An integration rule beside the one for frees: read requests
+       outstanding when the core reset starts return nothing, and the cluster
+       is reset with the block or discards them. The specification lists the
+       port queues and the read pipeline among what a core reset clears.
+     - ``+test=reset_core`` (the bench's read ports drop their outstanding
+       requests while ``rst_n`` is low and fail on a response with no request
+       outstanding)
+     - Fixed in the specification and the interface. ``+test=reset_core``
+       passed in the bench run below, which predates this row.
+
 Runs behind the status
 ----------------------
 
@@ -226,7 +307,9 @@ with 98.7% of lines and 98.0% of branches. The figures were
 ``hit_issue_rate`` 1, ``read_latency_max_cycles`` 5, ``passthrough_cycles`` 2
 and ``refcount_update_cycles`` 1. The model rows rest on ``make model``, in
 which both Murphi models pass, the pipeline model in both forms, and every rule
-switched off is caught.
+switched off is caught. It was run again with the three-stage release engine
+of A3, with the same outcome. The bench was not run again for A1 to A4, which
+changed only documents and the model.
 
 The first synthesis covers R11. The first placement, with the outline sized
 from that synthesis, reached a worst slack of -7.7 ps and a total negative
