@@ -249,11 +249,13 @@ offset      name                  access      content
 
 With 16 banks CONFIG reads ``32'h0008_7F10``. ENTRY_INFO always shows the
 present extent of the selected entry. When that entry is allocated again, the
-new base and size appear without a new write to ENTRY_SELECT. STATUS counts the granules of
-every entry that is not FREE, including a FAILED or invalidated entry at count
-zero that waits for its release, which takes at least three cycles. It does
-not count the granules beyond the store that fewer banks leave unused. DMA busy is high while
-a load runs or waits in the load FIFO.
+new base and size appear without a new write to ENTRY_SELECT.
+
+STATUS counts the granules of every entry that is not FREE, including a FAILED
+or invalidated entry at count zero that waits for its release, which takes at
+least three cycles. It does not count the granules beyond the store that fewer
+banks leave unused. DMA busy is high while a load runs or waits in the load
+FIFO.
 
 The counters are 32 bits and wrap. A write of any value to a counter clears
 it. A counter changes two cycles after the cycle of its event. RANGE_READ_COUNT
@@ -501,8 +503,10 @@ After a core reset the slave answers PSLVERR until its copy of the reset has
 fallen. ``rst`` falls at the second ``clk`` edge after ``rst_n`` rises, or at
 the third if the rise comes too close to an edge, so it falls within 2.5 ns of
 the rise. The copy falls at the second ``pclk`` edge after ``rst`` falls, or at
-the third. Because 2.5 ns is shorter than one ``pclk`` period, the copy has
-fallen by the third ``pclk`` edge after ``rst_n`` rises. Counting the
+the third. Because 2.5 ns is shorter than one ``pclk`` period, at most one
+``pclk`` edge comes between the rise of ``rst_n`` and the fall of ``rst``, and
+the edge after it is far from that fall. The copy has therefore fallen by the
+third ``pclk`` edge after ``rst_n`` rises. Counting the
 ``pclk`` edges from the rise of ``rst_n``, an access has this outcome according
 to the edge that samples its setup phase.
 
@@ -516,9 +520,10 @@ fourth or later             served normally
 ==========================  ==================================================
 
 In general the copy has fallen at most 2 ``clk`` periods plus 2 ``pclk``
-periods after ``rst_n`` rises (22.5 ns here), and an access is served normally
-when its setup phase is sampled by a later ``pclk`` edge. The fourth edge is at
-least 30 ns after the rise, so it always qualifies. If the slave had dropped a
+periods after ``rst_n`` rises, plus flip-flop delays (22.5 ns here), and an
+access is served normally when its setup phase is sampled by a later ``pclk``
+edge. The fourth edge comes more than 30 ns after the rise, so it always
+qualifies. If the slave had dropped a
 request for the reset, its next request waits until a late acknowledge of the
 dropped request has fallen. After an APB reset of at
 least the minimum length, an access in the first cycle raises its request at
