@@ -210,15 +210,17 @@ Larger sizes were also run once, outside ``make model``. None found an error.
 model                                      change                      states     time
 =========================================  ==========================  =========  ======
 ``lookup_pipeline.m``                      4 tasks                     713,108    154 s
-``lookup_pipeline.m``, RTL form            4 tasks                     642,102    130 s
+``lookup_pipeline.m``, RTL form            4 tasks                     929,282    172 s
 ``lookup_pipeline.m``                      2 invalidates               363,630    60 s
-``lookup_pipeline.m``, RTL form            2 invalidates               407,022    69 s
+``lookup_pipeline.m``, RTL form            2 invalidates               638,130    105 s
 ``lookup_pipeline.m``                      4 granules                  445,533    71 s
 ``task_protocol.m``                        2 invalidates               1,974,754  105 s
 =========================================  ==========================  =========  ======
 
-With 4 granules in the RTL form, no reclaim is ever needed, so that run
-misses its reclaim covers and found no other error.
+The two rows of the RTL form were run again with the three-stage release
+engine. With 4 granules in the RTL form, no reclaim is ever needed, so that
+run, made with the earlier engine and not repeated, missed its reclaim covers
+and found no other error.
 
 Rules switched off
 ------------------
