@@ -20,8 +20,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# LVT comes first, so flops and clock buffers are LVT; SLVT is only reached by
-# sizing, which keeps its share of cells low.
+# the first flavour gives the flops and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1

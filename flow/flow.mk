@@ -2,7 +2,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ivrea_srl/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
-# The platform sets DONT_USE_CELLS after the design configuration is read, so
+# the platform sets DONT_USE_CELLS after the design configuration is read, so
 # the list is given here. DFFHQx4 has no scan twin and must never be mapped.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -14,7 +14,7 @@ FLOW_COMMON_INPUTS = flow/config.mk flow/flow.mk
 FLOW_SDC = $(wildcard flow/constraints/*.sdc)
 FLOW_RTL = $(sort $(wildcard rtl/*.sv))
 
-# Each stage reruns when the hash of its inputs changes. The hash file is only
+# each stage reruns when the hash of its inputs changes. The hash file is only
 # rewritten on a change, so its date moves with its content and make can use it.
 define flow_hash
 	@mkdir -p $(FLOW_STAMPS)

@@ -16,7 +16,7 @@ proc microns {value} {
 }
 
 # flow settings
-# Only plain assignments are read, which is how the floorplan settings are written.
+# only plain assignments are read, which is how the floorplan settings are written.
 set settings {}
 set config [open $::env(CHECK_CONFIG)]
 foreach line [split [read $config] "\n"] {
@@ -96,7 +96,7 @@ proc pin_edge {inst} {
   return [list none 0]
 }
 
-# Every macro faces a mirrored partner in its own row across its channel.
+# every macro faces a mirrored partner in its own row across its channel.
 proc check_partner {inst macros channel} {
   lassign [pin_edge $inst] side edge
   set y [[$inst getBBox] yMin]
@@ -157,7 +157,7 @@ foreach inst $tags {
 }
 
 # halos
-# No cell and no row may enter the 2 um keep-out around a macro.
+# no cell and no row may enter the 2 um keep-out around a macro.
 set keepouts {}
 foreach inst [concat $banks $tags] {
   set box [$inst getBBox]
@@ -211,7 +211,7 @@ if {$intruders > 10} {
 }
 
 # utilization of the area left by macros and halos
-# The outline starts at 52% of the synthesised cell area. Placement adds scan
+# the outline starts at 52% of the synthesised cell area. Placement adds scan
 # flops, port and repair buffers and taps, and must leave room for the tree and
 # hold buffers.
 set placed_utilization [expr {100.0 * $cell_area / $row_area}]
@@ -309,7 +309,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # routing layers
-# Signals stay on M1 to M7, M8 and M9 carry power only.
+# signals stay on M1 to M7, M8 and M9 carry power only.
 foreach net [$block getNets] {
   set special [$net isSpecial]
   if {!$special} {

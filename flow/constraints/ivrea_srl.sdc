@@ -73,7 +73,7 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
 
-# Both reset pins are asynchronous and end on a two-flop synchroniser. Bound
+# both reset pins are asynchronous and end on a two-flop synchroniser. Bound
 # the wire to the first stage by one core period and drop the hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -86,7 +86,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The scan ports carry no data in the functional mode, where the scan enable
+# the scan ports carry no data in the functional mode, where the scan enable
 # deselects every scan input and scan_out is not sampled. They get no budget
 # and are bounded by one core period instead.
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

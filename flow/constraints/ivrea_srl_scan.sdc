@@ -15,7 +15,7 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$pclk_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[8]}]
 
-# The tester launches the scan enable with the core clock. Its pclk loads are
+# the tester launches the scan enable with the core clock. Its pclk loads are
 # then reached through the bounded crossing.
 set_input_delay {*}$clk_outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]

@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
-# The functional ports carry no data while the chains shift, because the scan
+# the functional ports carry no data while the chains shift, because the scan
 # enable deselects every D input and no output is sampled. They get no budget
 # and are bounded by one shift period instead.
 set core_inputs [get_ports -filter "direction == input" {task_* axi_* rp* tex_in[*]}]
@@ -48,7 +48,7 @@ set_max_delay 10000 -to [concat $core_outputs $apb_outputs]
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
 
-# Both reset pins are asynchronous and end on a two-flop synchroniser. Bound
+# both reset pins are asynchronous and end on a two-flop synchroniser. Bound
 # the wire to the first stage by one core period and drop the hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -16,7 +16,7 @@ proc place_fixed {block name x y orientation} {
 }
 
 # bank rows
-# Banks 2k and 2k+1 take the two writes of one beat, so they form a mirrored
+# banks 2k and 2k+1 take the two writes of one beat, so they form a mirrored
 # pair whose pin edges face a shared channel. West half banks fill the west
 # quadrants and east half banks the east quadrants, pairs from the outer core
 # edge inwards, north row first. North banks are flipped so that every clock
@@ -54,7 +54,7 @@ foreach name $banks {
 }
 
 # tag rams
-# Two mirrored pairs stand on the south edge of the band, one on each side of
+# two mirrored pairs stand on the south edge of the band, one on each side of
 # the centre column, so that the column stays open to the south pins.
 set tags [instances_of $block fakeregfile_32x46]
 set tag_pair_width [expr {2 * $tag_width + $tag_channel}]

@@ -47,7 +47,7 @@ set_io_pin_constraint -region bottom:[edge_range [expr {$die_middle + 3.0}] $col
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
-# The placement stage runs the pin placer again on every pin that is not
+# the placement stage runs the pin placer again on every pin that is not
 # fixed, and counts the fixed pins against the regions kept in the database.
 clear_io_pin_constraints
 foreach bterm [$block getBTerms] {

@@ -17,14 +17,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays from M6 up break the cut spacing of the kit, so each
+# the default via arrays from M6 up break the cut spacing of the kit, so each
 # connection above M6 gets an explicit cut pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # sram grids
-# The macros bring their supply as M4 bars across the full width. The core M5
+# the macros bring their supply as M4 bars across the full width. The core M5
 # straps run over them and are tied down to those bars.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_32x46} \
   -halo {2.0 2.0 2.0 2.0}

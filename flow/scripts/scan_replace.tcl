@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # mux-d twins
-# The kit has no scan flop with an asynchronous reset, and the RTL has none,
+# the kit has no scan flop with an asynchronous reset, and the RTL has none,
 # so every flop maps to a DFFHQN. Its scan twin has two more pins, which
 # swapMaster refuses, so each flop is rebuilt under its own name.
 set swapped 0

@@ -46,7 +46,7 @@ proc centre {inst} {
   list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]
 }
 
-# Order a group of flops so that the chain runs north through the west half
+# order a group of flops so that the chain runs north through the west half
 # of the group and back south through the east half, which starts and ends it
 # near the south edge where its ports are.
 proc serpentine {flops} {
@@ -59,14 +59,14 @@ proc serpentine {flops} {
   concat [lmap pair $north_bound {lindex $pair 0}] [lmap pair $south_bound {lindex $pair 0}]
 }
 
-# The first stage of a synchroniser may not end a chain, because the
+# the first stage of a synchroniser may not end a chain, because the
 # scan output would then be a second load on a metastable node.
 proc synchroniser_first_stage {inst} {
   regexp {(^|[./])stage(\\?\[[0-9]+\\?\])?\$} [$inst getName]
 }
 
-# Flops keep their functional Q net. The chain hooks each scan input onto the
-# net of the previous flop's QN, and the scan output port onto the last one.
+# flops keep their functional output net, and each scan input is hooked onto
+# the QN net of the previous flop in the chain
 proc output_net {block inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -91,7 +91,7 @@ proc stitch {block chain flops} {
     set previous [output_net $block $flop]
   }
 
-  # the RTL ties the scan output low: drop the tie and any port buffer
+  # drop the tie that holds the scan output low in the RTL, and its port buffer
   set dropped {}
   set net [$scan_out getNet]
   while {$net ne "NULL"} {
