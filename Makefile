@@ -9,11 +9,13 @@ all: signoff
 
 include flow/flow.mk
 
-# every landing: function checks, the flow to placement, the early constraint check and the floorplan rules
+# every landing: function checks, the flow to placement, the early constraint check, the floorplan
+# rules and the own checks on the placed database
 test: function flow-place early flow-check
+	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_RESULTS)/3_place.odb
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 early: $(FLOW_STAMPS)/place.done
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
@@ -22,5 +24,25 @@ early: $(FLOW_STAMPS)/place.done
 model:
 	sh model/murphi/check_models.sh $(MODEL_WORK)
 
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# the project's own checks, beside the sign-off command
+CHECKS_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: own-checks scan-shift reset-xcheck vt-share
+
+own-checks: scan-shift reset-xcheck vt-share
+
+scan-shift:
+	scripts/scan_shift.sh $(CHECKS_DB)
+
+reset-xcheck:
+	scripts/reset_xcheck.sh rtl
+	scripts/reset_xcheck.sh netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+vt-share:
+	python3 scripts/vt_share.py $(CHECKS_DB)
+
+# whole sign-off from a clean checkout: the flow to gds, the command, then the own checks
+signoff: flow-final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	  $(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  exit $$status
