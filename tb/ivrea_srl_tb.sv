@@ -62,8 +62,11 @@ module ivrea_srl_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // the seed also moves pclk against clk
   initial begin
-    #0.37;
+    int phase = 1;
+    void'($value$plusargs("seed=%d", phase));
+    #(0.37 + 1.13 * (phase % 8));
     forever #(pclk_period_ns / 2.0) pclk = ~pclk;
   end
 
@@ -1147,7 +1150,10 @@ module ivrea_srl_tb;
     while (!reads_idle()) begin
       @(posedge clk);
       if (cycle - start > timeout) begin
-        srl_report::fail("read ports still busy");
+        srl_report::fail($sformatf("read ports still busy: %0d/%0d, %0d/%0d, %0d/%0d, %0d/%0d requests waiting/in flight, ready %b%b%b%b",
+                                   u_read0.requests.size(), u_read0.inflight.size(), u_read1.requests.size(), u_read1.inflight.size(),
+                                   u_read2.requests.size(), u_read2.inflight.size(), u_read3.requests.size(), u_read3.inflight.size(),
+                                   rp_ready[0], rp_ready[1], rp_ready[2], rp_ready[3]));
         finish_bench();
       end
     end
@@ -2140,6 +2146,11 @@ module ivrea_srl_tb;
     foreach (model.store_known[r]) model.store_known[r] = 0;
   endfunction
 
+  // the APB slave answers PSLVERR until its own copy of the core reset has fallen
+  task automatic wait_apb_out_of_core_reset();
+    repeat (4) @(posedge pclk);
+  endtask
+
   // a task, a read on every port and an APB read in the first cycle after a core reset
   task automatic access_after_core_reset(int index);
     int id = 0;
@@ -2147,12 +2158,17 @@ module ivrea_srl_tb;
     bit error = 0;
     longint start = cycle;
     int responses = u_read0.responses + u_read1.responses + u_read2.responses + u_read3.responses;
+    int read_percent = traffic_read_percent;
 
+    traffic_read_percent = 0;
     id = send_task(index);
     for (int port = 0; port < 4; port++) push_read(port, srl_random::range(0, 8191), -1);
     apb_read(REG_ID, data, error);
     if (!error && data != ID_VALUE) srl_report::fail($sformatf("ID read %08h with OKAY just after a core reset", data));
-    if (error) apb_expect(REG_ID, ID_VALUE, "second read after a core reset");
+    if (error) begin
+      wait_apb_out_of_core_reset();
+      apb_expect(REG_ID, ID_VALUE, "read after the APB slave left the core reset");
+    end
     wait_reads();
     if (u_read0.responses + u_read1.responses + u_read2.responses + u_read3.responses != responses + 4) begin
       srl_report::fail("reads sent in the first cycle after a core reset were not all answered");
@@ -2164,6 +2180,7 @@ module ivrea_srl_tb;
         break;
       end
     end
+    traffic_read_percent = read_percent;
   endtask
 
   // a core reset at every cycle of an APB read and of an APB write
@@ -2173,6 +2190,7 @@ module ivrea_srl_tb;
     bit aborted = 0;
     bit [31:0] select = 0;
     bit [31:0] unused = 0;
+    bit write_error = 0;
 
     for (int offset = 0; offset < 56; offset++) begin
       fork
@@ -2191,22 +2209,25 @@ module ivrea_srl_tb;
       wait_cycles(4);
     end
 
+    wait_apb_out_of_core_reset();
     for (int offset = 0; offset < 56; offset += 2) begin
       apb_write_ok(REG_ENTRY_SELECT, 32'h11);
       fork
         begin
-          u_apb.access(1, REG_ENTRY_SELECT, 32'h55, unused, error, aborted);
+          u_apb.access(1, REG_ENTRY_SELECT, 32'h55, unused, write_error, aborted);
         end
         begin
           wait_cycles(offset);
           pulse_core_reset();
         end
       join
-      wait_cycles(24);
+      wait_apb_out_of_core_reset();
       apb_read(REG_ENTRY_SELECT, select, error);
-      if (error) apb_read(REG_ENTRY_SELECT, select, error);
+      if (error) srl_report::fail("ENTRY_SELECT read ended with PSLVERR after the core reset");
       if (select != 0 && select != 32'h55) srl_report::fail($sformatf("ENTRY_SELECT %02h after a write across a core reset", select));
-      if (select == 32'h55 && error) srl_report::fail("a write that ended with PSLVERR took effect after a core reset");
+      if (select == 32'h55 && write_error) begin
+        srl_report::fail($sformatf("a write that ended with PSLVERR took effect across a core reset %0d cycles in", offset));
+      end
     end
     forget_store();
   endtask
@@ -2356,7 +2377,10 @@ module ivrea_srl_tb;
         end
       join
       apb_read(REG_ID, data, error);
-      if (error) apb_read(REG_ID, data, error);
+      if (error) begin
+        wait_apb_out_of_core_reset();
+        apb_read(REG_ID, data, error);
+      end
       if (error || data != ID_VALUE) srl_report::fail("ID read failed after both resets");
     end
     forget_store();
