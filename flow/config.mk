@@ -45,6 +45,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_scan_enable.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_power_check.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -153,7 +153,7 @@ foreach inst $tags {
   if {![near [microns [[$inst getBBox] yMin]] [expr {$band_bottom + $halo}]]} {
     fail "$name does not stand on the south edge of the band"
   }
-  check_partner $inst $tags 6.0
+  check_partner $inst $tags 10.0
 }
 
 # halos

@@ -22,4 +22,4 @@ set band_bottom [expr {$core_bottom + $bank_height}]
 set band_top [expr {$core_top - $bank_height}]
 set column_left [expr {$core_left + $quadrant_width}]
 set column_right [expr {$core_right - $quadrant_width}]
-set tag_channel 6.0
+set tag_channel 10.0
