@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and TNS are at the slow corner
+in ``func``, with ideal clocks before the clock tree. Hold before the tree is
+not meaningful and is repaired after it. Records of the runs are in this
+folder.
+
+===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
+run          stage reached              WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC  cell area (um2)  record
+===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
+synth-banks  synthesis, 12/14/16 banks  not timed  -         -          -         -    8,396 at 16      ``first_synthesis.rst``
+place5       detailed placement         -7.7       -19       -          -         -    -                ``placement.rst``
+place8       detailed placement         +19.1      0         -12.6      -         -    -                ``placement.rst``
+place9       detailed placement         +35.7      0         -12.7      0, trial  -    9,419            ``placement.rst``
+===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
