@@ -55,3 +55,6 @@ export MAX_ROUTING_LAYER = M7
 # finishing
 # the register file macro has no layout of its own
 export GDS_ALLOW_EMPTY = fake.*
+
+# clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/backend.mk

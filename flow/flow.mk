@@ -1,5 +1,6 @@
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ivrea_srl/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ivrea_srl/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 # the platform sets DONT_USE_CELLS after the design configuration is read, so
@@ -12,6 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_COMMON_INPUTS = flow/config.mk flow/flow.mk
 FLOW_SDC = $(wildcard flow/constraints/*.sdc)
+FLOW_BACKEND_INPUTS = flow/backend.mk $(FLOW_SDC) $(FLOW_COMMON_INPUTS)
 FLOW_RTL = $(sort $(wildcard rtl/*.sv))
 
 # each stage reruns when the hash of its inputs changes. The hash file is only
@@ -22,12 +24,16 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-picture FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-check flow-picture \
+  flow-reports FORCE
 FORCE:
 
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
 flow-place: $(FLOW_STAMPS)/place.done
+flow-cts: $(FLOW_STAMPS)/cts.done
+flow-route: $(FLOW_STAMPS)/route.done
+flow-final: $(FLOW_STAMPS)/final.done
 
 # synthesis
 $(FLOW_STAMPS)/synth.inputs: FORCE
@@ -61,6 +67,40 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.inputs
 	$(ORFS) do-place
 	@touch $@
 
+# clock tree, and timing repair against the built tree
+$(FLOW_STAMPS)/place.outputs: $(FLOW_STAMPS)/place.done
+	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc)
+
+$(FLOW_STAMPS)/cts.inputs: $(FLOW_STAMPS)/place.outputs FORCE
+	$(call flow_hash,$< $(wildcard flow/scripts/cts_*.tcl) $(FLOW_BACKEND_INPUTS))
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	@touch $@
+
+# global and detailed routing, filler cells
+$(FLOW_STAMPS)/cts.outputs: $(FLOW_STAMPS)/cts.done
+	$(call flow_hash,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc)
+
+$(FLOW_STAMPS)/route.inputs: $(FLOW_STAMPS)/cts.outputs FORCE
+	$(call flow_hash,$< $(wildcard flow/scripts/route_*.tcl) $(FLOW_BACKEND_INPUTS))
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
+	$(ORFS) do-route
+	@touch $@
+
+# final database, extraction, reports and gds
+$(FLOW_STAMPS)/route.outputs: $(FLOW_STAMPS)/route.done
+	$(call flow_hash,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc)
+
+$(FLOW_STAMPS)/final.inputs: $(FLOW_STAMPS)/route.outputs FORCE
+	$(call flow_hash,$< $(wildcard flow/scripts/final_*.tcl) $(FLOW_BACKEND_INPUTS))
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.inputs
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@touch $@
+
 # floorplan and scan rules on the placed database
 flow-check: $(FLOW_STAMPS)/place.done
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
@@ -71,3 +111,12 @@ flow-picture: $(FLOW_STAMPS)/place.done
 	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_BOXES=$(FLOW_WORK)/layout_boxes.txt \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/layout_boxes.txt doc/placement.png
+
+# pictures of the routed block for doc/ and timing excerpts for runs/
+flow-reports: $(FLOW_STAMPS)/final.done
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/final_layout_picture.tcl
+	cp $(FLOW_REPORTS)/congestion.png doc/congestion.png
+	for check in setup_slow hold_slow setup_fast hold_fast; do \
+	  cp $(FLOW_REPORTS)/6_$$check.rpt runs/final_$$check.txt; \
+	done

@@ -1,0 +1,18 @@
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_trunk.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+
+# timing repair after the tree
+# the flow's own repair runs before the constraints know the tree, so it is
+# skipped and redone in the post hook with the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(PROJECT_DIR)/flow/constraints/ivrea_srl.sdc
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_congestion.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_reports.tcl

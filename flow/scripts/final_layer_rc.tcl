@@ -1,0 +1,4 @@
+# the platform gives the power-only layers no resistance, which stops the
+# drop analysis of the final report (PSM-0021)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
