@@ -3,7 +3,7 @@ CONFIG := signoff/ivrea_srl.toml
 SIGNOFF_CORES ?= 8
 MODEL_WORK := build/model
 
-.PHONY: all test function early model signoff clean-signoff
+.PHONY: all test function early placed-checks model signoff
 
 all: signoff
 
@@ -11,7 +11,9 @@ include flow/flow.mk
 
 # every landing: function checks, the flow to placement, the early constraint check, the floorplan
 # rules and the own checks on the placed database
-test: function flow-place early flow-check
+test: function flow-place early flow-check placed-checks
+
+placed-checks: $(FLOW_STAMPS)/place.done
 	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_RESULTS)/3_place.odb
 
 function:
