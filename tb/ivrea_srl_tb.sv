@@ -758,6 +758,12 @@ module ivrea_srl_tb;
         && apb_psel && apb_penable && apb_pready) begin
       srl_report::fail("apb_pready high in APB reset");
     end
+
+
+    // failed accesses return zero
+    if (presetn && apb_psel && apb_penable && apb_pready && apb_pslverr && apb_prdata != 0) begin
+      srl_report::fail($sformatf("APB access of %03h ended with PSLVERR and read data %08h", apb_paddr, apb_prdata));
+    end
     if (presetn && apb_high_edges > 3) apb_reset_seen = 0;
   end
 
@@ -2224,12 +2230,61 @@ module ivrea_srl_tb;
       wait_apb_out_of_core_reset();
       apb_read(REG_ENTRY_SELECT, select, error);
       if (error) srl_report::fail("ENTRY_SELECT read ended with PSLVERR after the core reset");
-      if (select != 0 && select != 32'h55) srl_report::fail($sformatf("ENTRY_SELECT %02h after a write across a core reset", select));
-      if (select == 32'h55 && write_error) begin
-        srl_report::fail($sformatf("a write that ended with PSLVERR took effect across a core reset %0d cycles in", offset));
+      // a write refused for the reset is still held, so the core may perform it once it leaves the reset
+      if (write_error && select != 0 && select != 32'h55) begin
+        srl_report::fail($sformatf("ENTRY_SELECT %02h after a write refused for a core reset %0d cycles in", select, offset));
+      end
+      if (!write_error && select != 0 && select != 32'h55) begin
+        srl_report::fail($sformatf("ENTRY_SELECT %02h after a write that ended OKAY across a core reset %0d cycles in", select,
+                                   offset));
       end
     end
     forget_store();
+  endtask
+
+  // an access set up on a given pclk edge after rst_n rises, counting the first edge after the rise as 1
+  task automatic access_on_edge_after_core_reset(int edge_number, bit write);
+    bit [31:0] data = 0;
+    bit [31:0] select = 0;
+    bit error = 0;
+    bit select_error = 0;
+    bit aborted = 0;
+    real rise_delay = 0.4 + 0.3 * srl_random::range(0, 30);
+    string access = $sformatf("APB %s set up on pclk edge %0d after rst_n rises", write ? "write" : "read", edge_number);
+
+    core_reset_request = 1;
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 0;
+
+    // long enough for the slave's copy of the reset to have risen before the edges are counted
+    repeat (RESET_CORE_CYCLES + 40) @(posedge clk);
+    @(posedge pclk);
+    fork
+      begin
+        #(rise_delay);
+        rst_n = 1;
+        core_reset_request = 0;
+      end
+      begin
+        repeat (edge_number - 1) @(posedge pclk);
+        #0.05;
+        u_apb.start_now = 1;
+        u_apb.access(write, write ? REG_ENTRY_SELECT : REG_ID, 32'h2A, data, error, aborted);
+      end
+    join
+    forget_store();
+
+    if (aborted) srl_report::fail({access, " aborted"});
+    if (edge_number <= 2 && !error) srl_report::fail({access, " ended without PSLVERR"});
+    if (edge_number >= 4 && error) srl_report::fail({access, " ended with PSLVERR"});
+    if (!write && !error && data != ID_VALUE) srl_report::fail($sformatf("%s read ID %08h", access, data));
+
+    wait_apb_out_of_core_reset();
+    apb_read(REG_ENTRY_SELECT, select, select_error);
+    if (select_error) srl_report::fail("ENTRY_SELECT read after the core reset ended with PSLVERR");
+    if (write && select != (error ? 0 : 32'h2A)) srl_report::fail($sformatf("%s left ENTRY_SELECT %02h", access, select));
+    if (!write && select != 0) srl_report::fail($sformatf("ENTRY_SELECT %02h after a core reset", select));
   endtask
 
   task automatic test_reset_core();
@@ -2252,7 +2307,7 @@ module ivrea_srl_tb;
       audit($sformatf("after core reset %0d in traffic", round));
     end
 
-    // every access ends with PSLVERR while the core is held in reset
+    // every access ends with PSLVERR while the core is held in reset, and a write has no effect
     traffic_on = 1;
     wait_cycles(200);
     fork
@@ -2261,16 +2316,23 @@ module ivrea_srl_tb;
         wait_cycles(40);
         for (int i = 0; i < 4; i++) begin
           apb_read(REG_ID, data, error);
-          if (!error) srl_report::fail("an APB access during a long core reset ended without PSLVERR");
+          if (!error) srl_report::fail("a read in a long core reset ended without PSLVERR");
+          apb_write(REG_ENTRY_SELECT, 32'h33 + i, error);
+          if (!error) srl_report::fail("a write in a long core reset ended without PSLVERR");
         end
       end
     join
     forget_store();
     access_after_core_reset(traffic_pool[0]);
+    apb_expect(REG_ENTRY_SELECT, 0, "ENTRY_SELECT after writes refused in a long core reset");
     traffic_on = 0;
     wait_quiet();
 
     sweep_core_reset_over_apb();
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      access_on_edge_after_core_reset(edge_number, 0);
+      access_on_edge_after_core_reset(edge_number, 1);
+    end
     audit("after core resets across APB accesses");
   endtask
 

@@ -23,6 +23,7 @@ module srl_apb_master (
   int accesses = 0;
   int wait_cycles_max = 0;
   int last_wait = 0;
+  bit start_now = 0;
 
   initial begin
     psel = 0;
@@ -45,7 +46,8 @@ module srl_apb_master (
     aborted = 0;
 
     // a transfer called in the cycle the last one ended goes straight to its setup phase
-    if (!back_to_back || $realtime != last_end) @(posedge pclk);
+    if (start_now) start_now = 0;
+    else if (!back_to_back || $realtime != last_end) @(posedge pclk);
     while (!presetn) @(posedge pclk);
     psel <= 1;
     penable <= 0;
