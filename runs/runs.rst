@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run that decided something. WNS and TNS are at the slow corner
-in ``func``, with ideal clocks before the clock tree. Hold before the tree is
+in ``func``, with ideal clocks before the clock tree and propagated
+clocks after it, where hold is at the fast corner. Hold before the tree is
 not meaningful and is repaired after it. Records of the runs are in this
 folder.
 
@@ -13,4 +14,8 @@ synth-banks  synthesis, 12/14/16 banks  not timed  -         -          -       
 place5       detailed placement         -7.7       -19       -          -         -    -                ``placement.rst``
 place8       detailed placement         +19.1      0         -12.6      -         -    -                ``placement.rst``
 place9       detailed placement         +35.7      0         -12.7      0, trial  -    9,419            ``placement.rst``
+cts1         clock tree, stopped        -          -         -          -         -    -                ``clock_tree.rst``
+cts2         clock tree, hold stopped   +2.7       0         -84.2      -         -    +0.4%            ``clock_tree.rst``
+cts3         clock tree, stopped        -114.0     -         -223.5     -         -    -                ``clock_tree.rst``
+cts4         clock tree, hold repair    +2.7       0         -71.4      -         -    +3.0%            ``clock_tree.rst``
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
