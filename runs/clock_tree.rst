@@ -56,16 +56,24 @@ macro clock tap            leaf net      3 levels up   1 level up
 hold margin                15 ps         5 ps          5 ps
 latency, slow, worst flop  539 ps        682 ps        621 ps
 setup WNS before repair    -62.0 ps      -114.0 ps     -62.0 ps
-setup WNS after repair     +2.7 ps       not reached   +2.7 ps
+setup WNS after repair     +2.7 ps       not reached   -2.4 ps
 hold WNS before repair     -99.4 ps      -223.5 ps     -155.9 ps
 hold endpoints to repair   9,288         not reached   6,495
-hold TNS, last seen        -137 ns       not reached   -1.37 ns
+hold after repair          -84.2 ps      not reached   +4.6 ps
+hold buffers               1,213, stop   not reached   2,700
 =========================  ============  ============  ============
 
-In ``cts4`` hold repair brought the total from -141.5 ns to -1.37 ns with
-about 2,400 buffers and 3% of area, but one scan input
-(``u_lookup/state[60][0]``, -113 ps) did not move in 6,000 iterations and the
-total stopped falling near -1.4 ns.
+In ``cts4`` hold repair took the total from -141.5 ns to 0 with 2,700
+buffers (3.1% of area) in 19 minutes. The last endpoint to close was a scan
+input of the lookup state (``u_lookup/state[60][0]``), which stayed at
+-113 ps for about 6,000 iterations. After legalisation the database reads::
+
+    tns max -2.37
+    worst slack max -2.37
+    worst slack min 4.56
+
+so one setup endpoint is left at -2.4 ps for global route repair. The whole
+stage took 25 minutes.
 
 Port registers were measured on the ``cts2`` tree before repair (own query:
 latest arrival at the slow corner and earliest at the fast corner, against the
@@ -83,7 +91,7 @@ tex_in        272        +5.9 to +23.4       +9.8 to +19.9
 tex_out       272        +27.2 to +30.7      +19.1 to +21.8
 ============  =========  ==================  ==================
 
-Not done: global and detailed routing, GDS and the whole sign-off run. The
+Not done: detailed routing, GDS and the whole sign-off run. The runs were made in a work area of their own (build/flow2, with the same configuration), not through ``make flow-cts``. The
 gated against ungated skew at the fast corner is the next work. Clocking the
 macros from a branch of their own early in the tree, built as a buffered
 spur rather than by loading an upper net, and letting the tree builder balance

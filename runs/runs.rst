@@ -10,12 +10,12 @@ folder.
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 run          stage reached              WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC  cell area (um2)  record
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
-synth-banks  synthesis, 12/14/16 banks  not timed  -         -          -         -    8,396 at 16      ``first_synthesis.rst``
+synth-banks  synthesis, 12/14/16 banks  not timed  -         -          -         -    -                ``first_synthesis.rst``
 place5       detailed placement         -7.7       -19       -          -         -    -                ``placement.rst``
 place8       detailed placement         +19.1      0         -12.6      -         -    -                ``placement.rst``
 place9       detailed placement         +35.7      0         -12.7      0, trial  -    9,419            ``placement.rst``
 cts1         clock tree, stopped        -          -         -          -         -    -                ``clock_tree.rst``
 cts2         clock tree, hold stopped   +2.7       0         -84.2      -         -    +0.4%            ``clock_tree.rst``
 cts3         clock tree, stopped        -114.0     -         -223.5     -         -    -                ``clock_tree.rst``
-cts4         clock tree, hold repair    +2.7       0         -71.4      -         -    +3.0%            ``clock_tree.rst``
+cts4         clock tree                 -2.4       -2.4      +4.6       -         -    +3.1%            ``clock_tree.rst``
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
