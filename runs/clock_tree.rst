@@ -91,6 +91,15 @@ tex_in        272        +5.9 to +23.4       +9.8 to +19.9
 tex_out       272        +27.2 to +30.7      +19.1 to +21.8
 ============  =========  ==================  ==================
 
+Global route was started on the ``cts4`` database (stock layer adjustment of
+0.25 from M2 to M7). Its congestion reports listed 30 overflowing gcells
+after five extra iterations and one after ten, each over by one track, all
+horizontal and at the mouths of the two tag RAM pairs on the south side of
+the band (x 86 to 93 um and x 131 to 133 um, y 42 to 61 um), where the lookup
+and reference count logic crowds around macros that block M1 to M4. Its end,
+the timing repair at global route and the layout pictures were not reached
+here.
+
 Not done: detailed routing, GDS and the whole sign-off run. The runs were made in a work area of their own (build/flow2, with the same configuration), not through ``make flow-cts``. The
 gated against ungated skew at the fast corner is the next work. Clocking the
 macros from a branch of their own early in the tree, built as a buffered
