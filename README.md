@@ -35,7 +35,7 @@ progress, and every open item stands in `signoff/pending` and `tb/pending`.
 | reference-count update | 1 cycle | 1 | `+test=workload` |
 | RTL line and branch coverage | 90% | 98.7% lines, 98.0% branches | `signoff run --only coverage` |
 | cells | about 50,000 | 66,346 synthesised (51,231 without inverters and buffers) | `runs/first_synthesis.rst` |
-| SLVT share | at most 32% of cells | 23.9% placed | `scripts/vt_share.py` on the placed database |
+| SLVT share | at most 32% of cells | 25.8% of placed standard cells | `scripts/vt_share.py` on the placed database of a clean-checkout run of `make test` |
 | static IR drop | 3% per rail | not run yet | |
 | hold at the fast corner, setup and hold in `shift` | no violation | not run yet (needs the clock tree) | |
 
