@@ -20,27 +20,38 @@ edges with their pin edges facing the channels, the tag RAMs at the south
 edge of the central band, and the control logic in the band and the centre
 column.
 
-**Status: not signed off.** The RTL, testbench, models and the flow through
-placement are complete. Clock tree, routing and the whole sign-off run are in
-progress, and every open item stands in `signoff/pending` and `tb/pending`.
+**Status: not signed off.** The RTL, testbench, Murphi models and the flow
+through placement are complete, and the clock tree is built and repaired
+(run `cts4`). The block is not routed yet, so no GDS exists and the whole
+sign-off run has not been made. The RTL is not frozen. Every open item stands
+in `signoff/pending`, among them one testbench miss in `+test=reset_core` (an
+APB access set up on the second `pclk` edge after a core reset is served,
+where the interface gives PSLVERR).
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner (SS 0.63 V 100 C, 5% OCV) | 1.25 ns, WNS >= 0 | WNS +35.7 ps after placement, ideal clocks | placement, `runs/placement.rst` |
+| core clock, slow corner (SS 0.63 V 100 C, 5% OCV) | 1.25 ns, WNS >= 0 | +35.7 ps after placement (ideal clocks); -2.4 ps on one endpoint after the clock tree (estimated wires) | `place9`, `cts4` in `runs/` |
+| hold at the fast corner | no violation | +4.6 ps after the clock tree and repair (2,700 hold buffers) | `cts4` |
+| skew of port registers | within 62.5 ps of the mean | -36.6 to +40.3 ps (slow), -22.0 to +27.0 ps (fast), first tree before repair | `cts2`, `runs/clock_tree.rst` |
 | hit issue rate | 1.0 | 1.0 | `+test=workload` |
 | read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `+test=latency` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=latency`, `+test=workload` |
 | reference-count update | 1 cycle | 1 | `+test=workload` |
-| RTL line and branch coverage | 90% | 98.7% lines, 98.0% branches | `signoff run --only coverage` |
+| RTL line and branch coverage | 90% | 98.7% lines, 98.0% branches, before the last `reset_core` cases | `signoff run --only coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | not measured (needs every run to pass) | |
 | cells | about 50,000 | 66,346 synthesised (51,231 without inverters and buffers) | `runs/first_synthesis.rst` |
 | SLVT share | at most 32% of cells | 25.8% of placed standard cells | `scripts/vt_share.py` on the placed database of a clean-checkout run of `make test` |
 | static IR drop | 3% per rail | not run yet | |
-| hold at the fast corner, setup and hold in `shift` | no violation | not run yet (needs the clock tree) | |
+| setup and hold in `shift`, extracted parasitics | no violation | not run yet (needs the routed database) | |
+| routing, DRC, LVS, antennas | clean | not run yet | |
 
 The testbench figures come from `signoff run signoff/ivrea_srl.toml --only
-lock,design,bench,coverage` on the RTL of the last landing. Figures that rest on
+lock,design,bench,coverage` on the present RTL. Coverage was measured before the
+first-access cases were added to `+test=reset_core`; it cannot be measured while
+that run fails, and neither can the mutants, so both stand in
+`signoff/pending`. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
 
 ## Running
