@@ -303,7 +303,7 @@ module lookup_tb;
     frees += int'(ev_free);
   end
 
-  // helpers
+  // shared tasks
   task automatic step(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
