@@ -178,7 +178,7 @@ module ivrea_srl_tb;
     .scan_out      (scan_out)
   );
 
-  // shared tasks
+  // common tasks
   logic read_flush;
 
   assign read_flush = !rst_n;

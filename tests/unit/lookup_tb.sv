@@ -303,7 +303,7 @@ module lookup_tb;
     frees += int'(ev_free);
   end
 
-  // shared tasks
+  // common tasks
   task automatic step(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
