@@ -21,7 +21,7 @@ proc driver_inst {net} {
 # early for its 50 ps hold time. Taps three levels up loaded the upper nets
 # with 50 um branches and made the skew worse.
 set leaves {}
-set pending [list [[[$block findInst clk_root] findITerm Y] getNet]]
+set pending [list [[[$block findInst clk_root_buffer] findITerm Y] getNet]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]

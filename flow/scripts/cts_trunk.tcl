@@ -31,7 +31,7 @@ set die [$block getDieArea]
 set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set root_x [expr {([$die xMin] + [$die xMax] - [$root_master getWidth]) / 2}]
 set root_y [expr {([$die yMin] + [$die yMax] - [$root_master getHeight]) / 2}]
-set root [odb::dbInst_create $block $root_master clk_root]
+set root [odb::dbInst_create $block $root_master clk_root_buffer]
 set root_net [odb::dbNet_create $block clk_root]
 $root_net setSigType CLOCK
 foreach iterm [$clock_net getITerms] {
