@@ -245,10 +245,12 @@ found.
        PSLVERR at the first and second edge after ``rst_n`` rises, either
        outcome at the third, and normal service from the fourth. An access
        answered with PSLVERR has no effect.
-     - ``+test=reset_core`` must hold: an access whose setup phase is sampled
-       at the fourth ``pclk`` edge after ``rst_n`` rises is served normally,
-       and one sampled at the third ends with PSLVERR and no effect or is
-       served normally with its effect
+     - ``+test=reset_core`` (a read and a write set up on each of the first
+       four ``pclk`` edges after ``rst_n`` rises, with PSLVERR, no wait states
+       and no effect up to the edge at which the slave's copy falls, and
+       normal service after it. That edge is derived from the simulated
+       ``clk`` and ``pclk`` edges, and the third edge is taken once with each
+       outcome)
      - Testbench case not yet written.
    * - A2
      - ENTRY_SELECT names an entry, which is released and allocated again for

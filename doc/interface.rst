@@ -500,22 +500,29 @@ the core reset. A read never ends with OKAY and a value that the register did
 not hold, because the core's read-data holding register is not reset.
 
 After a core reset the slave answers PSLVERR until its copy of the reset has
-fallen. ``rst`` falls at the second ``clk`` edge after ``rst_n`` rises, or at
-the third if the rise comes too close to an edge, so it falls within 2.5 ns of
-the rise. The copy falls at the second ``pclk`` edge after ``rst`` falls, or at
-the third. Because 2.5 ns is shorter than one ``pclk`` period, at most one
-``pclk`` edge comes between the rise of ``rst_n`` and the fall of ``rst``, and
-the edge after it is far from that fall. The copy has therefore fallen by the
-third ``pclk`` edge after ``rst_n`` rises. Counting the
-``pclk`` edges from the rise of ``rst_n``, an access has this outcome according
-to the edge that samples its setup phase.
+fallen. An access sees the copy as it was just before the ``pclk`` edge that
+samples its setup phase. ``rst`` falls at the second ``clk`` edge after
+``rst_n`` rises, or at the third if the rise comes too close to an edge, so it
+falls within 2.5 ns of the rise. The copy falls at the second ``pclk`` edge
+after ``rst`` falls, or at the third if the first of them comes too close to
+the fall. Because 2.5 ns is shorter than one ``pclk`` period, at most one
+``pclk`` edge comes between the rise of ``rst_n`` and the fall of ``rst``.
+
+Counting the ``pclk`` edges from the rise of ``rst_n``, the copy falls at the
+third edge when the first edge comes before the fall of ``rst`` and still
+samples the core in reset. When the first edge comes after the fall, the copy
+falls at the second edge, or at the third if the first edge is too close to the
+fall. An access has this outcome according to the edge that samples its setup
+phase.
 
 ==========================  ==================================================
 edge of the setup phase     outcome
 ==========================  ==================================================
-first or second             PSLVERR with read data 0, no effect
-third                       PSLVERR with no effect, or served normally,
-                            depending on the phase of ``pclk`` to ``clk``
+first or second             PSLVERR without wait states, read data 0, no
+                            effect
+third                       as for the second edge if the first edge came
+                            before the fall of ``rst``, served normally if it
+                            came after it, either near the fall
 fourth or later             served normally
 ==========================  ==================================================
 
@@ -523,8 +530,7 @@ In general the copy has fallen at most 2 ``clk`` periods plus 2 ``pclk``
 periods after ``rst_n`` rises, plus flip-flop delays (22.5 ns here), and an
 access is served normally when its setup phase is sampled by a later ``pclk``
 edge. The fourth edge comes more than 30 ns after the rise, so it always
-qualifies. If the slave had dropped a
-request for the reset, its next request waits until a late acknowledge of the
-dropped request has fallen. After an APB reset of at
-least the minimum length, an access in the first cycle raises its request at
-once.
+qualifies. If the slave had dropped a request for the reset, its next request
+waits until a late acknowledge of the dropped request has fallen. After an APB
+reset of at least the minimum length, an access in the first cycle raises its
+request at once.

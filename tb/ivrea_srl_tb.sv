@@ -807,13 +807,15 @@ module ivrea_srl_tb;
     bit aborted = 0;
     u_apb.access(0, address, 0, data, error, aborted);
     if (aborted) srl_report::fail($sformatf("APB read of %03h aborted", address));
+    if (!aborted && error && data != 0) srl_report::fail($sformatf("APB read of %03h ended with PSLVERR and data %08h", address, data));
   endtask
 
   task automatic apb_write(bit [11:0] address, bit [31:0] data, output bit error);
-    bit [31:0] unused = 0;
+    bit [31:0] returned = 0;
     bit aborted = 0;
-    u_apb.access(1, address, data, unused, error, aborted);
+    u_apb.access(1, address, data, returned, error, aborted);
     if (aborted) srl_report::fail($sformatf("APB write of %03h aborted", address));
+    if (!aborted && returned != 0) srl_report::fail($sformatf("APB write of %03h returned data %08h", address, returned));
   endtask
 
   task automatic apb_expect(bit [11:0] address, bit [31:0] expected, string what);
@@ -2205,6 +2207,8 @@ module ivrea_srl_tb;
           if (aborted) srl_report::fail("APB read aborted without an APB reset");
           else if (!error && data != ID_VALUE) begin
             srl_report::fail($sformatf("ID read %08h with OKAY across a core reset %0d cycles in", data, offset));
+          end else if (error && data != 0) begin
+            srl_report::fail($sformatf("ID read %08h with PSLVERR across a core reset %0d cycles in", data, offset));
           end
         end
         begin
@@ -2221,6 +2225,7 @@ module ivrea_srl_tb;
       fork
         begin
           u_apb.access(1, REG_ENTRY_SELECT, 32'h55, unused, write_error, aborted);
+          if (unused != 0) srl_report::fail($sformatf("write across a core reset %0d cycles in returned data %08h", offset, unused));
         end
         begin
           wait_cycles(offset);
@@ -2243,14 +2248,20 @@ module ivrea_srl_tb;
   endtask
 
   // an access set up on a given pclk edge after rst_n rises, counting the first edge after the rise as 1
-  task automatic access_on_edge_after_core_reset(int edge_number, bit write);
+  task automatic access_on_edge_after_core_reset(int edge_number, bit write, real rise_delay);
     bit [31:0] data = 0;
     bit [31:0] select = 0;
     bit error = 0;
     bit select_error = 0;
     bit aborted = 0;
-    real rise_delay = 0.4 + 0.3 * srl_random::range(0, 30);
-    string access = $sformatf("APB %s set up on pclk edge %0d after rst_n rises", write ? "write" : "read", edge_number);
+    realtime rise_time = 0;
+    realtime release_time = 0;
+    realtime first_pclk_time = 0;
+    int fall_edge = 0;
+    bit expect_error = 0;
+    string kind = write ? "write" : "read";
+    string access = $sformatf("APB %s set up on pclk edge %0d after rst_n rises %0.1f ns after a pclk edge", kind,
+                              edge_number, rise_delay);
 
     core_reset_request = 1;
     @(posedge clk);
@@ -2265,6 +2276,17 @@ module ivrea_srl_tb;
         #(rise_delay);
         rst_n = 1;
         core_reset_request = 0;
+        rise_time = $realtime;
+        fork
+          begin
+            repeat (2) @(posedge clk);
+            release_time = $realtime;
+          end
+          begin
+            @(posedge pclk);
+            first_pclk_time = $realtime;
+          end
+        join
       end
       begin
         repeat (edge_number - 1) @(posedge pclk);
@@ -2275,9 +2297,18 @@ module ivrea_srl_tb;
     join
     forget_store();
 
+    // the core leaves reset on the second clk edge after the rise. the slave's copy falls on the
+    // third pclk edge if the first one still samples the core in reset, else on the second
+    fall_edge = first_pclk_time < release_time ? 3 : 2;
+    expect_error = edge_number <= fall_edge;
+    srl_report::info($sformatf("%s: core out of reset %0.3f ns after the rise, first pclk edge at %0.3f ns, copy falls on edge %0d",
+                               access, release_time - rise_time, first_pclk_time - rise_time, fall_edge));
+
     if (aborted) srl_report::fail({access, " aborted"});
-    if (edge_number <= 2 && !error) srl_report::fail({access, " ended without PSLVERR"});
-    if (edge_number >= 4 && error) srl_report::fail({access, " ended with PSLVERR"});
+    if (expect_error && !error) srl_report::fail({access, " ended without PSLVERR"});
+    if (!expect_error && error) srl_report::fail({access, " ended with PSLVERR"});
+    if (error && u_apb.last_wait != 0) srl_report::fail($sformatf("%s ended with PSLVERR after %0d wait states", access, u_apb.last_wait));
+    if (!write && error && data != 0) srl_report::fail($sformatf("%s read %08h with PSLVERR", access, data));
     if (!write && !error && data != ID_VALUE) srl_report::fail($sformatf("%s read ID %08h", access, data));
 
     wait_apb_out_of_core_reset();
@@ -2317,8 +2348,10 @@ module ivrea_srl_tb;
         for (int i = 0; i < 4; i++) begin
           apb_read(REG_ID, data, error);
           if (!error) srl_report::fail("a read in a long core reset ended without PSLVERR");
+          if (u_apb.last_wait != 0) srl_report::fail($sformatf("a read in a long core reset took %0d wait states", u_apb.last_wait));
           apb_write(REG_ENTRY_SELECT, 32'h33 + i, error);
           if (!error) srl_report::fail("a write in a long core reset ended without PSLVERR");
+          if (u_apb.last_wait != 0) srl_report::fail($sformatf("a write in a long core reset took %0d wait states", u_apb.last_wait));
         end
       end
     join
@@ -2329,9 +2362,14 @@ module ivrea_srl_tb;
     wait_quiet();
 
     sweep_core_reset_over_apb();
+    // a rise at least 8.8 ns after a pclk edge lets the next edge see the core in reset, and one at
+    // most 7.3 ns after it never does, so edge 3 is taken once each way
     for (int edge_number = 1; edge_number <= 4; edge_number++) begin
-      access_on_edge_after_core_reset(edge_number, 0);
-      access_on_edge_after_core_reset(edge_number, 1);
+      for (int write = 0; write < 2; write++) begin
+        real rise_delay = 0.4 + 0.3 * srl_random::range(0, 30);
+        if (edge_number == 3) rise_delay = write ? 8.8 + 0.3 * srl_random::range(0, 2) : 0.4 + 0.3 * srl_random::range(0, 23);
+        access_on_edge_after_core_reset(edge_number, write, rise_delay);
+      end
     end
     audit("after core resets across APB accesses");
   endtask

@@ -25,6 +25,10 @@ module srl_apb_master (
   int last_wait = 0;
   bit start_now = 0;
 
+  // outputs change shortly after the edge. verilator lets a nonblocking assignment made
+  // in a resumed task reach the dut at that same edge, which would move every phase one cycle early
+  realtime drive_delay = 0.1;
+
   initial begin
     psel = 0;
     penable = 0;
@@ -49,17 +53,17 @@ module srl_apb_master (
     if (start_now) start_now = 0;
     else if (!back_to_back || $realtime != last_end) @(posedge pclk);
     while (!presetn) @(posedge pclk);
-    psel <= 1;
-    penable <= 0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= data;
+    psel <= #(drive_delay) 1;
+    penable <= #(drive_delay) 0;
+    pwrite <= #(drive_delay) write;
+    paddr <= #(drive_delay) address;
+    pwdata <= #(drive_delay) data;
 
     @(posedge pclk);
     if (!presetn) begin
       aborted = 1;
     end else begin
-      penable <= 1;
+      penable <= #(drive_delay) 1;
       forever begin
         @(posedge pclk);
         if (!presetn) begin
@@ -81,8 +85,8 @@ module srl_apb_master (
       end
     end
 
-    psel <= 0;
-    penable <= 0;
+    psel <= #(drive_delay) 0;
+    penable <= #(drive_delay) 0;
     last_end = $realtime;
     accesses++;
     last_wait = waited;
@@ -93,18 +97,18 @@ module srl_apb_master (
   task automatic hold_access_in_reset(input bit [11:0] address, input int cycles, output int ready_seen);
     ready_seen = 0;
     @(posedge pclk);
-    psel <= 1;
-    penable <= 0;
-    pwrite <= 0;
-    paddr <= address;
+    psel <= #(drive_delay) 1;
+    penable <= #(drive_delay) 0;
+    pwrite <= #(drive_delay) 0;
+    paddr <= #(drive_delay) address;
     @(posedge pclk);
-    penable <= 1;
+    penable <= #(drive_delay) 1;
     repeat (cycles) begin
       @(posedge pclk);
       if (pready) ready_seen++;
     end
-    psel <= 0;
-    penable <= 0;
+    psel <= #(drive_delay) 0;
+    penable <= #(drive_delay) 0;
   endtask
 
 endmodule
