@@ -114,8 +114,8 @@ which no task sees, because every entry starts FREE.
 Physical view
 -------------
 
-The block is a rectangle of 227.34 x 150.12 um, near 3:2, sized from the
-first synthesis. It is fixed at RTL freeze, which has not happened yet. Signals use M1 to M7. M8 and M9 carry the block's power straps
+The block is a rectangle of 221.508 x 147.96 um, sized at RTL freeze for a
+starting utilization of 52% (derived in the specification). Signals use M1 to M7. M8 and M9 carry the block's power straps
 only, and the chip connects its supply to the M9 straps. The block's
 static-drop budget of 3% per rail assumes an ideal supply at one bump per rail
 in every 50 x 50 um on those straps, so the chip must budget its own drop down

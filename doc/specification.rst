@@ -572,13 +572,34 @@ the pass-through stages and the SRAM clocks are not gated.
 Floorplan
 ---------
 
-The outline was first derived from the estimated cell count, as below. It was
-then sized again for 52% of the cell area of the first synthesis, which gives
-a die of 227.34 x 150.12 um and a core of 223.02 x 145.80 um (4,130 sites by
-540 rows). The macro arrangement is the same, so the central band is about
-58 um tall between the macro halos and the centre column about 41 um wide.
-The outline is fixed at RTL freeze. The RTL is not frozen yet, so every size
-in this section is provisional.
+The outline was first derived from the estimated cell count, as below, and
+then sized again from the synthesised netlist.
+
+The RTL is frozen at the revision of run ``route1`` (recorded in the runs
+folder). Later RTL changes need a reason from a report, a review finding or a
+failing test. The outline for every run from the freeze on is computed from
+the netlist that this RTL synthesises to:
+
+======================================  ===============================  ============
+item                                    arithmetic                       value
+======================================  ===============================  ============
+standard cells, synthesised             Yosys area less the macros       8,396 um2
+rows needed at 52%                      8,396 / 0.52                     16,146 um2
+rows of the previous outline            4,002 sites by 532 rows          15,994 um2
+rows still needed                       16,146 - 15,994                  152 um2
+added width                             152 / 143.64 um of row height    1.06 um
+core, rounded up to whole sites         4,022 x 0.054 by 532 x 0.27      217.188 x 143.64 um
+die, with the 2.16 um margin            core + 2 x 2.16                  221.508 x 147.96 um
+die area                                221.508 x 147.96                 32,774 um2
+======================================  ===============================  ============
+
+Width added to the core goes to the centre column, whose rows span the whole
+core height, so the rows grow by 143.64 um2 for each micrometre. The height
+stays at 532 rows (8k + 4, so that the macro rows keep their rails), and the
+outline is 1.50 wide. The rows then hold 16,149 um2, a starting utilization of
+52.0%. Run ``route1`` itself was made on the previous outline of 220.428 x
+147.96 um (4,002 sites, 52.5%), computed from the same netlist before the tag
+RAM channel was widened.
 
 Area and outline
 ~~~~~~~~~~~~~~~~

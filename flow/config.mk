@@ -29,9 +29,10 @@ export ADDER_MAP_FILE :=
 export TIE_SEPARATION = 5
 
 # floorplan
-# core of 4002 sites by 532 rows, sized for 52% of the synthesised cell area
-export CORE_AREA = 2.16 2.16 218.268 145.8
-export DIE_AREA = 0 0 220.428 147.96
+# core of 4022 sites by 532 rows, sized at rtl freeze for 52% of the
+# synthesised cell area
+export CORE_AREA = 2.16 2.16 219.348 145.8
+export DIE_AREA = 0 0 221.508 147.96
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_macros.tcl
 export MACRO_PLACE_HALO = 2 2
