@@ -42,3 +42,70 @@ sources.VSS = [
   ["M9", 25.76, 75.0], ["M9", 79.76, 75.0], ["M9", 122.96, 75.0], ["M9", 176.96, 75.0], ["M9", 209.36, 75.0],
   ["M9", 25.76, 124.0], ["M9", 79.76, 124.0], ["M9", 122.96, 124.0], ["M9", 176.96, 124.0], ["M9", 209.36, 124.0],
 ]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge levels of the four-phase APB handshake, two flops in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through two pclk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.rst"]
+modes = ["func"]
+reason = "the APB slave sees the synchronised core reset through two pclk flops, so that it answers PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "access fields held stable by the slave while its request is high; the core samples them only after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "response held stable by the core while its acknowledge is high; the slave samples it only after its synchronised acknowledge"
+
+# outputs fixed by the interface, and inputs that it leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "bursts start on a 16-byte beat"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]"]
+reason = "every burst is INCR of 16-byte beats"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "bursts are at most 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = ["task_out_base[0]", "task_out_base[1]", "task_out_base[2]", "task_out_base[3]", "task_out_base[4]"]
+reason = "a state starts on a granule of 32 registers"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has writable bits above bit 6"
+
+[[allow]]
+what = "unread_input"
+names = ["rp0_addr[0]", "rp1_addr[0]", "rp2_addr[0]", "rp3_addr[0]"]
+reason = "a read port returns the even and odd register of a pair, so the lowest address bit is not used"
