@@ -12,45 +12,52 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 4 `fakeregfile_32x46` tag RAMs and about 66,000 standard cells, clocked at
 800 MHz, built with OpenROAD-flow-scripts.
 
-![Placed block](doc/placement.png)
+![Routed block](doc/layout.png)
 
-The picture is the placed database of the run recorded in
-`runs/placement.rst`: bank RAMs in two rows of eight along the north and south
-edges with their pin edges facing the channels, the tag RAMs at the south
-edge of the central band, and the control logic in the band and the centre
-column.
+The picture is the routed database of run `route1` (`runs/routing.rst`): bank
+RAMs in two rows of eight along the north and south edges with their pin
+edges facing the channels, the tag RAMs at the south edge of the central band,
+and the control logic in the band and the centre column. The congestion map
+of its global route is `doc/congestion.png`, and the placement picture of
+run `place9` is `doc/placement.png`.
 
-**Status: not signed off.** The RTL, testbench, Murphi models and the flow
-through placement are complete, and the clock tree is built and repaired
-(run `cts4`). The block is not routed yet, so no GDS exists and the whole
-sign-off run has not been made. The RTL is not frozen. Every open item stands
-in `signoff/pending`, among them one testbench miss in `+test=reset_core` (an
-APB access set up on the second `pclk` edge after a core reset is served,
-where the interface gives PSLVERR).
+**Status: not signed off.** The RTL is frozen. Run `route1` took it through
+`make signoff` to a routed database with no routing violations and a GDS, and
+the whole `signoff run signoff/ivrea_srl.toml` was made on it in both modes
+(`func`, `shift`). That run does not pass: setup misses by 55 ps at the slow
+corner, hold by 35 ps at the fast corner on scan paths, 79 pins exceed the
+slew limit, and further items listed in `signoff/pending`. The block is one
+flat level, so its own run is the flat timing. The outline was recomputed at
+the freeze; `route1` was made on the outline before it (1.08 um narrower).
 
 ## Targets and results
 
+Figures are from run `route1` (`make signoff` at commit 24d6790's RTL, whole
+sign-off run `full1`) unless another run is named.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner (SS 0.63 V 100 C, 5% OCV) | 1.25 ns, WNS >= 0 | +35.7 ps after placement (ideal clocks); -2.4 ps on one endpoint after the clock tree (estimated wires) | `place9`, `cts4` in `runs/` |
-| hold at the fast corner | no violation | +4.6 ps after the clock tree and repair (2,700 hold buffers) | `cts4` |
-| skew of port registers | within 62.5 ps of the mean | -36.6 to +40.3 ps (slow), -22.0 to +27.0 ps (fast), first tree before repair | `cts2`, `runs/clock_tree.rst` |
+| setup, slow corner (SS), `func` and `shift` | WNS >= 0 | -55.2 ps, 273 endpoints, TNS -5.06 ns | `route1`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | -35.2 ps on scan inputs, 68 endpoints | `route1`, sign-off `slack` |
+| hold, slow and typical corners | no violation | -6.5 ps (SS), -21.1 ps (TT) | `route1`, sign-off `slack` |
+| slew | at most 0.32 ns | 79 pins over at SS, worst 0.513 ns | `route1`, sign-off `electrical` |
+| routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations | `route1` |
+| skew of port registers | within 62.5 ps of the mean | -36.6 to +40.3 ps (slow), -22.0 to +27.0 ps (fast) on the first tree before repair | `cts2`, `runs/clock_tree.rst` |
 | hit issue rate | 1.0 | 1.0 | `+test=workload` |
 | read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `+test=latency` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=latency`, `+test=workload` |
 | reference-count update | 1 cycle | 1 | `+test=workload` |
-| RTL line and branch coverage | 90% | 98.7% lines, 98.0% branches, before the last `reset_core` cases | `signoff run --only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 (survivors in the arbiter's eligibility, the allocator's group decode, the run search, the reclaim request, the wait flag and the APB response gate still need better tests) | `signoff run --only mutants` |
-| cells | about 50,000 | 66,346 synthesised (51,231 without inverters and buffers) | `runs/first_synthesis.rst` |
-| SLVT share | at most 32% of cells | 25.8% of placed standard cells | `scripts/vt_share.py` on the placed database of a clean-checkout run of `make test` |
-| static IR drop | 3% per rail | not run yet | |
-| setup and hold in `shift`, extracted parasitics | no violation | not run yet (needs the routed database) | |
-| routing, DRC, LVS, antennas | clean | not run yet | |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `signoff run --only coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 | `signoff run --only mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,656 synthesised, 83,127 placed and routed, `NUM_BANKS` = 16 | `route1`, `runs/first_synthesis.rst` |
+| SLVT share | at most 32% of cells | 22.6% of standard cells | `scripts/vt_share.py` on the `route1` database |
+| starting utilization | 52% of the area left by macros and halos | 52.5% (`route1` outline), 52.0% (outline from the freeze) | `scripts/check_floorplan.tcl` |
+| static IR drop | 3% per rail | 5.43% VDD, 4.54% VSS, worst at tag RAM 3 | `route1`, sign-off `ir` |
+| scan chains | eight on `clk`, one on `pclk`, every chain shifts | 9 chains, 10,599 flops, 0 mismatches on the routed netlist | `scripts/scan_shift.sh` on `route1` |
+| no unknown control output after reset | none | none, on the RTL and the synthesised netlist | `scripts/reset_xcheck.sh` |
 
 The testbench figures come from `signoff run signoff/ivrea_srl.toml --only
-lock,design,bench,coverage` on the present RTL. Coverage was measured before the
-first-access cases were added to `+test=reset_core`; it cannot be measured while
-that run fails, so it stands in `signoff/pending`. Figures that rest on
+lock,design,bench,coverage,mutants` on the frozen RTL. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
 
 ## Running
