@@ -44,8 +44,9 @@ the runs.
        that writes the same set is corrected in L1 from a copy of the last tag
        write. L2 checks the state flops again before it acts.
      - ``model/murphi/lookup_pipeline.m`` with these bypasses only,
-       ``+test=lookup_hazards`` (three same-set tasks of a new state, and a
-       second state whose victim is the written way)
+       ``+test=lookup_hazards`` (three same-set tasks of a new state, a
+       second state whose victim is the written way, and two tasks of one
+       new state 0 to 3 cycles apart)
      - ``lookup_pipeline.m`` passes in the plan's form and in the RTL's form.
        ``+test=lookup_hazards`` passes.
    * - R3
@@ -66,7 +67,9 @@ the runs.
      - A waiting task is issuable whenever its entry is no longer loading,
        evaluated in every cycle.
      - ``model/murphi/task_protocol.m``, ``+test=lookup_hazards`` (hit swept
-       from two cycles before to two cycles after the end of the load)
+       from 16 cycles before to 4 cycles after the end of the load, timed
+       from the program fetch so that a miss held for the run search does
+       not move the sweep)
      - ``task_protocol.m`` passes. ``+test=lookup_hazards`` passes, with the hit
        swept from 16 cycles before to 4 cycles after the end of the load.
    * - R5
@@ -104,7 +107,8 @@ the runs.
        misses.
      - ``model/murphi/lookup_pipeline.m`` with reclaim,
        ``+test=lookup_hazards`` (a hit on the least recently used zero-count
-       entry in the cycle a reclaim picks it)
+       entry in the cycle a reclaim picks it, a reclaim of the top run of the
+       map, and a full map at rest, in which nothing is reclaimed)
      - ``lookup_pipeline.m`` passes in both forms. ``+test=lookup_hazards``
        passes, with the candidate's task right behind the reclaiming miss and
        2 to 8 cycles after it, and both outcomes seen.
@@ -115,7 +119,8 @@ the runs.
      - serious
      - The core's read-data holding register has no reset.
      - ``+test=reset_core`` (a core reset in each cycle of a read of a
-       non-zero register: the value or PSLVERR, never zero with OKAY)
+       non-zero register: the value, or PSLVERR with data 0, never zero with
+       OKAY)
      - ``+test=reset_core`` passes (a read of ID across a core reset at every
        cycle).
    * - R9
@@ -280,7 +285,10 @@ found.
        that cycle, and the check is dropped when L2 takes the picked entry as
        its victim in the read cycle.
      - ``make model``, with ``VICTIM_WAITS_FOR_ENGINE`` and
-       ``CHECK_DROPPED_BY_VICTIM`` each switched off in the RTL form
+       ``CHECK_DROPPED_BY_VICTIM`` each switched off in the RTL form,
+       ``+test=load_errors`` (a miss swept from 4 cycles before to 6 cycles
+       after the last free of a failed entry that is the only idle way of
+       its set)
      - ``lookup_pipeline.m`` passes in the RTL form (358,750 states, 53 s).
        Each rule switched off is caught. Their directed cases in
        ``+test=load_errors`` are not yet written.

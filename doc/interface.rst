@@ -219,7 +219,8 @@ Registers are 32 bits at word-aligned byte offsets. An access to an idle core
 ends after three wait states (``apb_pready`` is sampled high in the fourth
 cycle of the access phase). An access that follows at once waits longer, until
 the previous access's acknowledge has fallen. ``apb_prdata`` is 0 for writes
-and for failed accesses.
+and for failed accesses. Outside an APB reset it changes only in the cycle in
+which ``apb_pready`` rises, and it holds the last response between accesses.
 
 ==========  ====================  ==========  =================================================
 offset      name                  access      content
@@ -447,8 +448,11 @@ port                               during its domain's reset
                                    before the reset
 ``task_free_valid``                ignored
 ``apb_pready``                     low during the APB reset. During a core
-                                   reset every access ends at once with
-                                   PSLVERR
+                                   reset every access ends with PSLVERR. Once
+                                   the slave's copy of the reset has risen it
+                                   ends without wait states, with
+                                   ``apb_pready`` high in the first cycle of
+                                   the access phase
 ``tex_out``                        keeps passing ``tex_in``, neither stage is
                                    reset
 =================================  ===========================================

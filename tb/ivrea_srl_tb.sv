@@ -802,6 +802,21 @@ module ivrea_srl_tb;
     wait_cycles(24);
   endtask
 
+  // apb_prdata changes only in the cycle in which apb_pready rises, outside an APB reset and the
+  // two edges that its synchroniser adds
+  logic [31:0] prdata_last = '0;
+  logic pready_last = 0;
+  int apb_running_edges = 0;
+
+  always @(posedge pclk) begin
+    if (apb_running_edges > 4 && apb_prdata != prdata_last && !(apb_pready && !pready_last)) begin
+      srl_report::fail($sformatf("apb_prdata changed from %08h to %08h outside a response", prdata_last, apb_prdata));
+    end
+    prdata_last <= apb_prdata;
+    pready_last <= apb_pready;
+    apb_running_edges <= presetn ? apb_running_edges + 1 : 0;
+  end
+
   // APB access wrappers
   task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error);
     bit aborted = 0;
@@ -1323,13 +1338,14 @@ module ivrea_srl_tb;
     audit("after back-to-back misses of one set");
   endtask
 
-  // a hit on a loading entry from well before to after the end of its load
+  // a hit on a loading entry from well before to after the end of its load. the second task is
+  // timed from the program fetch, because a miss may first wait up to 17 cycles for the run search
   task automatic case_hit_around_load_end();
     int calibration = 0;
     int index = 0;
     int id = 0;
     int second = 0;
-    longint start = 0;
+    longint fetched = 0;
     int duration = 0;
 
     u_memory.latency_min = 24;
@@ -1339,16 +1355,18 @@ module ivrea_srl_tb;
     ready_forced_value = 1;
     calibration = create_state(9, 1, KIND_SINGLE);
     @(negedge clk);
-    start = cycle;
     id = send_task(calibration);
+    while (fetches_of(calibration) == 0) @(negedge clk);
+    fetched = cycle;
     wait_issued();
-    duration = int'(issue_log[id].cycle - start);
+    duration = int'(issue_log[id].cycle - fetched);
     wait_quiet();
 
     for (int offset = -16; offset <= 4; offset++) begin
       index = create_state(9 + (offset + 16) % 3, 1, KIND_SINGLE);
       @(negedge clk);
       id = send_task(index);
+      while (fetches_of(index) == 0) @(negedge clk);
       repeat (duration + offset) @(negedge clk);
       second = send_task(index);
       wait_issued();
@@ -1363,6 +1381,53 @@ module ivrea_srl_tb;
     ready_forced = 0;
     u_memory.reorder = 1;
     audit("after hits around the load end");
+  endtask
+
+  // two tasks of one new state 0 to 3 cycles apart share one allocation and one load
+  task automatic case_new_state_pairs();
+    int index = 0;
+    int first = 0;
+    int second = 0;
+
+    for (int gap = 0; gap <= 3; gap++) begin
+      index = create_state(12 + gap, srl_random::range(1, 6), KIND_NORMAL);
+      @(negedge clk);
+      first = send_task(index);
+      repeat (gap + 1) @(negedge clk);
+      second = send_task(index);
+      wait_issued();
+      if (fetches_of(index) != 1) srl_report::fail($sformatf("tasks %0d cycles apart loaded their new state %0d times", gap, fetches_of(index)));
+      if (issue_log[first].entry != issue_log[second].entry || issue_log[first].base != issue_log[second].base) begin
+        srl_report::fail($sformatf("tasks %0d cycles apart issued on entries %0d and %0d", gap, issue_log[first].entry,
+                                   issue_log[second].entry));
+      end
+      if (issue_log[first].error || issue_log[second].error) srl_report::fail("a task of a new state issued with error");
+      wait_quiet();
+    end
+    audit("after pairs of tasks of one new state");
+  endtask
+
+  // first fit for assorted run lengths in an empty map
+  task automatic case_first_fit();
+    int sizes[12] = '{7, 1, 7, 16, 3, 7, 2, 5, 12, 7, 9, 15};
+    int index = 0;
+    int id = 0;
+    int expected = 0;
+
+    pulse_core_reset();
+    wait_cycles(8);
+    foreach (sizes[i]) begin
+      index = create_state(i, sizes[i], KIND_SINGLE);
+      expected = model.lowest_free_start(sizes[i]);
+      id = send_task(index);
+      wait_issued();
+      if (issue_log[id].base != 32 * expected) begin
+        srl_report::fail($sformatf("a run of %0d granules got base %0d, the lowest free start is granule %0d", sizes[i],
+                                   issue_log[id].base, expected));
+      end
+    end
+    wait_quiet();
+    audit("after first-fit allocations");
   endtask
 
   // a stray free against a hit, and a wait-buffer issue against a free
@@ -1578,8 +1643,37 @@ module ivrea_srl_tb;
       wait_quiet();
     end
     if (!seen_hit || !seen_reload) srl_report::fail("the hit sweep did not cross the reclaim");
+
+    // the map is full and no miss waits, so nothing is reclaimed
+    wait_cycles(40);
+    check_status_granules("full map at rest");
     auto_free = 1;
     audit("after reclaims against hits");
+
+    // a miss whose only victim holds the top run of a full map
+    pulse_core_reset();
+    wait_cycles(8);
+    auto_free = 0;
+    fill.delete();
+    ids.delete();
+    for (int i = 0; i < 16; i++) fill.push_back(create_state(16 + i / 4, 16, KIND_SINGLE));
+    @(negedge clk);
+    foreach (fill[i]) ids.push_back(send_task(fill[i]));
+    wait_issued();
+    if (issue_log[ids[15]].base != 512 * 15) srl_report::fail($sformatf("the last of 16 runs got base %0d", issue_log[ids[15]].base));
+    free_task(ids[15]);
+    newcomer = create_state(19, 16, KIND_SINGLE);
+    id = send_task(newcomer);
+    wait_issued(4000);
+    if (issue_log[id].entry != issue_log[ids[15]].entry || issue_log[id].base != 512 * 15) begin
+      srl_report::fail($sformatf("the miss took entry %0d at base %0d, the only victim is entry %0d at base %0d", issue_log[id].entry,
+                                 issue_log[id].base, issue_log[ids[15]].entry, 512 * 15));
+    end
+    check_task_data(id, 16);
+    free_all_running();
+    auto_free = 1;
+    wait_quiet();
+    audit("after a miss on the top run");
   endtask
 
   function automatic void rewrite_state_data(int index);
@@ -1650,6 +1744,7 @@ module ivrea_srl_tb;
     int index = 0;
     case_same_set_misses();
     case_hit_around_load_end();
+    case_new_state_pairs();
     case_issue_against_free();
     index = create_state(14, 2, KIND_NORMAL);
     void'(send_task(index));
@@ -1658,6 +1753,7 @@ module ivrea_srl_tb;
     case_count_limit();
     case_free_while_loading();
     case_invalidate();
+    case_first_fit();
     case_reclaim();
     $display("FIGURE refcount_update_cycles %0d", worst_gap);
     if (worst_gap != 1) srl_report::fail($sformatf("one entry issued with gaps of up to %0d cycles against frees", worst_gap));
@@ -1762,6 +1858,46 @@ module ivrea_srl_tb;
     auto_free = 1;
     wait_quiet();
     audit("after a failed load with slow reads");
+
+    // a miss around the last free of a failed entry that is the only idle way of its set
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 10;
+    for (int offset = -4; offset <= 6; offset++) begin
+      int set = 24 + (offset + 4) % 4;
+      int failing = 0;
+      auto_free = 0;
+      for (int way = 0; way < 3; way++) void'(send_task(create_state(set, 1, KIND_NORMAL)));
+      bad = create_state(set, srl_random::range(1, 4), KIND_COPY_SLVERR);
+      failing = send_task(bad);
+      wait_issued();
+      if (!issue_log[failing].error) srl_report::fail("a task of a failing copy issued without error");
+      entry = issue_log[failing].entry;
+      good = create_state(set, srl_random::range(1, 4), KIND_NORMAL);
+      @(negedge clk);
+      if (offset < 0) begin
+        id = send_task(good);
+        repeat (-offset) @(negedge clk);
+        free_task(failing);
+      end else begin
+        free_task(failing);
+        repeat (offset) @(negedge clk);
+        id = send_task(good);
+      end
+      wait_issued();
+      if (issue_log[id].error) srl_report::fail($sformatf("a miss %0d cycles after the last free of a failed entry issued with error", offset));
+      if (issue_log[id].entry != entry) srl_report::fail($sformatf("a miss %0d cycles after the last free of a failed entry took entry %0d, not %0d",
+                                                                   offset, issue_log[id].entry, entry));
+      if (fetches_of(good) != 1) srl_report::fail($sformatf("a miss %0d cycles after the last free of a failed entry loaded %0d times", offset,
+                                                            fetches_of(good)));
+      check_task_data_all(id);
+      check_status_granules($sformatf("miss %0d cycles after the last free of a failed entry", offset));
+      free_all_running();
+      auto_free = 1;
+      wait_quiet();
+      check_status_granules("failed entry replaced and every task freed");
+    end
+    u_memory.latency_max = 10;
+    audit("after misses around the last free of a failed entry");
   endtask
 
   // sixteen commands of eight beats, each across a 4 KB page, make 32 bursts
@@ -1905,6 +2041,7 @@ module ivrea_srl_tb;
     int entry = 0;
     int low = 0;
     int high = 0;
+    int id = 0;
     bit [31:0] info = 0;
 
     // fixed values and read-only registers
@@ -1979,6 +2116,32 @@ module ivrea_srl_tb;
     wait_quiet();
     check_entry(entry, "invalidated entry released");
     audit("after invalidate");
+
+    // ENTRY_INFO follows a new allocation of the selected entry with no new write to ENTRY_SELECT
+    auto_free = 0;
+    index = create_state(11, 2, KIND_NORMAL);
+    id = send_task(index);
+    wait_issued();
+    entry = issue_log[id].entry;
+    free_task(id);
+    for (int way = 0; way < 3; way++) void'(send_task(create_state(11, 1, KIND_NORMAL)));
+    wait_quiet();
+    read_entry_info(entry, info);
+    model.check_entry_info(entry, info);
+    index = create_state(11, 5, KIND_NORMAL);
+    id = send_task(index);
+    wait_issued();
+    if (issue_log[id].entry != entry) srl_report::fail("the new state did not take the only idle way of its set");
+    apb_read(REG_ENTRY_INFO, info, error);
+    if (error) srl_report::fail("ENTRY_INFO read ended with PSLVERR");
+    model.check_entry_info(entry, info);
+    if (int'(info[23:16]) * 32 != issue_log[id].base || info[27:24] != 4) begin
+      srl_report::fail($sformatf("ENTRY_INFO %08h after the selected entry was allocated again at base %0d with 5 granules", info,
+                                 issue_log[id].base));
+    end
+    free_all_running();
+    auto_free = 1;
+    wait_quiet();
 
     // each counter clears alone, with back-to-back transfers
     u_apb.back_to_back = 1;
@@ -2056,6 +2219,28 @@ module ivrea_srl_tb;
     id = send_task(index);
     wait_issued();
     base = issue_log[id].base;
+
+    // round robin per bank: the port that won alone goes last in the next round, also after idle
+    // cycles, and the ports after it come first in index order
+    for (int bank = 0; bank < num_banks; bank++) begin
+      for (int winner = 0; winner < 4; winner++) begin
+        row = base / (2 * num_banks) + srl_random::range(0, 15);
+        @(negedge clk);
+        push_read(winner, bank_register(bank, row), id);
+        wait_reads();
+        wait_cycles(srl_random::range(0, 6));
+        @(negedge clk);
+        for (int port = 0; port < 4; port++) push_read(port, bank_register(bank, row) + 1, id);
+        wait_reads();
+        for (int port = 0; port < 4; port++) begin
+          int expected = 5 + (port - winner + 3) % 4;
+          if (read_last_latency(port) != expected) begin
+            srl_report::fail($sformatf("port %0d took %0d cycles on bank %0d after port %0d had it, round robin gives %0d", port,
+                                       read_last_latency(port), bank, winner, expected));
+          end
+        end
+      end
+    end
 
     // every port on one bank, then on one pair, in one cycle
     for (int bank = 0; bank < num_banks; bank++) begin
