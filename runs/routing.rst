@@ -51,7 +51,16 @@ iteration  violations  minutes
 0          39,883      29
 1          6,965       41
 2          5,687       32
+3          274         22
+4          15          4
+5, 6       4           0.4
+7          0           3
 =========  ==========  ==========
+
+The whole detailed route took 2 hours 11 minutes at 8 threads and 27 GB.
+Antenna checking found no violation. Fill, the final report and the GDS took
+another 11 minutes. The flow's final report, with one extraction for both
+corners, read setup -55.2 ps and hold -35.2 ps.
 
 Sign-off checks on the global-route database
 --------------------------------------------
@@ -70,12 +79,74 @@ root buffer and its output net were both named ``clk_root``::
 The buffer is now ``clk_root_buffer``. With the buffer renamed in a copy of
 the database, Yosys reads the netlist.
 
+Whole sign-off run
+------------------
+
+The finished database kept the clock root's old name, so a scripted step
+(``flow/scripts/eco_root_name.tcl``) renamed the buffer in ``6_final.odb``
+before the run. Nothing else was changed. ``signoff run
+signoff/ivrea_srl.toml -j 8`` (run ``full1``, 27 minutes) then judged the
+database in both modes. The bench, mutant and gate-level runs of ``full1``
+used a testbench that was being edited at the time, and their failures are
+not the design's. Structure and crossings were judged again after their
+entries were added to the configuration (runs ``logic1`` and ``logic2``).
+
+=============  ========================================================
+check          outcome
+=============  ========================================================
+placement      pass
+macros         pass
+grid           pass
+routing        pass
+antenna        pass (the kit has no antenna rules)
+drc            pass, on 69 of 345 windows
+lvs            pass, metal and vias traced to the cells' pins
+corners        pass, one set of RC rules for both corners
+parasitics     pass
+power          pass, 87.9 mW on the workload
+ir             5.43% on VDD, 4.54% on VSS (limit 3%), at tag RAM 3
+slack          setup -55.2 ps (SS), hold -35.2 ps (FF), both modes
+clocks         port registers up to 85.7 ps from the mean (limit
+               62.5 ps), clock slew up to 139 ps at TT (limit 60 ps)
+electrical     79 pins over the slew limit at SS, six scan outputs
+               without a port buffer
+sdc            pass
+constrained    pass
+exceptions     pass
+equiv          pass, with ``scan_en`` at 0
+rtl            pass, 15 of 34,233 points on random cycles
+structure      pass after the interface's constant outputs and unread
+               inputs were listed
+crossings      pass after the APB bridge's crossings were listed
+=============  ========================================================
+
+The project's own checks ran on the same database: the scan shift passed
+through all nine chains of the routed netlist (10,599 flops, no mismatch),
+the four-state reset check passed on the RTL and the synthesised netlist, and
+SLVT cells are 22.6% of the standard cells.
+
+The setup misses are in the allocator's stamp logic (``scrub_entry`` to
+``stamp``), the same paths that were worst at placement. The hold misses are
+scan inputs whose launching and capturing flops sit under different clock
+gates of the task queue FIFO, about 96 ps apart at the fast corner::
+
+    228.4   clock network delay (propagated)   gen_entry[10].value[50]/CLK
+    324.6   clock network delay (propagated)   gen_entry[8].value[46]/CLK
+    -35.2   slack (VIOLATED)
+
 Next
 ----
 
-The router is slow to converge at 67% of the rows, almost all on M2. The next
-run starts on the outline computed at RTL freeze, which is 1.08 um wider, and
-should move wires off M2 in global route and leave the pair channels and the
-tag RAM mouths less dense. The clock gate enables of the reference counts need
-a look before then. An enable that leaves a register near its gate, or a gate
-clocked later in the tree, would take most of the 300 ps back.
+* A timing ECO on the routed database: hold buffers on the 68 scan inputs,
+  sizing on the setup paths and the slew misses, then incremental routing.
+* Port buffers on the scan outputs in the chain stitching.
+* The tree's gated against ungated skew at the fast corner, which costs the
+  hold buffers and leaves the scan hops across gates short.
+* The supply of the tag RAMs, where the drop is worst.
+* The router is slow to converge at 67% of the rows, almost all on M2. The
+  next run starts on the outline computed at RTL freeze, which is 1.08 um
+  wider, and should move wires off M2 in global route and leave the pair
+  channels and the tag RAM mouths less dense.
+* The clock gate enables of the reference counts, which lost 300 ps at global
+  route. An enable that leaves a register near its gate, or a gate clocked
+  later in the tree, would take most of it back.

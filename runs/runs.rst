@@ -18,6 +18,6 @@ cts1         clock tree, stopped        -          -         -          -       
 cts2         clock tree, hold stopped   +2.7       0         -84.2      -         -    +0.4%            ``clock_tree.rst``
 cts3         clock tree, stopped        -114.0     -         -223.5     -         -    -                ``clock_tree.rst``
 cts4         clock tree                 -2.4       -2.4      +4.6       -         -    +3.1%            ``clock_tree.rst``
-route1       global route; detailed     -41.5      -528      -47.0      0         -    10,785           ``routing.rst``
-             route not finished
+route1       routed, GDS, whole         -55.2      -5,056    -35.2      0         0    10,785           ``routing.rst``
+             sign-off run
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
