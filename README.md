@@ -24,9 +24,13 @@ run `place9` is `doc/placement.png`.
 **Status: not signed off.** The RTL is frozen. Run `route1` took it through
 `make signoff` to a routed database with no routing violations and a GDS, and
 the whole `signoff run signoff/ivrea_srl.toml` was made on it in both modes
-(`func`, `shift`). That run does not pass: setup misses by 55 ps at the slow
-corner, hold by 35 ps at the fast corner on scan paths, 79 pins exceed the
-slew limit, and further items listed in `signoff/pending`. The block is one
+(`func`, `shift`; run `full1`). Placement, grid, routing, DRC, LVS, power,
+equivalence with the synthesised netlist and the RTL, structure and crossings
+pass. Setup misses by 55 ps at the slow corner, hold by 35 ps at the fast
+corner on scan paths, 79 pins exceed the slew limit, four port registers lie
+outside the skew window, clock slew exceeds its limit at the typical corner
+and static drop reaches 5.4%. Each miss stands in `signoff/pending` with its
+figure, and `runs/routing.rst` gives the causes found so far. The block is one
 flat level, so its own run is the flat timing. The outline was recomputed at
 the freeze; `route1` was made on the outline before it (1.08 um narrower).
 
