@@ -1,8 +1,8 @@
 Ivrea-SRL design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the statement of work and the plan. They worked concrete
+The plan was reviewed before design work, from the statement of work and the
+plan alone and apart from the design work. The review worked concrete
 cases through it by reading and arithmetic, recomputed its budgets, and
 reported only faults that they could show with a failing case (R1 to R12). A
 second review of the corrected plan, made in the same way, found cases 1 to 5.
@@ -30,9 +30,10 @@ the runs.
      - ``+test=latency`` (``FIGURE read_latency_max_cycles`` and the table
        per port and bank), placed timing of the arbiter to farthest-bank path
        in the first placement
-     - ``+test=latency`` passes, with 5 cycles for every port and bank. The
-       first placement does not report the arbiter to farthest-bank path on
-       its own (worst slack of the whole design -7.7 ps).
+     - ``+test=latency`` passes, with 5 cycles for every port and bank. On the
+       routed database of run ``route1`` the arbiter's registers reach every
+       bank RAM input with at least +600 ps of setup slack at the slow
+       corner.
    * - R2
      - Three tasks of one new state in one set arrive back to back. The first
        misses and writes way w in L2 while the second holds the old tags in L1
@@ -93,9 +94,10 @@ the runs.
        derived again (farthest bank about 180 um from the arbiter).
      - first placement (utilization per region, layout picture, placed
        arbiter to farthest-bank path)
-     - Partly covered. The first placement has 65% utilization of all rows and
-       a layout picture. Utilization per region and the farthest-bank path are
-       not reported.
+     - Covered by run ``route1``: the design placed and routed with no
+       overflow and no routing violation at 67% of the rows, layout and
+       congestion pictures in the documents, farthest-bank path as in R1.
+       Utilization per region is not reported.
    * - R7
      - The reclaim candidate comes from a pipelined recency tree some cycles
        old. A hit takes its count from 0 to 1 while the allocator reclaims it
@@ -142,9 +144,9 @@ the runs.
      - minor
      - The bound is corrected and the span stated.
      - first placement (placed timing from stage one to stage two)
-     - Not yet covered. The first placement does not report the stage on its
-       own. Its worst slack over all paths is -7.7 ps at the slow corner in
-       ``func``.
+     - Covered by run ``route1``: the stage from the first to the second
+       pass-through register has at least +710 ps of setup slack at the slow
+       corner after routing.
    * - R11
      - The allocator's search for every run length and its recency tree come
        to at least 11,000 cells against 8,000 planned, with the hold buffers
@@ -165,7 +167,11 @@ the runs.
        trunk. Port-register skew is measured at every corner.
      - first clock tree run, port-register skew at the slow and fast
        corners from the sign-off command's own clock check
-     - Not run yet.
+     - Open. The first tree (run ``cts2``) held every port register within
+       -36.6 to +40.3 ps of the mean at the slow corner. After routing (run
+       ``route1``) four of 2,406 port registers lie up to 85.7 ps from the
+       mean at the slow corner and 66.0 ps at the fast corner, against the
+       62.5 ps window.
    * - 1
      - A miss in L2 waits for a run, and the only reclaim candidate is the
        least recently used entry, which the next task in L1 hits. The hit
@@ -224,9 +230,8 @@ the runs.
 Second review of the implemented plan
 -------------------------------------
 
-The plan as implemented was reviewed again by a reviewer who had no part in it
-and had only the statement of work and the plan, and the faults A1 to A4 were
-found.
+The plan as implemented was reviewed again in the same way, from the
+statement of work and the plan alone, and the faults A1 to A4 were found.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +261,7 @@ found.
        normal service after it. That edge is derived from the simulated
        ``clk`` and ``pclk`` edges, and the third edge is taken once with each
        outcome)
-     - Testbench case not yet written.
+     - ``+test=reset_core`` passes (run ``full2``).
    * - A2
      - ENTRY_SELECT names an entry, which is released and allocated again for
        another state with no new write to ENTRY_SELECT. As the plan was
@@ -269,9 +274,8 @@ found.
      - RTL as built, ``+test=apb_regs`` (ENTRY_INFO of the selected entry
        before and after it is allocated again, with no write to ENTRY_SELECT
        between)
-     - Fixed in the specification. The directed case is not yet written,
-       because every ENTRY_INFO read of the testbench writes ENTRY_SELECT
-       first.
+     - Fixed in the specification. ``+test=apb_regs`` passes with the
+       directed case (run ``full2``).
    * - A3
      - The protocol models document and the RTL form of the pipeline model
        gave the release port to the victim release of L2, while the
@@ -290,8 +294,8 @@ found.
        after the last free of a failed entry that is the only idle way of
        its set)
      - ``lookup_pipeline.m`` passes in the RTL form (358,750 states, 53 s).
-       Each rule switched off is caught. Their directed cases in
-       ``+test=load_errors`` are not yet written.
+       Each rule switched off is caught. ``+test=load_errors`` passes with
+       the directed sweep (run ``full2``).
    * - A4
      - The execution cluster sends read requests in the last cycles before a
        core reset. The reset clears the port queues and the read pipeline, so
@@ -305,29 +309,24 @@ found.
        requests while ``rst_n`` is low and fail on a response with no request
        outstanding)
      - Fixed in the specification and the interface. ``+test=reset_core``
-       passed in the bench run below, which predates this row.
+       passes (run ``full2``).
 
 Runs behind the status
 ----------------------
 
-The testbench rows rest on one run of ``signoff run --only
-lock,design,bench,coverage`` on the RTL of this revision. Every one of the 12
-runs passed, the bench check passed all 16 of its items, and coverage passed
-with 98.7% of lines and 98.0% of branches. The figures were
-``hit_issue_rate`` 1, ``read_latency_max_cycles`` 5, ``passthrough_cycles`` 2
-and ``refcount_update_cycles`` 1. The model rows rest on ``make model``, in
+The testbench rows rest on the whole sign-off run ``full2`` on the frozen RTL,
+in which every one of the 12 bench runs passed, the bench check passed all 16
+of its items, coverage reached 99.5% of lines and 98.8% of branches, and the
+figures were ``hit_issue_rate`` 1, ``read_latency_max_cycles`` 5,
+``passthrough_cycles`` 2 and ``refcount_update_cycles`` 1. The model rows rest on ``make model``, in
 which both Murphi models pass, the pipeline model in both forms, and every rule
 switched off is caught. It was run again with the three-stage release engine
-of A3, with the same outcome. The bench was not run again for A1 to A4, which
-changed only documents and the model.
+of A3, with the same outcome.
 
-The first synthesis covers R11. The first placement, with the outline sized
-from that synthesis, reached a worst slack of -7.7 ps and a total negative
-slack of -19 ps at the slow corner in ``func``, at 65% utilization of the rows.
-Clock tree synthesis, routing, timing with extracted parasitics and the
-netlist simulations have not been run yet, so R12 and the placed-path parts of
-R1, R6 and R10 are open. The mutant check has not passed, because its
-reference run of ``+test=reset_core`` on the design as Yosys reads it failed.
+The first synthesis covers R11. Run ``route1`` took the frozen RTL through
+the clock tree, routing and GDS, and the whole sign-off run was made on it.
+R1, R6 and R10 rest on its slow-corner timing after routing. R12 stays open,
+because four port registers fall outside the window after routing.
 
 The RTL reaches the outcomes of R2 and case 1 without the L0 and L1 replays
 that the plan states. It corrects a read made on the edge of a tag write from

@@ -52,7 +52,7 @@ sign-off run `full1`) unless another run is named.
 | pass-through latency | exactly 2 cycles | 2 | `+test=latency`, `+test=workload` |
 | reference-count update | 1 cycle | 1 | `+test=workload` |
 | RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `signoff run --only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 | `signoff run --only mutants` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 | `signoff run --only mutants` |
 | cells, `NUM_BANKS` | about 50,000 | 66,656 synthesised, 83,127 placed and routed, `NUM_BANKS` = 16 | `route1`, `runs/first_synthesis.rst` |
 | SLVT share | at most 32% of cells | 22.6% of standard cells | `scripts/vt_share.py` on the `route1` database |
 | starting utilization | 52% of the area left by macros and halos | 52.5% (`route1` outline), 52.0% (outline from the freeze) | `scripts/check_floorplan.tcl` |
