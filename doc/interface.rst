@@ -392,7 +392,10 @@ Store
      - outcome
    * - Two or more ports on one bank in one cycle.
      - Round robin per bank. A request waits at most 4 cycles per round, and
-       every port keeps its own request order.
+       every port keeps its own request order. The requesters are numbered
+       from port 0 to port 3, with the write lane fifth. A bank grants the
+       lowest-numbered request above its last winner, or if there is none,
+       the lowest-numbered request, so the last winner comes last.
    * - The write lane and a port on one bank.
      - The write lane takes part in the round robin like a port.
    * - The write lane and a port on one pair.
