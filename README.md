@@ -64,6 +64,20 @@ The testbench figures come from `signoff run signoff/ivrea_srl.toml --only
 lock,design,bench,coverage,mutants` on the frozen RTL. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
 
+## Known gaps in the checks
+
+- The bench's check that accesses during a long core reset end without wait
+  states has not been seen to fail, because no way was found to make the
+  frozen RTL add a wait state there.
+- The directed case of two tasks of one new state, 0 to 3 cycles apart, was
+  not seen failing on its own: with the L1 forward removed, an older case of
+  the same run fails first and the run then hangs.
+- The unit bench `tests/unit/apb_regs_tb.sv` drives APB with nonblocking
+  assignments from tasks, the pattern that made the top-level master start
+  its accesses one cycle early under Verilator. It is not run by any target.
+- Port-register skew and clock-tree slew are measured only by the sign-off
+  command's clocks check, and the project has no script of its own for them.
+
 ## Running
 
 The test command, which CI runs on every landing through `.ci/run`:
