@@ -120,6 +120,12 @@ structure      pass after the interface's constant outputs and unread
 crossings      pass after the APB bridge's crossings were listed
 =============  ========================================================
 
+A second whole run (``full2``, with ``--record``) was made after the
+testbench and the configuration were complete. It ended ``SIGNOFF OPEN``: 24
+checks pass, and the four that miss (ir, slack, clocks, electrical) are
+exactly those in ``signoff/pending``, with the figures of ``full1``. Its 18
+main figures are in ``runs/signoff.csv``, which the command wrote.
+
 The project's own checks ran on the same database: the scan shift passed
 through all nine chains of the routed netlist (10,599 flops, no mismatch),
 the four-state reset check passed on the RTL and the synthesised netlist, and

@@ -24,7 +24,8 @@ run `place9` is `doc/placement.png`.
 **Status: not signed off.** The RTL is frozen. Run `route1` took it through
 `make signoff` to a routed database with no routing violations and a GDS, and
 the whole `signoff run signoff/ivrea_srl.toml` was made on it in both modes
-(`func`, `shift`; run `full1`). Placement, grid, routing, DRC, LVS, power,
+(`func`, `shift`; runs `full1` and `full2`, which ended `SIGNOFF OPEN`
+with 24 checks passed). Placement, grid, routing, DRC, LVS, power,
 equivalence with the synthesised netlist and the RTL, structure and crossings
 pass. Setup misses by 55 ps at the slow corner, hold by 35 ps at the fast
 corner on scan paths, 79 pins exceed the slew limit, four port registers lie
