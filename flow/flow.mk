@@ -7,9 +7,12 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # the list is given here. DFFHQx4 has no scan twin and must never be mapped.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# threads are fixed, since placement and routing repeat exactly only at one
+# thread count. Twelve leave the machine's other cores for the checks.
+FLOW_CORES = 12
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_COMMON_INPUTS = flow/config.mk flow/flow.mk
 FLOW_SDC = $(wildcard flow/constraints/*.sdc)
