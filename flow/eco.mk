@@ -20,7 +20,8 @@ FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/ivrea_srl/eco
 flow-eco: $(FLOW_STAMPS)/eco.done
 
 $(FLOW_STAMPS)/eco.inputs: $(FLOW_STAMPS)/route.outputs FORCE
-	$(call flow_hash,$< flow/scripts/eco_timing.tcl $(wildcard flow/scripts/final_*.tcl) flow/eco.mk \
+	$(call flow_hash,$< flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl \
+	  $(wildcard flow/scripts/final_*.tcl) flow/eco.mk \
 	  $(FLOW_BACKEND_INPUTS))
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
@@ -31,10 +32,23 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 	set -o pipefail; $(ORFS) FLOW_VARIANT=eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(MAKE) --no-print-directory flow-eco-route
 	test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	@touch $@
+
+# detailed routing of the ECO from its saved global route. A session that
+# stops on DRT-1231 lists its pins, and the next one reroutes their nets too;
+# any other stop ends the loop.
+.PHONY: flow-eco-route
+flow-eco-route:
+	rm -f $(FLOW_ECO_RESULTS)/eco_no_access.txt $(FLOW_ECO_RESULTS)/6_1_fill.odb
+	set -o pipefail; for session in 1 2 3 4; do \
+	  if $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=5_5_eco_route_$$session run; then exit 0; fi; \
+	  grep -q 'FLW-0936' $(FLOW_WORK)/logs/asap7/ivrea_srl/eco/5_5_eco_route_$$session.log || exit 1; \
+	done; exit 1
 
 # pictures of the routed block for doc/ and timing excerpts for runs/
 flow-reports: $(FLOW_STAMPS)/final.done

@@ -148,18 +148,9 @@ dict for {name net} $touched {
 }
 utl::info FLW 931 "[llength $changed] cells changed; [dict size $touched] nets on them and their neighbours are routed again."
 
-# routing of the changed nets
+# global routing of the changed nets; the database is saved before detailed
+# routing, which flow/scripts/eco_route.tcl runs in a session of its own so
+# that it can be run again from here
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$drt_args
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco_placed.sdc
