@@ -101,7 +101,10 @@ repair_timing_helper -setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-detailed_placement
+
+# hold buffers crowd the task queue FIFO, where the default reach of about
+# 27 um left eight cells without a site (DPL-0036, run route3)
+detailed_placement -max_displacement {80 60}
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
