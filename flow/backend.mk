@@ -14,6 +14,7 @@ export HOLD_SLACK_MARGIN = 5
 # the stock 30 rounds of congestion reduction left one gcell over at the tag
 # RAM pairs on the first tree (run cts4), still falling when stopped.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_clock_rules.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_congestion.tcl
 
 # finishing
