@@ -315,6 +315,7 @@ Runs behind the status
 ----------------------
 
 The testbench rows rest on the whole sign-off run ``full2`` on the frozen RTL,
+repeated with the same figures in the whole sign-off run of ``route4``,
 in which every one of the 12 bench runs passed, the bench check passed all 16
 of its items, coverage reached 99.5% of lines and 98.8% of branches, and the
 figures were ``hit_issue_rate`` 1, ``read_latency_max_cycles`` 5,
@@ -325,8 +326,13 @@ of A3, with the same outcome.
 
 The first synthesis covers R11. Run ``route1`` took the frozen RTL through
 the clock tree, routing and GDS, and the whole sign-off run was made on it.
-R1, R6 and R10 rest on its slow-corner timing after routing. R12 stays open,
-because four port registers fall outside the window after routing.
+Run ``route4`` did the same with the present flow from a clean checkout. Its
+sign-off run passed the bench, coverage, mutants, gate-level simulation,
+equivalence, crossings, routing, DRC and LVS, so the rows that rest on them
+stand on it as well. R1, R6 and R10, which rest on slow-corner timing after
+routing, are not covered by ``route4``, whose setup misses by 376 ps. R12
+stays open, because 905 port registers fall outside the window after routing
+in ``route4`` (four in ``route1``).
 
 The RTL reaches the outcomes of R2 and case 1 without the L0 and L1 replays
 that the plan states. It corrects a read made on the edge of a tag write from

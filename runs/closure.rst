@@ -166,10 +166,10 @@ routed clean on a full run.
 Not done
 --------
 
-- No run has gone from a clean checkout through the present flow to a routed
-  database. ``route2`` stopped in global route, and the 80 um group rule and
-  the leaf split's effect on routing are unproven beyond placement and the
-  tree.
+- No run had gone from a clean checkout through the flow of this record to a
+  routed database. ``route2`` stopped in global route. Runs ``route3`` and
+  ``route4`` (``route4.rst``) later took the flow, with two more changes,
+  to a routed database and a whole sign-off run.
 - Port-register skew and clock slew after routing were not measured on any
   database of the present flow; the estimate on ``route2``'s tree is the only
   figure.

@@ -23,4 +23,8 @@ route1       routed, GDS, whole         -55.2      -5,056    -35.2      0       
 route2       global route, stopped      +2.0       0         +1.0       362       -    -                ``closure.rst``
 eco1         ECO repair, route stopped  +5.0       0         +5.0       -         -    -                ``closure.rst``
 eco2         ECO repair, route stopped  +5.0       0         +5.0       -         -    -                ``closure.rst``
+route3       global route, stopped      -12.95     -35       +0.81      129       -    -                ``route4.rst``
+route4       routed, GDS, whole         -375.9     -343,700  -244.7     0         0    10,762           ``route4.rst``
+             sign-off run
+ir-grid1     grid analysis on route1    -          -         -          -         -    -                ``power_grid.rst``
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================

@@ -14,76 +14,82 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of run `route1` (`runs/routing.rst`): bank
+The picture is the routed database of run `route4` (`runs/route4.rst`): bank
 RAMs in two rows of eight along the north and south edges with their pin
 edges facing the channels, the tag RAMs at the south edge of the central band,
 and the control logic in the band and the centre column. The congestion map
 of its global route is `doc/congestion.png`, and the placement picture of
 run `place9` is `doc/placement.png`.
 
-**Status: not signed off.** The RTL is frozen. Run `route1` took it through
-`make signoff` to a routed database with no routing violations and a GDS, and
-the whole `signoff run signoff/ivrea_srl.toml` was made on it in both modes
-(`func`, `shift`; runs `full1` and `full2`, which ended `SIGNOFF OPEN`
-with 24 checks passed). Placement, grid, routing, DRC, LVS, power,
-equivalence with the synthesised netlist and the RTL, structure and crossings
-pass. Setup misses by 55 ps at the slow corner, hold by 35 ps at the fast
-corner on scan paths, 79 pins exceed the slew limit, four port registers lie
-outside the skew window, clock slew exceeds its limit at the typical corner
-and static drop reaches 5.4%. Each miss stands in `signoff/pending` with its
-figure. The block is one flat level, so its own run is the flat timing. The
-outline was recomputed at the freeze; `route1` was made on the outline before
-it (1.08 um narrower).
+**Status: not signed off.** The RTL is frozen. Run `route4` took the present
+flow through `make signoff` in a clean clone: a routed database with no
+routing violations, a GDS, the whole `signoff run signoff/ivrea_srl.toml` in
+both modes (`func`, `shift`) and the own checks (`runs/route4.rst`). It
+reused the synthesis, floorplan and placement stages of run `route3`, a clean
+clone of the flow one change earlier, whose stage hashes were the same. The
+sign-off run ended `SIGNOFF FAIL` with 24 checks passed. Placement, grid,
+routing, DRC, LVS, power, equivalence with the synthesised netlist and the RTL,
+structure, crossings, gate-level simulation, bench, coverage and mutants pass.
+Slack, electrical, clocks and ir are open and stand in `signoff/pending` with
+their figures. The one failure, `record`, compared the run with the figures of
+`route1` in `runs/signoff.csv`, which were then recorded again from `route4`.
+The block is one flat level, so its own run is the flat timing.
 
-The flow has changed since `route1` (`runs/closure.rst`): the scan chains keep
-compact clock-gate groups together and buffer their outputs, clock leaves
-wider than 15 um are split, and a timing ECO on the routed database
-(`make flow-eco`) repairs slew, setup and hold with every other cell locked.
-On `route1`'s routed database the ECO's own extraction read the sign-off
-figures exactly and its repair reached setup +5.0 ps and hold +5 ps, but its
-detailed route stopped twice (runs `eco1` and `eco2`) with `DRT-1231` on pins
-beside the new cells, so the ECO is not yet part of `make signoff`. Run `route2`, from a clean checkout of the changed flow, cut
-the tree's hold buffers from 2,700 to 904 but did not clear global-route
-overflow in time: keeping every gated group whole nearly doubled the scan
-wiring, and the groups are now kept whole only within 80 um. No clean-checkout
-run of the present flow has reached a routed database yet.
+Timing is far worse than in `route1`: setup misses by 376 ps at the slow
+corner in `func`, hold by 245 to 327 ps at every corner, and 905 port
+registers lie outside the skew window. The clock leaf split hangs its twin
+buffers on the level above the leaves, and the lookup's load gate stands 88 um
+from its tree, so gated branches arrive up to 420 ps apart. The flow's repair
+after global route is skipped, because its legalisation failed in the crowded
+task queue FIFO, and the timing ECO on the routed database (`make flow-eco`)
+has not routed on `route4`. Its repair step alone (run `eco4`, on a copy of
+`route4`'s routed database) had brought the slow corner from -375.9 to
+-134 ps after 180 rounds of setup repair when this status was written. The next changes are a proper sub-tree for wide gated
+nets in place of the leaf split, clock gates placed by their trees, clock
+quality judged at global route, and the ECO.
 
 The sign-off command's `ir` check adds the specification's macro power to the
 power that the kit's fakeram Liberty already gives the macros, so it judges
 the grid at about 3.5 and 4.7 mW per macro instead of 1.2 and 0.3 mW. Its
 pending row starts with `tool:`, and `scripts/ir_static.sh` (PDNSim, each
 macro at exactly the specification's figure) stands in for it. That check
-fails too, at 4.63% on `route1`, at the allocator's LRU tree.
+fails too, at 4.29% on `route4`, at the allocator's LRU tree. There the
+check's 0.1 input activity, propagated by OpenSTA, makes some cells toggle 33
+to 46 times a cycle; `runs/power_grid.rst` (run `ir-grid1`) splits the drop
+and gives a grid change that reads 2.5% on `route1`'s cells.
 
 ## Targets and results
 
-Figures are from run `route1` (`make signoff` at commit 24d6790's RTL, whole
-sign-off run `full1`) unless another run is named.
+Figures are from run `route4` (`make signoff` at commit a7e279f, with the
+RTL frozen at `route1`) unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` and `shift` | WNS >= 0 | -55.2 ps, 273 endpoints, TNS -5.06 ns | `route1`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | -35.2 ps on scan inputs, 68 endpoints | `route1`, sign-off `slack` |
-| hold, slow and typical corners | no violation | -6.5 ps (SS), -21.1 ps (TT) | `route1`, sign-off `slack` |
-| slew | at most 0.32 ns | 79 pins over at SS, worst 0.513 ns | `route1`, sign-off `electrical` |
-| routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations | `route1` |
-| skew of port registers | within 62.5 ps of the mean | -36.6 to +40.3 ps (slow), -22.0 to +27.0 ps (fast) on the first tree before repair | `cts2`, `runs/clock_tree.rst` |
+| setup, slow corner (SS), `func` | WNS >= 0 | -375.9 ps, 2,648 endpoints, TNS -343.7 ns | `route4`, sign-off `slack` |
+| setup, slow corner (SS), `shift` | WNS >= 0 | +542.9 ps | `route4`, sign-off `slack` |
+| setup, typical and fast corners, `func` | WNS >= 0 | +29.8 ps (TT), +222.8 ps (FF) | `route4`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | -244.7 ps, 2,049 endpoints | `route4`, sign-off `slack` |
+| hold, slow and typical corners | no violation | -327.2 ps (SS), -267.9 ps (TT) | `route4`, sign-off `slack` |
+| slew | at most 0.32 ns | 468 pins over at SS, worst 0.937 ns | `route4`, sign-off `electrical` |
+| routing | no overflow, no violation | global route 0 overflow after 23 rounds, detailed route 0 violations, DRC 0 | `route4` |
+| skew of port registers | within 62.5 ps of the mean | up to 321 ps (SS), 247 ps (FF); 905 of 2,406 over at SS | `route4`, sign-off `clocks` |
+| clock slew | at most 60 ps | 61.9 ps at TT on 7 of 10,599 clock pins | `route4`, sign-off `clocks` |
 | hit issue rate | 1.0 | 1.0 | `+test=workload` |
 | read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `+test=latency` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=latency`, `+test=workload` |
 | reference-count update | 1 cycle | 1 | `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `signoff run --only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 | `signoff run --only mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,656 synthesised, 83,127 placed and routed, `NUM_BANKS` = 16 | `route1`, `runs/first_synthesis.rst` |
-| SLVT share | at most 32% of cells | 22.6% of standard cells | `scripts/vt_share.py` on the `route1` database |
-| starting utilization | 52% of the area left by macros and halos | 52.5% (`route1` outline), 52.0% (outline from the freeze) | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail | 5.43% VDD, 4.54% VSS, worst at tag RAM 3, with the macro power of the kit's Liberty added | `route1`, sign-off `ir` |
-| static IR drop, macros at the specification's power | 3% per rail | 4.63% VDD, 4.18% VSS at the LRU tree (0.1 input activity) | `scripts/ir_static.sh` on `route1` |
-| scan chains | eight on `clk`, one on `pclk`, every chain shifts | 9 chains, 10,599 flops, 0 mismatches on the routed netlist | `scripts/scan_shift.sh` on `route1` |
-| no unknown control output after reset | none | none, on the RTL and the synthesised netlist | `scripts/reset_xcheck.sh` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `route4`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 | `route4`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,656 synthesised, 77,304 placed and routed, `NUM_BANKS` = 16 | `route4`, sign-off `size` and `placement` |
+| SLVT share | at most 32% of cells | 22.7% of standard cells | `scripts/vt_share.py` on `route4` |
+| starting utilization | 52% of the area left by macros and halos | 52.0% on the outline from the freeze, which `route4` uses (52.5% on `route1`'s) | `scripts/check_floorplan.tcl` |
+| static IR drop | 3% per rail | 5.03% VDD, 4.27% VSS, worst at tag RAMs 1 and 0, with the macro power of the kit's Liberty added | `route4`, sign-off `ir` |
+| static IR drop, macros at the specification's power | 3% per rail | 4.29% VDD, 3.81% VSS at the LRU tree (0.1 input activity) | `scripts/ir_static.sh` on `route4` |
+| scan chains | eight on `clk`, one on `pclk`, every chain shifts | 9 chains, 10,599 flops, 0 mismatches on the routed netlist | `scripts/scan_shift.sh` on `route4` |
+| no unknown control output after reset | none | none, on the RTL and the synthesised netlist | `scripts/reset_xcheck.sh` on `route4` |
 
-The testbench figures come from `signoff run signoff/ivrea_srl.toml --only
-lock,design,bench,coverage,mutants` on the frozen RTL. Figures that rest on
+The testbench figures come from the whole sign-off run of `route4` on the
+frozen RTL. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
 
 ## Known gaps in the checks
@@ -119,10 +125,15 @@ the placed database, the floorplan and scan rules, and the project's own
 checks (scan shift through every chain, four-state reset, SLVT share) and the
 unit benches.
 `make model` runs the Murphi models (outside CI, about 4 minutes).
-`make signoff` rebuilds the flow to GDS and runs the whole sign-off and the own
-checks, the static IR check among them (hours). `make flow-eco` runs the
-timing ECO on the routed database into the `eco` variant of the flow, and
-`make bad-inputs` runs the bench on the patched RTL copies that must fail.
+`make signoff` rebuilds the flow to GDS and runs the whole sign-off and the
+own checks, the static IR check among them (about 2 h 40 min on 15 cores,
+summed over the stages of runs `route3` and `route4`). `make flow-eco` runs
+the timing ECO on the routed database into the `eco` variant of the flow. Its
+detailed route runs from a saved global route in sessions of its own, and a
+session that stops on a pin without an access point (`DRT-1231`) lists the pin
+so that the next one reroutes its net too; this has not yet been run on a full
+design. `make bad-inputs` runs the bench on the patched RTL copies that must
+fail.
 
 ## Tools
 
