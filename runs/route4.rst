@@ -115,7 +115,9 @@ The whole sign-off run followed, in both modes::
 
 ``record`` failed because ``runs/signoff.csv`` still held ``route1``'s
 figures (setup -55.2 and hold -35.2 ps, 759,120 um of wire). The file was
-recorded again from ``route4`` with ``--record --only slack,routing``.
+recorded again from ``route4`` with ``--record --only slack,routing`` and
+``--record --only placement``. The recorded power (87.9 mW, from ``route1``)
+was left, since ``route4``'s 88.9 mW lies within 2% of it.
 
 =========================  ===================  ===================
 figure                     ``route1``           ``route4``
