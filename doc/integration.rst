@@ -2,46 +2,46 @@ Ivrea-SRL integration notes
 ===========================
 
 Ivrea-SRL is placed once in every GPU core, between the tile scheduler (task
-link, south), the memory interconnect (AXI, north), the execution cluster
-(read ports, east) and the texture unit, whose return bus crosses the block
-from west to east. The APB slave is reached from the core's configuration bus
-on the south edge. These notes cover what the surrounding design must provide
-and what it can rely on. Ports and protocols are defined in the interface
-specification.
+link, south edge), the memory interconnect (AXI, north edge), the execution
+cluster (read ports, east edge) and the texture unit, whose return bus crosses
+the block from west to east. The APB slave is reached from the core's
+configuration bus on the south edge. Ports and protocols are defined in the
+interface specification, and the layout in the floorplan note.
 
 Clocks
 ------
 
-``clk`` (1.25 ns) and ``pclk`` (10 ns) are independent and may have any phase
-and frequency relation. All crossings between them are inside the block. Both
-pins sit together in the middle of the south edge, under the centre of the
-block, where the clock tree's trunk starts. In the ``shift`` mode both clocks
-run at 10 ns.
+=========  ========  ==============================================
+clock      period    use
+=========  ========  ==============================================
+``clk``    1.25 ns   every unit except the APB slave
+``pclk``   10 ns     APB slave, asynchronous to ``clk``
+=========  ========  ==============================================
 
-Every port budget counts from the mean clock arrival at the block's port
-registers. The environment must keep its own part of each path within the
-budget, with a driver no weaker than ``BUFx4_ASAP7_75t_R`` and a load of about
-10 fF per output. Every output leaves from a register. ``task_in_ready``,
-``rpN_ready``, ``axi_rready``, ``axi_arvalid`` and ``rpN_rvalid`` pass one
-further gate, the mask that holds them low during a core reset.
+The two clocks may have any phase and frequency relation, and every crossing
+between them is inside the block. In the ``shift`` mode both run at 10 ns.
+Both clock pins sit in the middle of the south edge. ``clk`` drives a root
+buffer at the die centre, from which the block's tree reaches every register
+and, on branches one level above the leaves, the SRAM clock pins.
 
-==========================  ===========  ==========
-ports                       budget       clock
-==========================  ===========  ==========
-``task_*``                  440 ps       ``clk``
-``axi_*``                   600 ps       ``clk``
-``rp*``                     560 ps       ``clk``
-``tex_*``                   625 ps       ``clk``
-``apb_*``                   5 ns         ``pclk``
-``scan_*``                  5 ns         both, ``shift`` only
-==========================  ===========  ==========
+The insertion delay runs from the clock pin to the clock pins of the
+registers. It is the latest arrival of the rising edge at each register, with
+the 5% derate of the constraints, measured with one corner and its parasitics
+loaded. The mean column is the arrival that the port budgets count from.
+
+.. include:: generated/clock_tree.rst
+
+In run ``route4`` the ``clk`` tree is not yet balanced, and the port
+registers lie up to 321 ps from the mean at SS, against a window of 62.5 ps
+(5% of the period) at every corner.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and may be asserted and released
 asynchronously, alone or together, in any order. The block synchronises each
-in its own domain.
+in its own domain with two flip-flops. No port accepts a transfer while the
+logic behind it is in reset.
 
 =============  ==================  ==================================================
 pin            minimum low time    clears
@@ -50,34 +50,116 @@ pin            minimum low time    clears
 ``presetn``    4 ``pclk`` cycles   the APB slave only
 =============  ==================  ==================================================
 
-The memory interconnect must be reset by ``rst_n`` as well, so that reads
-outstanding at a core reset are dropped on both sides. The APB bridge is
-expected to share ``presetn``.
+The core reset must be long enough for the APB slave's copy of it, which
+crosses into ``pclk`` through two flip-flops, so that a waiting APB access
+ends with PSLVERR. The APB reset must clear the slave and let the handshake
+fall idle. Both lengths are derived in the specification, "Minimum reset
+lengths". What the scheduler, the execution cluster and the memory
+interconnect must do at a core reset is given in the interface specification,
+"Integration rules". The interconnect shares ``rst_n``.
 
-The execution side must not send a free, after a core reset ends, for a task
-that was issued before the reset began. This includes a task taken from
-``task_out_*`` at the first edge of the reset, because ``task_out_valid`` is
-cleared by that edge and is not masked before it. A core reset sets every count to zero,
-and a late free could take the reference of a new task. The scheduler should
-also drop any tasks it believes to be outstanding in the block, because the
-task queue, the wait buffer and the issue register are cleared.
+Port budgets
+------------
 
-Task rules
-----------
+A budget is the part of the clock period that the environment may use outside
+the block, in and out alike. It counts from the mean clock arrival at the
+block's registers, the mean column of the clock table, not from the clock pin.
+An input must therefore be valid at its pin no later than the budget after
+the clock edge reaches the block's registers on average, and an output is
+valid at its pin no later than the period less the budget after that edge. Budgets hold with a driver no
+weaker than ``BUFx4_ASAP7_75t_R`` on every input and a load of 10 fF on every
+output.
 
-Tasks with equal ``state_ptr`` must carry equal ``program_ptr`` and
-``granules_m1``. The block keys its table on ``state_ptr`` alone and loads with
-the values of the task that missed.
+==========================  =====  ===========  ===========  ==============
+ports                       edge   budget       clock        mode
+==========================  =====  ===========  ===========  ==============
+``task_*``                  south  440 ps       ``clk``      ``func``
+``axi_*``                   north  600 ps       ``clk``      ``func``
+``rp0_*`` to ``rp3_*``      east   560 ps       ``clk``      ``func``
+``tex_in``, ``tex_out``     west,  625 ps       ``clk``      ``func``
+                            east
+``apb_*``                   south  5 ns         ``pclk``     ``func``
+``scan_*``                  south  5 ns         both         ``shift``
+==========================  =====  ===========  ===========  ==============
 
-Every issued task must be freed exactly once with its ``task_out_entry``, also
-when ``task_out_error`` is set. Frees that find the count at zero are dropped
-and counted in STRAY_FREE_COUNT, which should stay at zero in a correct
-system.
+Every output leaves from a register. ``task_in_ready``, ``rpN_ready``,
+``axi_rready``, ``axi_arvalid`` and ``rpN_rvalid`` pass one further gate, the
+mask that holds them low in the first cycle of a core reset. In ``func`` the
+scan ports carry no data and are bounded by one core period. The reset pins
+end at the synchronisers and are bounded by one core period as well, with no
+hold check.
 
-When the memory behind a ``state_ptr`` changes, the cached copy must be
-discarded with a write to CONTROL.INVALIDATE once the new contents are in
-memory. Tasks sent after that APB write has ended load the new contents. Tasks
-sent while it is in flight may get the old or the new contents.
+Pins
+----
+
+=====  ====================================================================
+edge   port groups
+=====  ====================================================================
+west   ``tex_in``, within the height of the central band
+east   ``rp0_*`` and ``rp1_*`` in the top third of the band, ``tex_out`` in
+       the middle third, ``rp2_*`` and ``rp3_*`` in the bottom third
+north  ``axi_*``, within the width of the centre column
+south  ``apb_*`` and ``scan_*`` in the west part of the centre column,
+       ``clk``, ``rst_n``, ``pclk`` and ``presetn`` at the die centre,
+       ``task_*`` in the east part of the column
+=====  ====================================================================
+
+Horizontal pins are on M4 and M6 and vertical pins on M5 and M7. The pin
+placer does not keep a bus in bit order (on the east edge, for example,
+``rp2_rdata`` runs 9, 8, 7, 6, 63, 62 and so on), so the abstract view is the
+pin order that the core must follow. The table below gives where each group
+lies.
+
+.. include:: generated/pins.rst
+
+The block is a rectangle of 221.508 x 147.96 um. Its signals use M1 to M7, and
+M8 and M9 carry its power straps only.
+
+Timing model
+------------
+
+The hand-off views hold an abstract view (LEF) with the pins above and the
+obstructions of the block, and one Liberty model for each corner, the slow
+corner (SS) for setup and the fast corner (FF) for hold, both in the ``func``
+mode.
+
+* Each input has a setup and a hold check against its clock pin, and each
+  output a delay from its clock pin. The block's clock insertion delay is
+  inside these arcs, so the core times its clock to the block's clock pins
+  only.
+* The models hold the ``func`` mode alone. The ``shift`` mode is timed from
+  the block's netlist, parasitics and shift constraints.
+* A model describes one corner. Each must be read in a session of its own, or
+  as a corner of its own, because a fast model timed with the slow corner
+  loaded hides hold misses at the core.
+
+Power
+-----
+
+The block's VDD and VSS pins are its M9 straps, 20 per rail, 1.6 um wide at a
+pitch of 10.8 um. The core connects its supply to these straps at bumps, one
+per rail in every 50 x 50 um window, on the strap of that rail nearest the
+window's centre. That gives 15 bumps per rail.
+
+====  ======================================  ==============
+rail  bump x positions (um)                   rows at y (um)
+====  ======================================  ==============
+VDD   28.96, 72.16, 126.16, 180.16, 212.56    25, 75, 124
+VSS   25.76, 79.76, 122.96, 176.96, 209.36    25, 75, 124
+====  ======================================  ==============
+
+The block's share of the core's static IR budget is 3% of the supply per rail
+(21 mV at 0.7 V), from the bumps on its M9 straps down to its cells, with the
+bumps taken as ideal sources. The drop of the core's own supply down to these
+bumps adds to it and must fit in the rest of the core's budget. The share
+assumes 1.2 mW for each bank RAM and 0.3 mW for each tag RAM.
+
+.. note::
+
+   Figures of run ``route4``, to be replaced by those of the closing run. The
+   project's static IR check reads 30.0 mV (4.29%) on VDD and 26.7 mV
+   (3.81%) on VSS, so the block does not yet keep within its share. The RAM
+   powers are assumed values, so these figures are estimates.
 
 Scan
 ----
@@ -89,60 +171,56 @@ mode           settings
 ``shift``      ``scan_en`` held at 1, both clocks at 10 ns
 =============  ====================================================
 
-There are nine chains of mux-D flip-flops. Chains 0 to 7 are clocked by
-``clk`` and hold about 1,280 flip-flops each in the first placement, and chain
-8 is clocked by ``pclk`` and holds the APB slave, about 90 flip-flops. ``scan_en`` drives the test enable of every
-clock gate, so every flip-flop shifts when it is high. The SRAMs and the tag
-RAMs are not on the chains. Chain lengths are final only after scan stitching
-in the layout, and the exact figures come with the netlist.
+There are nine chains of mux-D flip-flops, each from ``scan_in[N]`` to
+``scan_out[N]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
+``pclk``, so no chain mixes clocks. ``scan_en`` drives the test enable of
+every clock gate, so every flip-flop shifts when it is high. The SRAMs are not
+on the chains. The kit's scan flip-flop has an inverted output only, so a
+chain with an odd number of flip-flops returns its input inverted.
 
-SRAMs
------
+======  =========  ==============  ==========
+chain   clock      flip-flops      inverting
+======  =========  ==============  ==========
+0       ``clk``    1,317           yes
+1       ``clk``    1,316           no
+2       ``clk``    1,313           yes
+3       ``clk``    1,321           yes
+4       ``clk``    1,317           yes
+5       ``clk``    1,316           no
+6       ``clk``    1,317           yes
+7       ``clk``    1,317           yes
+8       ``pclk``   65              yes
+======  =========  ==============  ==========
 
-The bank RAMs (``fakeram_256x64``) and tag RAMs (``fakeregfile_32x46``) have a
-typical timing view only. Sign-off derates their instances by 10%, so every
-timing figure that involves them is an estimate until characterised views
-are available. Their 50 ps hold time, derated, needs hold buffers on the RAM
-inputs at the fast corner, about 1,400 inputs in all. These buffers are placed
-in the pair channels and next to the tag RAMs. The RAM clock pins are joined to
-the register clock tree after it is built, so their insertion delay follows
-the registers that drive them.
+The lengths are those of run ``route4``, read by the project's scan shift
+check from its database. The chains are stitched after placement, so each run
+has its own, and the netlist handed over is the one that counts.
 
-RAM contents are not reset. After power-up the store holds unknown data,
-which no task sees, because every entry starts FREE.
+Texture pass-through
+--------------------
 
-Physical view
--------------
+``tex_in`` is registered at the west end of the central band and again at the
+east end, and leaves on ``tex_out`` exactly two cycles later, as the cluster's
+timing model assumes. The bus has no qualifier that the block can see, so its
+registers are neither reset nor gated, and ``tex_out`` carries whatever
+``tex_in`` carried two cycles before, in reset too. Both sides have a budget
+of 625 ps.
 
-The block is a rectangle of 221.508 x 147.96 um, sized at RTL freeze for a
-starting utilization of 52% (derived in the specification). Signals use M1 to M7. M8 and M9 carry the block's power straps
-only, and the chip connects its supply to the M9 straps. The block's
-static-drop budget of 3% per rail assumes an ideal supply at one bump per rail
-in every 50 x 50 um on those straps, so the chip must budget its own drop down
-to the M9 straps on top of it.
+.. include:: generated/passthrough.rst
 
-Pins are placed by edge as follows. Within each group the order is the one in
-the abstract view.
+Estimates
+---------
 
-=====  ===================================================================
-edge   groups, in order along the edge
-=====  ===================================================================
-west   ``tex_in``, across the height of the central band
-east   ``rp0_*`` and ``rp1_*`` in the top third of the band, ``tex_out``
-       in the middle third, ``rp2_*`` and ``rp3_*`` in the bottom third
-north  ``axi_*``, within the width of the centre column
-south  ``apb_*`` and ``scan_*`` in the west part of the centre column,
-       ``clk``, ``rst_n``, ``pclk`` and ``presetn`` in its middle,
-       ``task_*`` in its east part
-=====  ===================================================================
+The bank RAMs (``fakeram_256x64``) and the tag RAMs (``fakeregfile_32x46``)
+have a typical timing view only. The block's timing derates their instances by
+10%, so every figure that involves them is an estimate until characterised
+views are available:
 
-Horizontal pins are on M4 and M6 and vertical pins on M5 and M7.
+* the setup and hold slack of every path into or out of a RAM, among them the
+  stages of the read path from the arbitration register to the bank and from
+  the bank to the half select,
+* the hold buffers on the RAM inputs, sized against the derated hold time,
+* the static drop, whose RAM powers are assumed.
 
-Hand-off views
---------------
-
-``make`` builds the views handed to core assembly from the signed-off
-database: GDS, an abstract LEF with the pin placement above, a Liberty timing
-model for core assembly, the netlist, SPEF and the SDC of each mode. None of
-them has been built yet. Until then the port budgets and pin edges above are
-the agreed boundary.
+Every port is registered inside the block, so no arc of the timing model
+passes through a RAM, and the port budgets do not rest on these views.
