@@ -8,10 +8,11 @@ MODEL_WORK := build/model
 all: signoff
 
 include flow/flow.mk
+include flow/notes.mk
 
-# every landing: function checks, the flow to placement, the early constraint check, the floorplan
-# rules and the own checks on the placed database
-test: function unit-tests flow-place early flow-check placed-checks
+# every landing: function checks, the flow to global placement, the early constraint check, the
+# floorplan rules and the own checks on the globally placed database
+test: function unit-tests flow-gp early flow-check placed-checks
 
 # unit benches of the units, beside the sign-off command's bench
 unit-tests:
@@ -23,14 +24,14 @@ bad-inputs:
 	tests/cases/bad_rtl.sh tests/cases/lookup_without_l1_forward.patch "cycles apart" \
 	  +test=lookup_hazards +case=new_state_pairs
 
-placed-checks: $(FLOW_STAMPS)/place.done
-	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_RESULTS)/3_place.odb
+placed-checks: $(FLOW_STAMPS)/gp.done
+	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-early: $(FLOW_STAMPS)/place.done
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
+early: $(FLOW_STAMPS)/gp.done
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
 
 # murphi models, outside ci
 model:
@@ -62,3 +63,23 @@ signoff: flow-final
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory --keep-going own-checks ir-static CHECKS_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	  exit $$status
+
+# clock quality and tree picture before detailed routing, one corner a session
+CLOCK_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+CLOCK_SPEF ?= none
+CLOCK_CORNERS ?= SS TT FF
+
+.PHONY: clock-quality clock-picture
+
+clock-quality:
+	@mkdir -p $(FLOW_WORK)/clock
+	set -o pipefail; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    openroad -no_splash -threads 2 -exit scripts/clock_quality.tcl | tee $(FLOW_WORK)/clock/quality_$$corner.txt || exit 1; \
+	done
+
+clock-picture: $(FLOW_STAMPS)/cts.done
+	@mkdir -p $(FLOW_WORK)/clock
+	CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_BOXES=$(FLOW_WORK)/clock/tree_boxes.txt \
+	  openroad -no_splash -exit scripts/clock_tree_picture.tcl
+	$(PYTHON_EXE) scripts/clock_tree_picture.py $(FLOW_WORK)/clock/tree_boxes.txt doc/clock_tree.png

@@ -1,5 +1,11 @@
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# the tree is built down to the clock gates and leaf buffers of
+# cts_gates.tcl, in leaves of up to 6 of them within 15 um. The default
+# clustering took 30 within 50 um, and a leaf buffer's input wire then cost
+# up to 90 ps at SS on route4's placement.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -clk_nets {clk_root pclk} -sink_clustering_size 6 -sink_clustering_max_diameter 15
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
 

@@ -10,7 +10,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # threads are fixed, since placement and routing repeat exactly only at one
 # thread count. Twelve leave the machine's other cores for the checks.
 FLOW_CORES = 12
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -27,12 +27,13 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-check \
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-check \
   flow-picture flow-reports FORCE
 FORCE:
 
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
+flow-gp: $(FLOW_STAMPS)/gp.done
 flow-place: $(FLOW_STAMPS)/place.done
 flow-cts: $(FLOW_STAMPS)/cts.done
 flow-route: $(FLOW_STAMPS)/route.done
@@ -66,8 +67,12 @@ $(FLOW_STAMPS)/floorplan.outputs: $(FLOW_STAMPS)/floorplan.done
 $(FLOW_STAMPS)/place.inputs: $(FLOW_STAMPS)/floorplan.outputs FORCE
 	$(call flow_hash,$< flow/scripts/scan_stitch.tcl $(wildcard flow/scripts/place_*.tcl) $(FLOW_COMMON_INPUTS))
 
-$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.inputs
-	$(ORFS) do-place
+$(FLOW_STAMPS)/gp.done: $(FLOW_STAMPS)/place.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/gp.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@touch $@
 
 # clock tree, and timing repair against the built tree
@@ -98,9 +103,10 @@ $(FLOW_STAMPS)/route.outputs: $(FLOW_STAMPS)/route.done
 # the timing ECO and the finishing steps, which only later stages read
 include flow/eco.mk
 
-# floorplan and scan rules on the placed database
-flow-check: $(FLOW_STAMPS)/place.done
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+# floorplan and scan rules on the globally placed database, whose chains are
+# already stitched
+flow-check: $(FLOW_STAMPS)/gp.done
+	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/config.mk \
 	  CHECK_SYNTH_STAT=$(FLOW_WORK)/reports/asap7/ivrea_srl/base/synth_stat.txt \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 

@@ -45,3 +45,4 @@ foreach iterm [$clock_net getITerms] {
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
 utl::info FLW 911 "Clock root buffer at [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] um."
+source $::env(PROJECT_DIR)/flow/scripts/cts_gates.tcl

@@ -12,10 +12,5 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 940 "Took the non-default rule off $count clock nets."
 
-# no repair after global route
-# its legalisation keeps the default reach of about 27 um, and after the 152
-# buffers of repair_design two task queue FIFO registers found no site
-# (DPL-0036, run route4). Slew and timing are repaired on the routed
-# database instead (make flow-eco).
+# the flow's repair after global route is replaced by route_repair.tcl
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
-utl::info FLW 941 "Repair after global route skipped."
