@@ -106,7 +106,7 @@ include flow/eco.mk
 # floorplan and scan rules on the globally placed database, whose chains are
 # already stitched
 flow-check: $(FLOW_STAMPS)/gp.done
-	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/config.mk \
+	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=global CHECK_CONFIG=flow/config.mk \
 	  CHECK_SYNTH_STAT=$(FLOW_WORK)/reports/asap7/ivrea_srl/base/synth_stat.txt \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 

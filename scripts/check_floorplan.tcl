@@ -184,6 +184,13 @@ foreach row [$block getRows] {
   }
 }
 
+# before legalisation cells may still overlap a halo, and the rows above keep
+# them out of it once they are legalised
+set legal [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
+if {!$legal} {
+  puts "NOTE cells in macro halos not judged on a global placement; the rows are"
+}
+
 set cell_area 0.0
 set intruders 0
 foreach inst [$block getInsts] {
@@ -192,7 +199,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {![$inst isPlaced]} {
+  if {!$legal || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]
