@@ -38,7 +38,7 @@ model:
 	sh model/murphi/check_models.sh $(MODEL_WORK)
 
 # the project's own checks, beside the sign-off command
-CHECKS_DB ?= $(FLOW_RESULTS)/6_final.odb
+CHECKS_DB ?= $(FLOW_ECO_RESULTS)/6_final.odb
 
 .PHONY: own-checks scan-shift reset-xcheck vt-share ir-static
 
@@ -58,10 +58,11 @@ vt-share:
 ir-static:
 	scripts/ir_static.sh $(CHECKS_DB)
 
-# whole sign-off from a clean checkout: the flow to gds, the command, then the own checks
-signoff: flow-final
+# whole sign-off from a clean checkout: the flow and its timing eco to gds, the command, then the
+# own checks
+signoff: flow-eco
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	  $(MAKE) --no-print-directory --keep-going own-checks ir-static CHECKS_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory --keep-going own-checks ir-static CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
 	  exit $$status
 
 # clock quality and tree picture before detailed routing, one corner a session

@@ -12,8 +12,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.inputs
 
 # timing ECO on the routed database, as the eco variant: extraction, repair of
 # what is left with every other cell locked, routing of the changed nets, then
-# the finishing steps and gds. It is not part of make signoff until it has
-# routed clean on a full run.
+# the finishing steps and gds. Sign-off reads its result.
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/ivrea_srl/eco
 
 .PHONY: flow-eco
@@ -51,10 +50,10 @@ flow-eco-route:
 	done; exit 1
 
 # pictures of the routed block for doc/ and timing excerpts for runs/
-flow-reports: $(FLOW_STAMPS)/final.done
-	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
+flow-reports: $(FLOW_STAMPS)/eco.done
+	LAYOUT_DB=$(FLOW_ECO_RESULTS)/6_final.odb LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/final_layout_picture.tcl
 	cp $(FLOW_REPORTS)/congestion.png doc/congestion.png
 	for check in setup_slow hold_slow setup_fast hold_fast; do \
-	  cp $(FLOW_REPORTS)/6_$$check.rpt runs/final_$$check.txt; \
+	  cp $(FLOW_WORK)/reports/asap7/ivrea_srl/eco/6_$$check.rpt runs/final_$$check.txt; \
 	done

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/ivrea_srl/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ivrea_srl/base/6_final.odb"
-gds = "build/flow/results/asap7/ivrea_srl/base/6_final.gds"
+odb = "build/flow/results/asap7/ivrea_srl/eco/6_final.odb"
+gds = "build/flow/results/asap7/ivrea_srl/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
