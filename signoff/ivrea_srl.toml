@@ -33,14 +33,14 @@ reason = "scan flops are swapped in and the nine chains stitched after placement
 # nearest the window centre
 [power]
 sources.VDD = [
-  ["M9", 28.96, 25.0], ["M9", 72.16, 25.0], ["M9", 126.16, 25.0], ["M9", 180.16, 25.0], ["M9", 212.56, 25.0],
-  ["M9", 28.96, 75.0], ["M9", 72.16, 75.0], ["M9", 126.16, 75.0], ["M9", 180.16, 75.0], ["M9", 212.56, 75.0],
-  ["M9", 28.96, 124.0], ["M9", 72.16, 124.0], ["M9", 126.16, 124.0], ["M9", 180.16, 124.0], ["M9", 212.56, 124.0],
+  ["M9", 22.96, 25.0], ["M9", 76.96, 25.0], ["M9", 125.56, 25.0], ["M9", 174.16, 25.0], ["M9", 211.96, 25.0],
+  ["M9", 22.96, 75.0], ["M9", 76.96, 75.0], ["M9", 125.56, 75.0], ["M9", 174.16, 75.0], ["M9", 211.96, 75.0],
+  ["M9", 22.96, 124.0], ["M9", 76.96, 124.0], ["M9", 125.56, 124.0], ["M9", 174.16, 124.0], ["M9", 211.96, 124.0],
 ]
 sources.VSS = [
-  ["M9", 25.76, 25.0], ["M9", 79.76, 25.0], ["M9", 122.96, 25.0], ["M9", 176.96, 25.0], ["M9", 209.36, 25.0],
-  ["M9", 25.76, 75.0], ["M9", 79.76, 75.0], ["M9", 122.96, 75.0], ["M9", 176.96, 75.0], ["M9", 209.36, 75.0],
-  ["M9", 25.76, 124.0], ["M9", 79.76, 124.0], ["M9", 122.96, 124.0], ["M9", 176.96, 124.0], ["M9", 209.36, 124.0],
+  ["M9", 25.76, 25.0], ["M9", 74.36, 25.0], ["M9", 122.96, 25.0], ["M9", 176.96, 25.0], ["M9", 209.36, 25.0],
+  ["M9", 25.76, 75.0], ["M9", 74.36, 75.0], ["M9", 122.96, 75.0], ["M9", 176.96, 75.0], ["M9", 209.36, 75.0],
+  ["M9", 25.76, 124.0], ["M9", 74.36, 124.0], ["M9", 122.96, 124.0], ["M9", 176.96, 124.0], ["M9", 209.36, 124.0],
 ]
 
 # clock-domain crossings
