@@ -9,6 +9,7 @@ all: signoff
 
 include flow/flow.mk
 include flow/notes.mk
+include flow/views.mk
 
 # every landing: function checks, the flow to global placement, the early constraint check, the
 # floorplan rules and the own checks on the globally placed database

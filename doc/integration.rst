@@ -224,3 +224,80 @@ views are available:
 
 Every port is registered inside the block, so no arc of the timing model
 passes through a RAM, and the port budgets do not rest on these views.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database of a run, by default
+the base variant in ``build/flow/results/asap7/ivrea_srl/base``.
+``VIEWS_RESULTS`` names another results folder, such as the ``eco``
+variant's. The views are written to ``build/views/``.
+
+======================================================  ==============================================  ==========
+file                                                    contents                                        committed
+======================================================  ==============================================  ==========
+``ivrea_srl.v``                                         netlist without fill, tap and decap cells       no
+``ivrea_srl_physical.v``                                netlist of every cell, with supply pins         no
+``ivrea_srl.gds``                                       layout                                          no
+``ivrea_srl.lef``                                       abstract                                        ``views/``
+``ivrea_srl_slow.lib``, ``ivrea_srl_fast.lib``          timing model of each corner, max analysis       ``views/``
+``ivrea_srl_slow_min.lib``, ``ivrea_srl_fast_min.lib``  timing model of each corner, min analysis       ``views/``
+``ivrea_srl_slow.spef``, ``ivrea_srl_fast.spef``        parasitics, extracted with the flow's rules     no
+``ivrea_srl_func.sdc``, ``ivrea_srl_shift.sdc``         constraints of each mode against the built      no
+                                                        tree, with every reference register resolved
+======================================================  ==============================================  ==========
+
+``make views-update`` copies the abstract and the models into ``views/``, and
+sign-off compares the committed copies with the views just built. The
+committed views are from run ``route4``.
+
+The abstract obstructs M1 to M8 over the whole outline. M8 is obstructed
+because it carries the block's own straps. M9 has no obstruction, and its
+straps are the ``VDD`` and ``VSS`` pins. The signal pins are those that the pin
+script placed.
+
+Each model is one cell, ``ivrea_srl``, with setup and hold arcs on the inputs
+and clock-to-output arcs on the outputs. ``write_timing_model`` leaves out the
+derates and keeps only the latest clock-to-output delay of each output, so the
+arcs are taken from flat timing of the block at that corner, with the derates
+in force. Note that the arcs therefore carry the block's derates, so the top
+must not derate the instance again (``set_timing_derate -cell_delay 1.0`` on
+the model's cell). A Liberty arc holds one delay, so the earliest
+clock-to-output delays are in the ``_min`` file, which is read with
+``read_liberty -min``. The clock-to-output delays are exact at the 10 fF load
+and follow ``write_timing_model``'s slope at other loads. The models are
+written without drivers, so every arc starts at the block's pin. ``rst_n``,
+``presetn``, ``scan_in`` and ``scan_out`` are bounded by ``set_max_delay`` in
+the block's constraints, and ``scan_en`` is held by case analysis. Their arcs
+are ``write_timing_model``'s own, and the top must carry these exceptions.
+
+Checks of the views
+-------------------
+
+``make views-check`` reads the abstract back and checks that every port of the
+RTL top lies on the edge and layers that the pin script plans, that the supply
+pins lie on the power grid's pin layer only, and that every lower layer is
+obstructed over the outline. It then times each corner twice in the
+functional mode with the models' constraints: flat on the final database with
+its parasitics, and in OpenSTA with the block as one instance of its model,
+where each reference register of the port budgets is replaced by its clock
+arrival in the flat timing. The setup and hold slack of every port must agree
+within 5 ps. The clock ports and the ports under exceptions or case analysis
+are listed and not compared. ``make views-bad-inputs`` runs the timing check
+of the fast model against slow flat timing, and the abstract check on a copy
+in which ``tex_in[0]`` is moved to the east edge. Both must fail, and do.
+
+======  ===============  ============================  ==============================
+corner  slacks compared  largest difference             fast model on slow timing
+======  ===============  ============================  ==============================
+slow    2,488            0.001 ps setup, 0.000 hold     2,371 beyond 5 ps, up to 460
+                                                        (setup, ``rp3_rvalid``)
+fast    2,488            0.001 ps setup, 0.000 hold     not run
+======  ===============  ============================  ==============================
+
+The figures are from run ``route4``. Of the 1,267 ports, 1,244 are compared.
+An early comparison with the raw ``write_timing_model`` arcs differed by up to
+68 ps at inputs (``task_in_data``, hold), from the missing derates, and by up
+to 540 ps at outputs (``rp1_rvalid``, hold), from the single clock-to-output
+delay. ``make views`` takes about 9.5 minutes at two threads,
+``make views-check`` about 3, most of it the flat timing of each corner.
