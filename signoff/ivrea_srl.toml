@@ -23,6 +23,15 @@ sdc = ["flow/constraints/ivrea_srl.sdc"]
 name = "shift"
 sdc = ["flow/constraints/ivrea_srl_shift.sdc"]
 
+# hand-off views, committed by make views-update
+[[rebuilt]]
+committed = "views/ivrea_srl.lef"
+built = "build/views/ivrea_srl.lef"
+
+[[rebuilt]]
+committed = "views/ivrea_srl_*.lib"
+built = "build/views/ivrea_srl_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
