@@ -61,7 +61,7 @@ ir-static:
 
 # whole sign-off from a clean checkout: the flow and its timing eco to gds, the command, then the
 # own checks
-signoff: flow-eco
+signoff: flow-eco views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory --keep-going own-checks ir-static CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
 	  exit $$status

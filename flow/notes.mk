@@ -1,6 +1,6 @@
 # tables of the floorplan and integration notes, measured on a finished
 # database. Name the run that made it: make notes-tables NOTES_RUN=NAME
-NOTES_RESULTS ?= build/flow/results/asap7/ivrea_srl/base
+NOTES_RESULTS ?= build/flow/results/asap7/ivrea_srl/eco
 NOTES_DB = $(NOTES_RESULTS)/6_final.odb
 # the kit has one set of extraction rules, so both corners read the flow's
 # one extraction unless a corner's own is given

@@ -1,7 +1,7 @@
 # hand-off views of the block as a hard macro, from a final database. Point
 # VIEWS_RESULTS at another variant's results to build them from there, for
 # example $(FLOW_WORK)/results/asap7/ivrea_srl/eco.
-VIEWS_RESULTS ?= $(FLOW_WORK)/results/asap7/ivrea_srl/base
+VIEWS_RESULTS ?= $(FLOW_WORK)/results/asap7/ivrea_srl/eco
 VIEWS_DIR = build/views
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS = slow fast
