@@ -460,7 +460,7 @@ module srl_lookup
   assign victim_entry = {l2_task.set, victim_way};
 
   assign increment_valid = l2_go;
-  assign increment_entry = hit ? hit_entry : victim_entry;
+  assign increment_entry = {l2_task.set, hit ? hit_way : victim_way};
 
   assign tag_write = miss_go;
   assign write_set = l2_task.set;

@@ -16,13 +16,28 @@ module srl_refcount
 
   logic [ENTRIES-1:0] free_hit;
 
+  // the set of an increment comes from a register and its way late in the
+  // cycle, so the two are decoded apart and the way meets the set last
+  localparam int WAY_BITS = ENTRY_BITS - SET_BITS;
+
+  logic [SETS-1:0] increment_set;
+  logic [WAYS-1:0] increment_way;
+
+  for (genvar s = 0; s < SETS; s++) begin : gen_set
+    assign increment_set[s] = increment_entry[ENTRY_BITS-1 -: SET_BITS] == SET_BITS'(s);
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : gen_way
+    assign increment_way[w] = increment_valid && increment_entry[WAY_BITS-1:0] == WAY_BITS'(w);
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
     logic [COUNT_BITS-1:0] count;
     logic                  increment;
     logic                  decrement;
     logic                  gated_clk;
 
-    assign increment = increment_valid && increment_entry == ENTRY_BITS'(e);
+    assign increment = increment_set[e / WAYS] && increment_way[e % WAYS];
     assign free_hit[e] = free_valid && free_entry == ENTRY_BITS'(e);
 
     // a free that finds the count at zero is dropped
@@ -30,7 +45,7 @@ module srl_refcount
 
     srl_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((increment ^ decrement) | rst),
+      .enable     (increment ? rst || !decrement : rst || decrement),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
