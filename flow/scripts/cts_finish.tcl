@@ -13,6 +13,81 @@ proc driver_inst {net} {
   return "NULL"
 }
 
+# every gate and leaf buffer at the same depth
+# the tree builder hangs a few sinks on a buffer one level above the leaves
+# (4 gates and 3 leaf buffers on route4's placement, 50 to 90 ps early), with
+# or without -balance_levels. Each such group gets one more buffer.
+proc tree_depth {iterm} {
+  set depth 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    incr depth
+    if {[$driver getName] eq "clk_root_buffer"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $depth
+}
+
+set tree_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+  } elseif {[string match clkleaf_clk_root_* [$inst getName]]} {
+    set iterm [$inst findITerm A]
+  } else {
+    continue
+  }
+  if {[[$iterm getNet] getName] eq "pclk" || [string match *pclk* [[driver_inst [$iterm getNet]] getName]]} {
+    continue
+  }
+  lappend tree_sinks [list $iterm [tree_depth $iterm]]
+}
+set deepest [tcl::mathfunc::max {*}[lmap sink $tree_sinks {lindex $sink 1}]]
+set shallow [dict create]
+foreach sink $tree_sinks {
+  lassign $sink iterm depth
+  if {$depth < $deepest} {
+    dict lappend shallow [[$iterm getNet] getName] [list $iterm [expr {$deepest - $depth}]]
+  }
+}
+set added 0
+set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {name sinks} $shallow {
+  set net [$block findNet $name]
+  set missing [lindex $sinks 0 1]
+  for {set level 0} {$level < $missing} {incr level} {
+    set buffer [odb::dbInst_create $block $tree_buffer "clkbuf_level_${added}"]
+    set level_net [odb::dbNet_create $block "clknet_level_${added}"]
+    $level_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      lassign [$load getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      [$load findITerm $pin] connect $level_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $level_net
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set net $level_net
+    set sinks [lmap sink $sinks {list [[[lindex $sink 0] getInst] findITerm [[[lindex $sink 0] getMTerm] getName]] 0}]
+    incr added
+  }
+}
+utl::info FLW 916 "Added $added buffers so that every gate and leaf buffer is $deepest buffers below the clock pin."
+
 # sram clock pins onto the register tree
 # every macro clock pin gets a buffer of its own beside the pin, a twin of the
 # nearest last buffer of the tree on that buffer's input net, so that it
