@@ -545,6 +545,48 @@ so ``presetn`` must be low for at least 3 + 1 = **4 pclk cycles** (40 ns).
 A shorter APB reset is still safe, because the slave waits for ``ack`` to be
 low, but the first access after it then waits.
 
+Clock tree
+~~~~~~~~~~
+
+Every register of ``clk`` is exactly one cell below a balanced tree: either a
+clock gate or a leaf buffer. The flow builds the tree as follows.
+
+* A root buffer at the die centre takes every load off the ``clk`` pin, which
+  lies in the middle of the south edge.
+* Each clock gate of the RTL is cloned once for every group of its registers
+  that fits in 15 um (half-perimeter) and holds at most 16 registers. Each
+  clone stands at the centre of its group, shares the gate's enable and test
+  enable, and drives the group directly. Registers without a gate get a leaf
+  buffer in groups of the same size.
+* Gates and leaf buffers take the low Vt of the registers and clock buffers,
+  and a size chosen from the group's register count for about 30 ps at SS, so
+  that gated and free registers arrive together at every corner.
+* Clock tree synthesis builds only the root nets (``clk_root`` and ``pclk``),
+  with the gates and leaf buffers as its sinks, in leaves of at most six
+  within 15 um, so that no tree is built below a gate. A sink that the builder
+  leaves one level short gets one more buffer.
+* Each SRAM clock pin gets a buffer of its own beside the pin, hung where the
+  nearest last buffer of the tree is. The SRAMs are therefore clocked with the
+  gates, one cell ahead of the registers, which leaves their 50 ps input hold
+  time to the registers that feed them.
+* Clock nets are routed on M4 and above without a non-default rule.
+
+Its targets, judged at global route with ``scripts/clock_quality.tcl`` at SS,
+TT and FF before detailed routing, and by the sign-off command afterwards:
+
+===========================================  ===========  ===========
+figure                                       SS           FF
+===========================================  ===========  ===========
+insertion delay at the registers (mean)      at most 400  at most 250
+                                             ps           ps
+port registers from their mean arrival       62.5 ps      62.5 ps
+clock slew at any register clock pin         60 ps at TT  60 ps at TT
+===========================================  ===========  ===========
+
+An enable reaches every clone of its gate, so the clock-gating check of a
+gate with a wide group of registers is a fan-out path, and a gate's clock
+arrives one cell ahead of its registers.
+
 Test
 ----
 
@@ -836,9 +878,7 @@ a bound of 1.25 ns (one core period) with ``set_max_delay
 settle before the qualifying level has passed its two flip-flops. The reset
 pins end at the reset synchronisers and keep the same bound.
 
-The clock tree starts from a trunk at the die centre, and clock tree synthesis builds and balances every branch below
-it, gated ones included. The SRAM clock pins are hung on the register tree
-after it is built.
+The clock tree is described under "Clock tree".
 
 Verification plan
 -----------------

@@ -27,4 +27,7 @@ route3       global route, stopped      -12.95     -35       +0.81      129     
 route4       routed, GDS, whole         -375.9     -343,700  -244.7     0         0    10,762           ``route4.rst``
              sign-off run
 ir-grid1     grid analysis on route1    -          -         -          -         -    -                ``power_grid.rst``
+ir-grid2     grid analysis on route4    -          -         -          -         -    -                ``power_grid.rst``
+ctsx-C7      tree step alone, trials    -152.3     -         -          -         -    -                ``route5.rst``
+route5       global route and repair    -33.4      -238      -0.05      0         -    -                ``route5.rst``
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
