@@ -41,7 +41,7 @@ model:
 # the project's own checks, beside the sign-off command
 CHECKS_DB ?= $(FLOW_ECO_RESULTS)/6_final.odb
 
-.PHONY: own-checks scan-shift reset-xcheck vt-share ir-static
+.PHONY: own-checks scan-shift reset-xcheck vt-share
 
 own-checks: scan-shift reset-xcheck vt-share
 
@@ -55,15 +55,12 @@ reset-xcheck:
 vt-share:
 	python3 scripts/vt_share.py $(CHECKS_DB)
 
-# static drop with the specification's macro power, on the finished block only
-ir-static:
-	scripts/ir_static.sh $(CHECKS_DB)
 
 # whole sign-off from a clean checkout: the flow and its timing eco to gds, the command, then the
 # own checks
 signoff: flow-eco views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	  $(MAKE) --no-print-directory --keep-going own-checks ir-static CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory --keep-going own-checks CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
 	  exit $$status
 
 # clock quality and tree picture before detailed routing, one corner a session

@@ -159,10 +159,9 @@ VSS   25.76, 79.76, 122.96, 176.96, 209.36
 ====  ============================================
 
 Static drop must stay within 3% of the 0.7 V supply on each rail (21 mV). The
-project's static IR check (``make ir-static``) feeds the rails at these bumps
-and draws exactly the specification's power from each macro (1.2 mW per bank
-RAM, 0.3 mW per tag RAM), with the cells at the typical corner and an input
-activity of 0.1.
+sign-off command's ``ir`` check feeds the rails at these bumps and draws the
+power of the kit's macro views from each macro (about 2.3 mW per bank RAM and
+4.4 mW per tag RAM at the workload).
 
 .. note::
 
