@@ -1,0 +1,60 @@
+Closing run (route6)
+====================
+
+Run ``route6`` is ``make signoff`` in a clean clone. It started at commit
+5968774 (the reference-count decode restructured in the RTL, the new power
+grid, the tree of ``route5``), was stopped in the tree step to take commit
+b2bc465 (one more buffer for sinks that the tree builder leaves a level
+short), and went on from the tree step. The synthesis, floorplan and
+placement stages of that first start have the same stage hashes at
+b2bc465, so the run is that of b2bc465.
+
+Tree step
+---------
+
+The gates were cloned from 307 into 1,716 and the free registers got 321
+leaf buffers. The tree builder built the root nets, and four sinks one level
+short got a buffer each::
+
+    [INFO FLW-0915] Cloned 307 clock gates into 1716, each at the centre of its registers.
+    [INFO FLW-0916] Added 4 buffers so that every gate and leaf buffer is 7 buffers below the clock pin.
+
+Repair after the tree buffered the gate enables (203 buffers on 66 nets),
+took setup from -175.4 to +2.2 ps and placed 2,200 hold buffers, ending at
+hold +1.6 ps. The step took 7 minutes.
+
+Global route
+------------
+
+Global route converged in 11 rounds (4.4 minutes, 891,284 um). The repair
+after it took 25 minutes:
+
+=====================  ==================  ==================
+figure                 before repair       after repair
+=====================  ==================  ==================
+setup WNS, SS          -298.4 ps           -3.8 ps
+setup TNS, SS          -159.4 ns           -4.3 ps
+hold WNS               -26.5 ps            +2.6 ps
+=====================  ==================  ==================
+
+Before repair the misses were the reference counts: 69 count registers and
+42 gate enables among the 200 worst endpoints, on the path from a count
+through the lookup's zero test, way state, least-recently-used choice and
+victim way back to the increment of a count. It runs through 22 cells in one
+cycle. The clock on the saved global route (``make clock-quality``):
+
+======================================  =========  =========  =========
+figure                                  SS         TT         FF
+======================================  =========  =========  =========
+insertion at registers (min/mean/max)   339/374/   251/277/   200/224/
+                                        413 ps     315 ps     261 ps
+SRAM clock pins (mean)                  349 ps     259 ps     210 ps
+port-register spread from the mean      30.0 ps    30.4 ps    30.5 ps
+port registers outside +-62.5 ps        0          0          0
+worst register clock-pin slew           49.4 ps    32.6 ps    23.8 ps
+worst gate group offset                 +40.1 ps   +39.4 ps   +38.9 ps
+clock buffers, gates                    750, 1,712
+hold buffers                            2,495
+======================================  =========  =========  =========
+
+The picture of the tree is ``doc/clock_tree.png``.
