@@ -60,7 +60,7 @@ vt-share:
 # own checks
 signoff: flow-eco views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	  $(MAKE) --no-print-directory --keep-going own-checks CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory --keep-going own-checks views-check CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
 	  exit $$status
 
 # clock quality and tree picture before detailed routing, one corner a session
