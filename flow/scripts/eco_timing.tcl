@@ -82,7 +82,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
+
+# the reach of the other legalisations of the flow, for the crowded task queue FIFO
+detailed_placement -max_displacement {80 60}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
