@@ -42,8 +42,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 set drt_log ""
-if {[catch {tee -variable drt_log {detailed_route {*}$drt_args}} message]} {
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
+if {[catch {tee -variable drt_log [list detailed_route {*}$drt_args]} message]} {
+  set found [regexp -all -inline {Pin (\S+) does not have access point} "$drt_log\n$message"]
   if {[llength $found] == 0} {
     error $message
   }
