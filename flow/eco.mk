@@ -37,17 +37,12 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	@touch $@
 
-# detailed routing of the ECO from its saved global route. A session that
-# stops on DRT-1231 lists its pins, and the next one reroutes their nets too;
-# any other stop ends the loop.
+# detailed routing of the ECO from its saved global route, in a session of its own
 .PHONY: flow-eco-route
 flow-eco-route:
-	rm -f $(FLOW_ECO_RESULTS)/eco_no_access.txt $(FLOW_ECO_RESULTS)/6_1_fill.odb
-	set -o pipefail; for session in 1 2 3 4; do \
-	  if $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
-	      RUN_LOG_NAME_STEM=5_5_eco_route_$$session run; then exit 0; fi; \
-	  grep -q 'FLW-0936' $(FLOW_WORK)/logs/asap7/ivrea_srl/eco/5_5_eco_route_$$session.log || exit 1; \
-	done; exit 1
+	rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb
+	set -o pipefail; $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_route run
 
 # pictures of the routed block for doc/ and timing excerpts for runs/
 flow-reports: $(FLOW_STAMPS)/eco.done

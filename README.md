@@ -110,8 +110,18 @@ the SRAMs' typical-only timing views are estimates.
   core reset end without wait states. `scripts/unit_tests.sh` builds and runs
   all five unit benches with Verilator (13 runs, about 90 seconds), and all
   pass. `make test`, and so CI, runs it as `make unit-tests`.
-- Port-register skew and clock-tree slew are measured only by the sign-off
-  command's clocks check, and the project has no script of its own for them.
+- Port-register skew and clock slew are judged by the sign-off command's
+  clocks check on the routed design. Before detailed routing they are measured
+  by `scripts/clock_quality.tcl` (`make clock-quality`), which reproduced that
+  check's figures exactly on run `route4`'s final database and is within
+  11 ps of them on its global route. It measures and does not judge.
+- The views check compares the timing models with flat timing whose arcs they
+  were written from, so it shows that the models are read back as written, not
+  that the arcs are right; the clock ports and the 21 ports under exceptions or
+  case analysis are listed and not compared.
+- The ECO's retry after a stop on a pin without an access point (`DRT-1231`)
+  was tried on a stand-in router only; no run of the flow has stopped that way
+  since the retry was written.
 
 ## Running
 
