@@ -119,9 +119,6 @@ the SRAMs' typical-only timing views are estimates.
   were written from, so it shows that the models are read back as written, not
   that the arcs are right; the clock ports and the 21 ports under exceptions or
   case analysis are listed and not compared.
-- The ECO's retry after a stop on a pin without an access point (`DRT-1231`)
-  was tried on a stand-in router only; no run of the flow has stopped that way
-  since the retry was written.
 
 ## Running
 
@@ -141,7 +138,7 @@ yet; it judges the rows, which keep them out afterwards.
 | --- | --- |
 | `make signoff` | the flow to a routed database, the timing ECO on it (`make flow-eco`) with its GDS, the hand-off views, the whole `signoff run signoff/ivrea_srl.toml` and the own checks |
 | `make flow-route` | the flow to a routed database (`build/flow/results/asap7/ivrea_srl/base`) |
-| `make flow-eco` | the timing ECO on the routed database into the `eco` variant: extraction, repair of slew, setup and hold with every other cell locked, global route of the changed nets, detailed route in sessions of its own (a session that stops on a pin without an access point, `DRT-1231`, lists it and the next reroutes its net), finishing and GDS |
+| `make flow-eco` | the timing ECO on the routed database into the `eco` variant: extraction, repair of slew, setup and hold with every other cell locked, global route of the changed nets, then a detailed route of the whole block from the guides in a session of its own, finishing and GDS |
 | `make views` | the hand-off views of the ECO's final database into `build/views` (`views-check` compares them with flat timing and the pin plan, `views-update` copies the abstract and models into `views/`) |
 | `make notes-tables NOTES_RUN=NAME` | the generated tables of the floorplan note, from the ECO's final database |
 | `make clock-quality` | the clock at SS, TT and FF on the saved global route (`CLOCK_DB`, `CLOCK_SPEF` for another database): port registers against the 62.5 ps window, clock slew, insertion delay, gate groups, hold buffers |
