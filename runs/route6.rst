@@ -58,3 +58,50 @@ hold buffers                            2,495
 ======================================  =========  =========  =========
 
 The picture of the tree is ``doc/clock_tree.png``.
+
+Detailed route
+--------------
+
+Detailed route took 33 minutes at 12 threads and ended with no violation
+(34,195 after the first pass, 6,360 after the second). Extracted, the routed
+block read setup -100.3 ps at SS (TNS -40.3 ns), hold -1.6 ps and 172 pins
+over the slew limit, 96 ps worse in setup than global route had estimated.
+The worst paths were the allocator's recency stamps, from the scrub pointer
+through a fan-out of 49 whose wire alone took 167 ps::
+
+    u_lookup/u_alloc/place11020/Y (BUFx5_ASAP7_75t_SL)    138.1   766.1
+    u_lookup/u_alloc/_09860_/Y (OA211x2_ASAP7_75t_L)      166.9   933.0
+    ...
+    u_lookup/u_alloc/stamp[71][3]$_DFFE_PP_/D                    1632.2
+    -100.3   slack (VIOLATED)
+
+Timing ECO
+----------
+
+The ECO's repair on the routed and extracted block (``flow/scripts/eco_timing.tcl``,
+every unchanged cell locked) took 6 minutes:
+
+=====================  ============================================
+step                   result
+=====================  ============================================
+slew                   34 nets, 27 buffers, 1 resize
+setup, 1,129 endpoints -100.3 ps to +5.6 ps (5 ps margin): 73 resizes
+                       (61 Vt swaps), 25 pin swaps, 1 buffer
+hold, 89 endpoints     90 hold buffers, +5.0 ps
+changed                185 cells; 9,257 nets on them and their
+                       neighbours lost their wires
+=====================  ============================================
+
+Its detailed route failed twice before it ran:
+
+* The first session stopped at once on a quoting fault of the script
+  (``list element in braces followed by "$drt_args"``), in the capture of the
+  router's log that served the retry on pins without access points.
+* With the wires of the 9,257 nets destroyed and all others kept, the
+  router's first pass stood at 1.5 million violations at 70% of the die after
+  17 minutes (``marker bloat 4x width but could not find two grids`` on M3,
+  over and over). It was stopped.
+
+The ECO now destroys every signal wire and routes the whole block again from
+its global-route guides, which every one of the 74,025 nets kept, with the
+router settings of the flow's routing step.
