@@ -3,6 +3,11 @@ load_design 5_0_routed.odb 5_0_routed.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# the flow's barred cells; a session of its own does not inherit them, and
+# without them the ECO of run route6 buffered long wires with HB1xp67 delay
+# cells (244 ps on one setup path, 783 ps of slew at another)
+set_dont_use $::env(DONT_USE_CELLS)
+
 # the shift paths go through the scan inputs, which the functional
 # constraints switch off with scan_en; freed as in the tree step
 unset_case_analysis [get_ports scan_en]
@@ -55,6 +60,12 @@ set hold_margin 5
 # hold, with the kit's delay cells, which the platform bars with every other
 # xp cell
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# setup again, for what the hold buffers took
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 
 # endpoints that hold repair leaves get delay cells in front of the pin
