@@ -60,12 +60,6 @@ set hold_margin 5
 # hold, with the kit's delay cells, which the platform bars with every other
 # xp cell
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-# setup again, for what the hold buffers took
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 
 # endpoints that hold repair leaves get delay cells in front of the pin
@@ -86,6 +80,12 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 930 "Put $added delay cells in front of hold endpoints that repair left."
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# setup again, for what the hold buffers took
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # legalise the new and resized cells only
 foreach inst $locked {
