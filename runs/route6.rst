@@ -105,3 +105,39 @@ Its detailed route failed twice before it ran:
 The ECO now destroys every signal wire and routes the whole block again from
 its global-route guides, which every one of the 74,025 nets kept, with the
 router settings of the flow's routing step.
+
+The whole block routed again in 33 minutes with no violation (35,126
+violations after the first pass). The finishing steps, views, the sign-off
+command and the own checks followed::
+
+    SIGNOFF FAIL ivrea_srl (not signed off): 24 passed; failed: clocks, rebuilt,
+      record; open: slack, electrical; not applicable: lock, frozen, antenna,
+      levels, faults
+
+* ``clocks`` passed every item and failed only because ``signoff/pending``
+  still held a row for it: port registers within 29.1 / 28.1 / 28.4 ps of
+  their mean at SS / TT / FF (0 of 2,406 outside 62.5 ps), worst clock-pin
+  slew 34.1 ps at TT.
+* ``ir`` passed: 2.11% on VDD and 1.98% on VSS, worst at tag RAM 0.
+* ``slack``: setup -234.3 ps at SS in ``func`` (333 endpoints, TNS
+  -4.75 ns), hold -8.8 ps at FF on one scan input; +180.7 ps setup at TT.
+* ``electrical``: 62 pins over the slew limit and 11 over capacitance at SS.
+* ``rebuilt`` compared the views of ``route4`` in ``views/`` with those just
+  built, and ``record`` the figures of ``route4``.
+* Own checks: scan shift through all nine chains, the reset X-check on the RTL
+  and the netlist, SLVT share 24.65%, and the views check (abstract, and both
+  timing models within 0.001 ps of flat timing) passed.
+
+The worst setup path and the worst slew pins ran through buffers that the
+ECO had added, named ``wire145xx`` and mapped to the delay cell HB1xp67::
+
+    u_lookup/place8436/Y (BUFx2_ASAP7_75t_L)       28.5  1121.0
+    u_lookup/wire14521/Y (HB1xp67_ASAP7_75t_R)    243.9  1365.0
+    u_lookup/_13667_/Y (OA211x2_ASAP7_75t_SL)     198.1  1563.1
+
+None of them was in the routed database before the ECO. The ECO's session
+loaded the design without the flow's list of barred cells, so its slew repair
+buffered long wires with the weakest delay cell of the kit. The ECO now bars
+them at its start and repairs setup once more after hold repair (commits
+6bc442f and 172d58b); run ``route7`` took that ECO on ``route6``'s routed
+database.
