@@ -31,9 +31,10 @@ the runs.
        per port and bank), placed timing of the arbiter to farthest-bank path
        in the first placement
      - ``+test=latency`` passes, with 5 cycles for every port and bank. On the
-       routed database of run ``route1`` the arbiter's registers reach every
-       bank RAM input with at least +600 ps of setup slack at the slow
-       corner.
+       routed database of run ``route7`` every stage of the read from each
+       port to its farthest bank and back meets setup at the slow corner with
+       at least +322 ps (the arbiter to the bank RAM inputs +694 ps), in the
+       floorplan note's table of the farthest-bank path.
    * - R2
      - Three tasks of one new state in one set arrive back to back. The first
        misses and writes way w in L2 while the second holds the old tags in L1
@@ -94,10 +95,11 @@ the runs.
        derived again (farthest bank about 180 um from the arbiter).
      - first placement (utilization per region, layout picture, placed
        arbiter to farthest-bank path)
-     - Covered by run ``route1``: the design placed and routed with no
-       overflow and no routing violation at 67% of the rows, layout and
-       congestion pictures in the documents, farthest-bank path as in R1.
-       Utilization per region is not reported.
+     - Covered by run ``route7``: the design placed and routed with no
+       overflow and no routing violation, layout and congestion pictures in
+       the documents, farthest-bank path as in R1, and utilization per region
+       in the floorplan note (band 54 to 61%, columns 73 to 74%, pair
+       channels 64 to 84%).
    * - R7
      - The reclaim candidate comes from a pipelined recency tree some cycles
        old. A hit takes its count from 0 to 1 while the allocator reclaims it
@@ -144,9 +146,9 @@ the runs.
      - minor
      - The bound is corrected and the span stated.
      - first placement (placed timing from stage one to stage two)
-     - Covered by run ``route1``: the stage from the first to the second
-       pass-through register has at least +710 ps of setup slack at the slow
-       corner after routing.
+     - Covered by run ``route7``: the stage from the first to the second
+       pass-through register crosses 218 um and has +686.8 ps of setup slack
+       at the slow corner after routing.
    * - R11
      - The allocator's search for every run length and its recency tree come
        to at least 11,000 cells against 8,000 planned, with the hold buffers
@@ -167,11 +169,13 @@ the runs.
        trunk. Port-register skew is measured at every corner.
      - first clock tree run, port-register skew at the slow and fast
        corners from the sign-off command's own clock check
-     - Open. The first tree (run ``cts2``) held every port register within
-       -36.6 to +40.3 ps of the mean at the slow corner. After routing (run
-       ``route1``) four of 2,406 port registers lie up to 85.7 ps from the
-       mean at the slow corner and 66.0 ps at the fast corner, against the
-       62.5 ps window.
+     - Closed by run ``route7``. The tree now puts every register one cell
+       below a balanced tree of cloned gates and leaf buffers (the
+       specification's "Clock tree"). After routing, the sign-off command's
+       clocks check holds all 2,406 port registers within 29.2 ps (SS),
+       27.8 ps (TT) and 28.2 ps (FF) of the mean arrival, against the 62.5 ps
+       window. Run ``route4``, with the tree builder's own gated branches,
+       had 905 outside at SS, up to 321 ps.
    * - 1
      - A miss in L2 waits for a run, and the only reclaim candidate is the
        least recently used entry, which the next task in L1 hits. The hit
@@ -326,13 +330,14 @@ of A3, with the same outcome.
 
 The first synthesis covers R11. Run ``route1`` took the frozen RTL through
 the clock tree, routing and GDS, and the whole sign-off run was made on it.
-Run ``route4`` did the same with the present flow from a clean checkout. Its
-sign-off run passed the bench, coverage, mutants, gate-level simulation,
-equivalence, crossings, routing, DRC and LVS, so the rows that rest on them
-stand on it as well. R1, R6 and R10, which rest on slow-corner timing after
-routing, are not covered by ``route4``, whose setup misses by 376 ps. R12
-stays open, because 905 port registers fall outside the window after routing
-in ``route4`` (four in ``route1``).
+Run ``route7`` (``make signoff`` of the committed flow, on the routed database
+of ``route6``) did the same with the reference-count decode restructured in
+the RTL. Its sign-off run passed the bench, coverage, mutants, gate-level
+simulation, equivalence, crossings, clocks, routing, DRC, LVS and ir, so the
+rows that rest on them stand on it as well. R1, R6 and R10 rest on its routed
+timing of the stages named there, which meets setup with the margins given,
+although the block as a whole still misses setup elsewhere (the allocator's
+recency stamps). R12 is closed by its clock tree.
 
 The RTL reaches the outcomes of R2 and case 1 without the L0 and L1 replays
 that the plan states. It corrects a read made on the edge of a tag write from

@@ -92,9 +92,9 @@ The regions follow the data flow.
 * The tag RAMs sit beside the lookup at the south edge of the band and leave
   the column open to the south pins.
 
-In run ``route4`` the cells of ``u_lookup``, which holds the counts and the
+In run ``route7`` the cells of ``u_lookup``, which holds the counts and the
 allocator, are the largest share of the band's west and east parts too, and
-the pair channels are 76 to 94% full, so the regions hold more than the plan
+the pair channels are 64 to 84% full, so the regions hold more than the plan
 gave them.
 
 Pins
@@ -165,23 +165,26 @@ power of the kit's macro views from each macro (about 2.3 mW per bank RAM and
 
 .. note::
 
-   Figures of run ``route4``, to be replaced by those of the closing run.
-   VDD drops 30.0 mV (4.29%) and VSS 26.7 mV (3.81%), worst at the
-   allocator's recency tree, so both rails miss the 3% limit. The macro
-   powers are assumed values, so these figures are estimates.
+   Figures of run ``route7`` (sign-off ``ir`` check). VDD drops 14.8 mV
+   (2.11%) and VSS 13.9 mV (1.98%), worst at tag RAM 0, within the 3% limit.
+   The macro powers come from the SRAMs' typical-only views, so these figures
+   are estimates.
 
 Clock structure
 ---------------
 
 ``clk`` enters in the middle of the south edge and drives one root buffer at
-the die centre, the trunk of the tree. Clock tree synthesis builds and
-balances every branch below it, the branches behind the clock gates included,
-with the clock wires estimated on M5. A leaf net that spans more than 15 um is
-cut in two, and a twin of its leaf buffer on the same input net takes the far
-half. The SRAM clock pins are taken off the net before the tree is built, so
-that the tree builder does not give them an early tree of their own, and each
-macro is then hung on the ungated branch nearest to it, one buffer level above
-the leaf nets. ``pclk`` has its own small tree from its pin to the APB slave.
+the die centre. Every register hangs one cell below a balanced tree: each
+clock gate of the RTL is cloned for every group of its registers within
+15 um (at most 16), and each clone stands at its group's centre and drives it
+directly; registers without a gate get a leaf buffer in groups of the same
+size. Clock tree synthesis builds only the root nets, with the clones and
+leaf buffers as its sinks, in leaves of at most six within 15 um. Each SRAM
+clock pin has a buffer of its own beside the pin, at the level of the gates,
+so the SRAMs are clocked one cell ahead of the registers. ``pclk`` has its
+own small tree from its pin to the APB slave. The specification's "Clock
+tree" gives the plan and its targets, and ``doc/clock_tree.png`` shows the
+tree.
 
 .. include:: generated/clock_parts.rst
 
@@ -193,11 +196,9 @@ hung on the tree by hand.
 
 .. include:: generated/clock_tree.rst
 
-In run ``route4`` the tree is not balanced. The twin buffers of the leaf split
-hang on the level above the leaves, where their wire adds over 100 ps to some
-leaves and none to others, and the lookup's load gate stands 88 um from its
-tree. The port registers are therefore up to 321 ps from the mean arrival at
-SS, against a window of 62.5 ps.
+In run ``route7`` the port registers lie within 29.2 ps of their mean arrival
+at SS and 28.2 ps at FF, against a window of 62.5 ps, and no register clock pin
+is over 33.2 ps of slew at TT.
 
 Farthest-bank path
 ------------------
@@ -238,9 +239,9 @@ port budget of 560 ps.
 
 .. include:: generated/read_path.rst
 
-In run ``route4`` every stage of the farthest read meets setup at SS in one
-cycle, so the latency that the testbench measures, 5 cycles, holds in the
-layout as well.
+In run ``route7`` every stage of the farthest read meets setup at SS in one
+cycle, with at least 322 ps to spare, so the latency that the testbench
+measures, 5 cycles, holds in the layout as well.
 
 The pass-through is measured the same way. Its middle stage crosses the whole
 band from the west stage to the east stage.

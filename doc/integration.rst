@@ -31,9 +31,11 @@ loaded. The mean column is the arrival that the port budgets count from.
 
 .. include:: generated/clock_tree.rst
 
-In run ``route4`` the ``clk`` tree is not yet balanced, and the port
-registers lie up to 321 ps from the mean at SS, against a window of 62.5 ps
-(5% of the period) at every corner.
+Every register is one cell below a balanced tree (a clone of its clock gate
+or a leaf buffer), and each SRAM clock pin has a buffer of its own at the
+level of the gates, one cell ahead of the registers. In run ``route7`` the
+port registers lie within 29.2 ps of their mean arrival at SS and 28.2 ps at
+FF, against a window of 62.5 ps (5% of the period) at every corner.
 
 Resets
 ------
@@ -136,30 +138,29 @@ mode.
 Power
 -----
 
-The block's VDD and VSS pins are its M9 straps, 20 per rail, 1.6 um wide at a
-pitch of 10.8 um. The core connects its supply to these straps at bumps, one
+The block's VDD and VSS pins are its M9 straps, 41 per rail, 1.6 um wide at a
+pitch of 5.4 um. The core connects its supply to these straps at bumps, one
 per rail in every 50 x 50 um window, on the strap of that rail nearest the
 window's centre. That gives 15 bumps per rail.
 
 ====  ======================================  ==============
 rail  bump x positions (um)                   rows at y (um)
 ====  ======================================  ==============
-VDD   28.96, 72.16, 126.16, 180.16, 212.56    25, 75, 124
-VSS   25.76, 79.76, 122.96, 176.96, 209.36    25, 75, 124
+VDD   22.96, 76.96, 125.56, 174.16, 211.96    25, 75, 124
+VSS   25.76, 74.36, 122.96, 176.96, 209.36    25, 75, 124
 ====  ======================================  ==============
 
 The block's share of the core's static IR budget is 3% of the supply per rail
 (21 mV at 0.7 V), from the bumps on its M9 straps down to its cells, with the
 bumps taken as ideal sources. The drop of the core's own supply down to these
 bumps adds to it and must fit in the rest of the core's budget. The share
-assumes 1.2 mW for each bank RAM and 0.3 mW for each tag RAM.
+holds with each macro at the power of the kit's macro views at the workload,
+about 2.3 mW per bank RAM and 4.4 mW per tag RAM, above the specification's
+1.2 and 0.3 mW.
 
-.. note::
-
-   Figures of run ``route4``, to be replaced by those of the closing run. The
-   project's static IR check reads 30.0 mV (4.29%) on VDD and 26.7 mV
-   (3.81%) on VSS, so the block does not yet keep within its share. The RAM
-   powers are assumed values, so these figures are estimates.
+In run ``route7`` the sign-off command's static check reads 2.11% on VDD and
+1.98% on VSS, worst at tag RAM 0. The macro powers come from the SRAMs' typical-only views, so
+these figures are estimates.
 
 Scan
 ----
@@ -181,10 +182,10 @@ chain with an odd number of flip-flops returns its input inverted.
 ======  =========  ==============  ==========
 chain   clock      flip-flops      inverting
 ======  =========  ==============  ==========
-0       ``clk``    1,317           yes
-1       ``clk``    1,316           no
-2       ``clk``    1,313           yes
-3       ``clk``    1,321           yes
+0       ``clk``    1,320           no
+1       ``clk``    1,313           yes
+2       ``clk``    1,314           no
+3       ``clk``    1,320           no
 4       ``clk``    1,317           yes
 5       ``clk``    1,316           no
 6       ``clk``    1,317           yes
@@ -192,9 +193,9 @@ chain   clock      flip-flops      inverting
 8       ``pclk``   65              yes
 ======  =========  ==============  ==========
 
-The lengths are those of run ``route4``, read by the project's scan shift
-check from its database. The chains are stitched after placement, so each run
-has its own, and the netlist handed over is the one that counts.
+The lengths are those of run ``route6``, read by the project's scan shift
+check from its final database. The chains are stitched after placement, so
+each run has its own, and the netlist handed over is the one that counts.
 
 Texture pass-through
 --------------------
@@ -249,7 +250,7 @@ file                                                    contents                
 
 ``make views-update`` copies the abstract and the models into ``views/``, and
 sign-off compares the committed copies with the views just built. The
-committed views are from run ``route4``.
+committed views are from run ``route7``.
 
 The abstract obstructs M1 to M8 over the whole outline. M8 is obstructed
 because it carries the block's own straps. M9 has no obstruction, and its
@@ -287,15 +288,16 @@ are listed and not compared. ``make views-bad-inputs`` runs the timing check
 of the fast model against slow flat timing, and the abstract check on a copy
 in which ``tex_in[0]`` is moved to the east edge. Both must fail, and do.
 
-======  ===============  ============================  ==============================
-corner  slacks compared  largest difference             fast model on slow timing
-======  ===============  ============================  ==============================
-slow    2,488            0.001 ps setup, 0.000 hold     2,371 beyond 5 ps, up to 460
-                                                        (setup, ``rp3_rvalid``)
-fast    2,488            0.001 ps setup, 0.000 hold     not run
-======  ===============  ============================  ==============================
+======  ===============  ============================
+corner  slacks compared  largest difference
+======  ===============  ============================
+slow    2,488            0.001 ps setup, 0.000 hold
+fast    2,488            0.001 ps setup, 0.000 hold
+======  ===============  ============================
 
-The figures are from run ``route4``. Of the 1,267 ports, 1,244 are compared.
+The figures are from run ``route7``. Of the 1,267 ports, 1,244 are compared.
+The bad inputs were run on the views of run ``route4``: the fast model on slow
+timing put 2,371 slacks beyond 5 ps, up to 460 ps (setup, ``rp3_rvalid``).
 An early comparison with the raw ``write_timing_model`` arcs differed by up to
 68 ps at inputs (``task_in_data``, hold), from the missing derates, and by up
 to 540 ps at outputs (``rp1_rvalid``, hold), from the single clock-to-output

@@ -30,4 +30,8 @@ ir-grid1     grid analysis on route1    -          -         -          -       
 ir-grid2     grid analysis on route4    -          -         -          -         -    -                ``power_grid.rst``
 ctsx-C7      tree step alone, trials    -152.3     -         -          -         -    -                ``route5.rst``
 route5       global route and repair    -33.4      -238      -0.05      0         -    -                ``route5.rst``
+route6       routed, ECO, GDS, whole    -234.3     -4,748    -8.8       0         0    10,207           ``route6.rst``
+             sign-off run
+route7       ECO again, GDS, whole      -75.1      -15,250   -6.5       0         0    10,207           ``route7.rst``
+             sign-off run
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
