@@ -14,83 +14,93 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of run `route4` (`runs/route4.rst`): bank
-RAMs in two rows of eight along the north and south edges with their pin
+The picture is the routed database of the closing run (`runs/route6.rst`):
+bank RAMs in two rows of eight along the north and south edges with their pin
 edges facing the channels, the tag RAMs at the south edge of the central band,
-and the control logic in the band and the centre column. The congestion map
-of its global route is `doc/congestion.png`, and the placement picture of
-run `place9` is `doc/placement.png`.
+and the control logic in the band and the centre column. The picture of its
+clock tree is `doc/clock_tree.png`, the congestion map of its global route
+`doc/congestion.png`, and the placement picture of run `place9`
+`doc/placement.png`.
 
-**Status: not signed off.** The RTL is frozen. Run `route4` took the present
-flow through `make signoff` in a clean clone: a routed database with no
-routing violations, a GDS, the whole `signoff run signoff/ivrea_srl.toml` in
-both modes (`func`, `shift`) and the own checks (`runs/route4.rst`). It
-reused the synthesis, floorplan and placement stages of run `route3`, a clean
-clone of the flow one change earlier, whose stage hashes were the same. The
-sign-off run ended `SIGNOFF FAIL` with 24 checks passed. Placement, grid,
-routing, DRC, LVS, power, equivalence with the synthesised netlist and the RTL,
-structure, crossings, gate-level simulation, bench, coverage and mutants pass.
-Slack, electrical, clocks and ir are open and stand in `signoff/pending` with
-their figures. The one failure, `record`, compared the run with the figures of
-`route1` in `runs/signoff.csv`, which were then recorded again from `route4`.
-The block is one flat level, so its own run is the flat timing.
+**Status: not signed off.** The closing run is `route7`: `make signoff` of the committed flow
+(commit 172d58b) in a clean clone that took the stages of run `route6` up to
+the routed database, whose stage hashes are the same (`runs/route7.rst`,
+`runs/route6.rst`). It runs the timing ECO on the routed database, routes the
+block again, builds the GDS and the hand-off views, and runs the whole
+`signoff run signoff/ivrea_srl.toml` in both modes and the own checks. The
+sign-off run ended `SIGNOFF FAIL ... 24 passed; failed: clocks, rebuilt, record; open: slack, electrical`. Placement, grid, routing, DRC, LVS, ir, clocks, power,
+equivalence, structure, crossings, gate-level simulation, bench, coverage and
+mutants pass. Open, with their figures in `signoff/pending`: setup misses by
+75.1 ps at the slow corner in `func` (605 endpoints, TNS -15.25 ns, worst at
+the allocator's recency stamps), hold by 6.5 ps at the fast corner on one scan
+input, and 37 pins are over the slew limit at SS (worst 0.363 ns). The cause
+is the ECO: it repairs on the extracted wires of the first route (to +5.6 ps
+setup, +5.0 ps hold) and then routes the whole block again, whose new wiring
+of the long nets takes back up to 80 ps; its route of the changed nets alone
+failed (run `route6`). `clocks` passed every item and failed only on
+`signoff/pending`, which still held a row for it; `rebuilt` compared the views
+committed from `route4` and `record` the figures of `route4`. The row and the
+views were then brought up to `route7`, and
+`signoff run --only rebuilt` on the committed views passes (5 of 5).
+`runs/signoff.csv` still holds the figures of `route4`, so the record check fails until it is recorded from the next whole run. The block is one flat level, so its own run is the flat timing.
 
-Timing is far worse than in `route1`: setup misses by 376 ps at the slow
-corner in `func`, hold by 245 to 327 ps at every corner, and 905 port
-registers lie outside the skew window. The clock leaf split hangs its twin
-buffers on the level above the leaves, and the lookup's load gate stands 88 um
-from its tree, so gated branches arrive up to 420 ps apart. The flow's repair
-after global route is skipped, because its legalisation failed in the crowded
-task queue FIFO, and the timing ECO on the routed database (`make flow-eco`)
-has not routed on `route4`. Its repair step alone (run `eco4`, on a copy of
-`route4`'s routed database) had brought the slow corner from -375.9 to
--134 ps after 180 rounds of setup repair when this status was written. The next changes are a proper sub-tree for wide gated
-nets in place of the leaf split, clock gates placed by their trees, clock
-quality judged at global route, and the ECO.
-
-The sign-off command's `ir` check adds the specification's macro power to the
-power that the kit's fakeram Liberty already gives the macros, so it judges
-the grid at about 3.5 and 4.7 mW per macro instead of 1.2 and 0.3 mW. Its
-pending row starts with `tool:`, and `scripts/ir_static.sh` (PDNSim, each
-macro at exactly the specification's figure) stands in for it. That check
-fails too, at 4.29% on `route4`, at the allocator's LRU tree. There the
-check's 0.1 input activity, propagated by OpenSTA, makes some cells toggle 33
-to 46 times a cycle; `runs/power_grid.rst` (run `ir-grid1`) splits the drop
-and gives a grid change that reads 2.5% on `route1`'s cells.
+Closed in this run, at its cause: the clock tree (every register one cell
+below a balanced tree of cloned gates and leaf buffers; port registers within
+29.2 ps of their mean at every corner against 62.5 ps, worst clock-pin slew
+33.2 ps at TT against 60 ps, where `route4` had 321 ps and 905 registers
+outside), static IR drop (2.11% VDD and 1.98% VSS with the new grid, against
+3%), the repair after global route (back in the flow, legalising within
+80 x 60 um), and the reference-count enable path of the requirements' known
+risk (the increment decoded as set and way apart in the RTL). Open items,
+each with its figure, cause and attempts, stand in `signoff/pending` and in
+the table below.
 
 ## Targets and results
 
-Figures are from run `route4` (`make signoff` at commit a7e279f, with the
-RTL frozen at `route1`) unless another run is named.
+Figures are from run `route7` (`make signoff` at commit 172d58b on the routed
+database of `route6`) unless another run is named. Own checks: scan shift
+passes (9 chains, 10,599 flops), reset X-check passes on the RTL and the netlist, SLVT share 24.65% (at most 32%), views check passes (abstract on its planned edges, both timing models within 0.001 ps of flat timing).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` | WNS >= 0 | -375.9 ps, 2,648 endpoints, TNS -343.7 ns | `route4`, sign-off `slack` |
-| setup, slow corner (SS), `shift` | WNS >= 0 | +542.9 ps | `route4`, sign-off `slack` |
-| setup, typical and fast corners, `func` | WNS >= 0 | +29.8 ps (TT), +222.8 ps (FF) | `route4`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | -244.7 ps, 2,049 endpoints | `route4`, sign-off `slack` |
-| hold, slow and typical corners | no violation | -327.2 ps (SS), -267.9 ps (TT) | `route4`, sign-off `slack` |
-| slew | at most 0.32 ns | 468 pins over at SS, worst 0.937 ns | `route4`, sign-off `electrical` |
-| routing | no overflow, no violation | global route 0 overflow after 23 rounds, detailed route 0 violations, DRC 0 | `route4` |
-| skew of port registers | within 62.5 ps of the mean | up to 321 ps (SS), 247 ps (FF); 905 of 2,406 over at SS | `route4`, sign-off `clocks` |
-| clock slew | at most 60 ps | 61.9 ps at TT on 7 of 10,599 clock pins | `route4`, sign-off `clocks` |
+| setup, slow corner (SS), `func` | WNS >= 0 | -75.1 ps, 605 endpoints | `route7`, sign-off `slack` |
+| setup, slow corner (SS), `shift` | WNS >= 0 | +543.3 ps | `route7`, sign-off `slack` |
+| setup, typical and fast corners, `func` | WNS >= 0 | +214.2 ps (TT), +314.0 ps (FF) | `route7`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | -6.5 ps, 1 endpoint(s) | `route7`, sign-off `slack` |
+| hold, slow and typical corners | no violation | +19.0 ps (SS), +4.6 ps (TT) | `route7`, sign-off `slack` |
+| output hold, every corner | no violation | +42.8 ps at FF | `route7`, sign-off `slack` |
+| slew, every corner | at most 0.32 ns | 37 pins over at SS, worst 0.3629 ns at `u_lookup/u_refcount/_12843_/B` | `route7`, sign-off `electrical` |
+| capacitance | Liberty limits | no pin over | `route7`, sign-off `electrical` |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations, DRC pass | `route7` |
+| skew of port registers | within 62.5 ps of the mean | 29.2 ps (SS), 27.8 ps (TT), 28.2 ps (FF); 0 of 2,406 over | `route7`, sign-off `clocks` |
+| clock slew | at most 60 ps | 33.178 ps at TT, worst pin | `route7`, sign-off `clocks` |
 | hit issue rate | 1.0 | 1.0 | `+test=workload` |
 | read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `+test=latency` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=latency`, `+test=workload` |
 | reference-count update | 1 cycle | 1 | `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `route4`, sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 | `route4`, sign-off `mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,656 synthesised, 77,304 placed and routed, `NUM_BANKS` = 16 | `route4`, sign-off `size` and `placement` |
-| SLVT share | at most 32% of cells | 22.7% of standard cells | `scripts/vt_share.py` on `route4` |
-| starting utilization | 52% of the area left by macros and halos | 52.0% on the outline from the freeze, which `route4` uses (52.5% on `route1`'s) | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail | 5.03% VDD, 4.27% VSS, worst at tag RAMs 1 and 0, with the macro power of the kit's Liberty added | `route4`, sign-off `ir` |
-| static IR drop, macros at the specification's power | 3% per rail | 4.29% VDD, 3.81% VSS at the LRU tree (0.1 input activity) | `scripts/ir_static.sh` on `route4` |
-| scan chains | eight on `clk`, one on `pclk`, every chain shifts | 9 chains, 10,599 flops, 0 mismatches on the routed netlist | `scripts/scan_shift.sh` on `route4` |
-| no unknown control output after reset | none | none, on the RTL and the synthesised netlist | `scripts/reset_xcheck.sh` on `route4` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `route7`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 100% and 100% | `route7`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,953 synthesised, 72,625 placed and routed, `NUM_BANKS` = 16 | `route7`, sign-off `size` and `placement` |
+| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `route7`, sign-off `goals` |
+| static IR drop | 3% per rail | 2.1084% VDD, 1.98% VSS, worst at tag RAM 0 (kit macro power) | `route7`, sign-off `ir` |
+| power at the workload | recorded | 69.0 mW at TT (54.4 mW in the macros, 7.1 mW in the clock) | `route7`, sign-off `power` |
 
-The testbench figures come from the whole sign-off run of `route4` on the
-frozen RTL. Figures that rest on
-the SRAMs' typical-only timing views are estimates.
+The testbench figures come from the whole sign-off run on the RTL of the run.
+Figures that rest on the SRAMs' typical-only timing views are estimates.
+
+## Completion list
+
+| item of the requirements | where |
+| --- | --- |
+| RTL and reference model | `rtl/` (top `ivrea_srl`), `model/srl_ref_model.sv`, `model/murphi/` |
+| scripts | `flow/` (configuration, constraints, hooks), `scripts/` (own checks, clock measurement, pictures, tables), `Makefile` |
+| abstract with the pin order | `views/ivrea_srl.lef` (`make views`), pin plan in `doc/interface.rst` and the floorplan note |
+| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions, checked by `make views-check` |
+| floorplan note with macro placement and the farthest-bank path | `doc/floorplan.rst` and its generated tables in `doc/generated/` (`make notes-tables`) |
+| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` run in the closing sign-off run) |
+| sustained-workload throughput | bench figure `hit_issue_rate` of `+test=workload`, 1.0 task per cycle, in the table above and in `runs/bench_latency.txt` |
+| integration notes | `doc/integration.rst` |
+| sign-off configuration, limits, open items | `signoff/` |
 
 ## Known gaps in the checks
 
