@@ -74,7 +74,10 @@ added. ``clocks`` passed every item and failed only because
 ``signoff/pending`` still held its row. ``rebuilt`` and ``record`` compared
 ``route4``'s views and figures. The row was removed and the views were copied
 from ``route7`` into ``views/``; ``signoff run --only rebuilt`` on them then
-passed 5 of 5.
+passed 5 of 5. ``runs/signoff.csv`` was recorded again with ``signoff run
+--record --only slack,placement,power,size,constrained,routing`` (31 minutes);
+``excepted_endpoints`` is outside those groups and still holds ``route4``'s
+4,191 against ``route7``'s 4,727.
 
 Own checks: scan shift through all nine chains (10,599 flops, no mismatch), the reset X-check on the RTL and the netlist, SLVT share 24.65%, and the views check (abstract on its planned edges; both timing models within 0.001 ps of flat timing on 2,488 slacks) passed.
 

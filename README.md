@@ -42,7 +42,10 @@ failed (run `route6`). `clocks` passed every item and failed only on
 committed from `route4` and `record` the figures of `route4`. The row and the
 views were then brought up to `route7`, and
 `signoff run --only rebuilt` on the committed views passes (5 of 5).
-`runs/signoff.csv` still holds the figures of `route4`, so the record check fails until it is recorded from the next whole run. The block is one flat level, so its own run is the flat timing.
+`runs/signoff.csv` was recorded again from `route7` with
+`signoff run --record --only slack,placement,power,size,constrained,routing`;
+its `excepted_endpoints` (4,191, from `route4`; 4,727 in `route7`) was not in
+those groups, so the record check still fails on it until the next whole run. The block is one flat level, so its own run is the flat timing.
 
 Closed in this run, at its cause: the clock tree (every register one cell
 below a balanced tree of cloned gates and leaf buffers; port registers within
