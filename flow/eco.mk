@@ -3,7 +3,7 @@
 
 # final database, extraction, reports and gds
 $(FLOW_STAMPS)/final.inputs: $(FLOW_STAMPS)/route.outputs FORCE
-	$(call flow_hash,$< $(wildcard flow/scripts/final_*.tcl) flow/eco.mk $(FLOW_BACKEND_INPUTS))
+	$(call flow_hash,$< $(filter-out %/final_layout_picture.tcl,$(wildcard flow/scripts/final_*.tcl)) flow/eco.mk $(FLOW_BACKEND_INPUTS))
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.inputs
 	$(ORFS) do-finish
@@ -26,7 +26,7 @@ flow-eco: $(FLOW_STAMPS)/eco.done
 
 $(FLOW_STAMPS)/eco.inputs: $(FLOW_STAMPS)/route.outputs FORCE
 	$(call flow_hash,$< flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl \
-	  $(wildcard flow/scripts/final_*.tcl) flow/eco.mk \
+	  $(filter-out %/final_layout_picture.tcl,$(wildcard flow/scripts/final_*.tcl)) flow/eco.mk \
 	  $(FLOW_BACKEND_INPUTS))
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
@@ -35,6 +35,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/6_1_routed.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	: > $(FLOW_ECO_RESULTS)/6_1_unconstrained.sdc
 	set -o pipefail; $(ORFS) FLOW_VARIANT=eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt run
 	set -o pipefail; $(ORFS) FLOW_VARIANT=eco \
@@ -60,8 +61,9 @@ flow-eco-buffers: $(FLOW_STAMPS)/route.outputs
 
 # pictures of the routed block for doc/ and timing excerpts for runs/
 flow-reports: $(FLOW_STAMPS)/eco.done
-	LAYOUT_DB=$(FLOW_ECO_RESULTS)/6_final.odb LAYOUT_PICTURE=$(CURDIR)/doc/layout.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/final_layout_picture.tcl
+	LAYOUT_DB=$(FLOW_ECO_RESULTS)/6_final.odb LAYOUT_BOXES=$(FLOW_WORK)/final_layout_boxes.txt \
+	  openroad -no_splash -exit flow/scripts/final_layout_picture.tcl
+	$(PYTHON_EXE) flow/scripts/final_layout_picture.py $(FLOW_WORK)/final_layout_boxes.txt doc/layout.png
 	cp $(FLOW_REPORTS)/congestion.png doc/congestion.png
 	for check in setup_slow hold_slow setup_fast hold_fast; do \
 	  cp $(FLOW_WORK)/reports/asap7/ivrea_srl/eco/6_$$check.rpt runs/final_$$check.txt; \

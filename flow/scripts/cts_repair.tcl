@@ -12,6 +12,9 @@ read_sdc $::env(TIMING_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # setup and hold repair at both corners
+# with the platform's wire values this step read +3.2 ps in run rel1, and
+# global route -376 ps; the fitted values read -131 ps on the same database.
+source $::env(PROJECT_DIR)/flow/scripts/cts_wire_rc.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

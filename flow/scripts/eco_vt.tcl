@@ -14,15 +14,10 @@
 # block again: in run rel1 that new route took setup from +40.5 ps on the old
 # wires to -300.6 ps, and in run route7 from +5.6 ps to -75.1 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_routed.odb 6_1_fill.sdc
+load_design 6_1_routed.odb 6_1_unconstrained.sdc
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 
-# the shift paths go through the scan inputs, which the functional
-# constraints switch off with scan_en; freed as in the timing ECO
-unset_case_analysis [get_ports scan_en]
-
-# parasitics of the routed wires, read for each corner as in the timing ECO
+# parasitics of the routed wires, read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_1_routed.spef
@@ -37,6 +32,19 @@ proc load_parasitics {} {
   }
 }
 load_parasitics
+
+# constraints read afresh on the routed wires
+# the written constraints keep the port budgets' reference pin that the tree
+# step chose on estimated wires; on run rel1's routed block that register was
+# clocked 23 ps after the mean at FF, and this session read the inputs' hold
+# 18 ps better than sign-off. Read after the parasitics, the budgets count
+# from the register nearest the mean on the routed tree, as sign-off's do.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+
+# the shift paths go through the scan inputs, which the functional
+# constraints switch off with scan_en
+unset_case_analysis [get_ports scan_en]
 
 # targets in ps: what the swaps aim at. The wires do not change, so they
 # cover only the difference between this extraction and sign-off's.

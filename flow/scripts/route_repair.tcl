@@ -2,11 +2,21 @@
 # the flow's own repair after global route legalises with the default reach
 # of about 27 um, which failed twice in the task queue FIFO (DPL-0036, runs
 # route3 and route4), so it is skipped and done here with a reach of 80 x 60 um.
+source $::env(PROJECT_DIR)/flow/scripts/cts_wire_rc.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_before.rpt
+
+# margins carried into detailed routing
+# on run rel1's routed block the slews of the pins over the limit were 0.85 to
+# 1.05 times their global-route estimate, and one output's load rose from
+# under the limit to 25.4 fF against 23.0. Setup lost 35 ps from the estimate
+# to the extracted block.
+set ::env(SLEW_MARGIN) 15
+set ::env(CAP_MARGIN) 15
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement {80 60}
@@ -19,10 +29,133 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement -max_displacement {80 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# slew and load again after timing repair
+# in run rel1 the timing repair's clones and hold buffers left 103 pins over
+# the slew limit (up to 582 ps), the same pins that sign-off found; one of
+# them, u_lookup/place9001/A, was the 233.6 ps stage of the worst routed path.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_timing.rpt
+repair_design_helper
+
+# input hold at the fast corner
+# the written constraints count the port budgets from the register that the
+# tree step found nearest the mean clock arrival. The routed tree moves the
+# registers' arrivals: on run rel1's routed block that register was clocked
+# 23 ps after the mean at FF, and sign-off read -15.5 ps on 137 inputs into
+# u_dma/u_beat_fifo where this step had seen its margin. Each input path
+# short of the margin, that register's offset here and 25 ps for the routed
+# tree gets a delay cell at its register.
+set constraints [open $::env(RESULTS_DIR)/4_cts.sdc]
+set text [read $constraints]
+close $constraints
+set port_hold_margin 25.0
+source /opt/signoff/sdc.tcl
+set hold_cells 0
+foreach clock {clk pclk} {
+  set pattern {set_input_delay \S+ -clock \[get_clocks \{CLOCK\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]}
+  if {![regexp [string map [list CLOCK $clock] $pattern] $text -> reference]} {
+    utl::error FLW 970 "No minimum input delay of $clock with a reference pin in 4_cts.sdc."
+  }
+  lassign [::clock_arrival::measure $clock] name registers means
+  if {![dict exists $means fast]} {
+    utl::error FLW 975 "No fast corner among [dict keys $means]."
+  }
+  set offset ""
+  dict for {pin corners} $registers {
+    if {[get_full_name $pin] eq $reference} {
+      set offset [expr {([dict get $corners fast] - [dict get $means fast]) * 1e12}]
+    }
+  }
+  if {$offset eq ""} {
+    utl::error FLW 971 "Reference pin $reference of $clock is no register clock pin."
+  }
+  set target [expr {max($offset, 0.0) + $::env(HOLD_SLACK_MARGIN) + $port_hold_margin}]
+  utl::info FLW 972 [format "%s: reference %s is %+.1f ps off the mean at the fast corner; input hold target %.1f ps." \
+    $clock $reference $offset $target]
+
+  set inputs {}
+  set pattern {^set_input_delay \S+ -clock \[get_clocks \{CLOCK\}\] -min .* \[get_ports \{([^\}]+)\}\]$}
+  foreach line [split $text \n] {
+    if {[regexp [string map [list CLOCK $clock] $pattern] $line -> port]} {
+      lappend inputs $port
+    }
+  }
+  set inputs [get_ports $inputs]
+
+  foreach round {1 2} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -corner fast -from $inputs -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $target] {
+      lappend short [$path pin] [expr {[$path slack] * 1e12}]
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach {endpoint slack} $short {
+      set setup [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0]
+      if {$setup ne "" && [$setup slack] * 1e12 < 60.0} {
+        utl::warn FLW 973 [format "%s: hold %.1f ps, setup %.1f ps too small for a delay cell." \
+          [get_full_name $endpoint] $slack [expr {[$setup slack] * 1e12}]]
+        continue
+      }
+      set cell [expr {$target - $slack > 15.0 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+      set location [[sta::sta_to_db_inst [$endpoint instance]] getLocation]
+      incr hold_cells
+      insert_buffer -buffer_cell $cell -load_pins [list $endpoint] \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name input_hold_$hold_cells -net_name input_hold_net_$hold_cells
+    }
+    estimate_parasitics -global_routing
+  }
+}
+utl::info FLW 974 "Inserted $hold_cells delay cells on input paths."
+
+global_route -start_incremental
+detailed_placement -max_displacement {80 60}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_inputs.rpt
+
+# setup again after legalisation
+# in run rel1 the timing repair ended at -7.9 ps and the block read -75.1 ps
+# once its cells were legalised and their nets routed. Cloning is left out
+# here, since clones had overloaded their drivers' nets.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing_helper -setup -skip_gate_cloning
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement -max_displacement {80 60}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 check_placement
 
+# figures before detailed routing
+# detailed routing should start with setup at SS at least the setup margin,
+# hold at least 0 at both corners and no pin over its slew or load limit; the
+# flow reports them and goes on.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
+set setup_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+set slew_pins 0
+set load_pins 0
+foreach line [split [exec cat $::env(REPORTS_DIR)/5_1_grt_electrical.rpt] \n] {
+  if {[regexp {^max slew} $line]} {
+    set kind slew
+  } elseif {[regexp {^max capacitance} $line]} {
+    set kind load
+  } elseif {[string match "*VIOLATED*" $line]} {
+    incr ${kind}_pins
+  }
+}
+set gate [open $::env(REPORTS_DIR)/5_1_grt_gate.txt w]
+puts $gate [format "setup_ss_ps %.1f target %.1f" $setup_worst $::env(SETUP_SLACK_MARGIN)]
+puts $gate [format "hold_ps %.1f target 0.0" $hold_worst]
+puts $gate "slew_pins $slew_pins target 0"
+puts $gate "load_pins $load_pins target 0"
+puts $gate "input_delay_cells $hold_cells"
+puts $gate "met [expr {$setup_worst >= $::env(SETUP_SLACK_MARGIN) && $hold_worst >= 0.0 && $slew_pins == 0 && $load_pins == 0}]"
+close $gate
