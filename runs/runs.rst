@@ -38,4 +38,24 @@ route7       ECO again, GDS, whole      -75.1      -15,250   -6.5       0       
              sign-off run
 eco3         kept-wire ECO, stopped     +0.1       -         +3.8       -         -    -                ``eco3.rst``
 rel1         VT ECO, GDS, release run   -7.2       -7        -15.5      0         1    10,120           ``rel1.rst``
+wire_rc      study of rel1's wires      -          -         -          -         -    -                ``wire_rc.rst``
+rel2         VT ECO, GDS, release 1.0   +13.2      0         -5.2       0         0    10,317           ``rel2.rst``
+keptwire     kept-wire ECO on rel1,     -4.8       -         -          -         -    -                ``keptwire.rst``
+             route stopped
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
+
+Figures before detailed routing
+-------------------------------
+Detailed routing should start with setup at SS at least the 20 ps margin of
+the repair after global route, hold at least 0 at both corners of the flow
+and no pin over its slew or capacitance limit, on the global-route estimate
+(``reports/5_1_grt_gate.txt`` from ``rel2`` on). The flow reports them and
+goes on.
+
+======  ===============  ==============  =========================
+run     setup SS (ps)    hold (ps)       pins over slew / load
+======  ===============  ==============  =========================
+rel1    -75.1            -8.1            103 / 0
+rel2    +18.9            -10.1           51 / 0
+======  ===============  ==============  =========================
+

@@ -14,100 +14,80 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of the release run `rel1`
-(`runs/rel1.rst`): bank RAMs in two rows of eight along the north and south
-edges with their pin edges facing the channels, the tag RAMs at the south edge
-of the central band, and the control logic in the band and the centre column.
-The picture of the clock tree, `doc/clock_tree.png`, is of run `route6` and
-was not made again for `rel1`. The congestion map of `rel1`'s global route is
-`doc/congestion.png`, and the placement picture of run `place9` is
-`doc/placement.png`.
+The picture is the routed database of release run `rel2` (`runs/rel2.rst`),
+drawn with the power grid and wires hidden and the cells coloured by unit:
+bank RAMs in two rows of eight along the north and south edges with their pin
+edges facing the channels, the tag RAMs at the south edge of the central band,
+and the control logic in the band and the centre column. The clock-tree
+picture `doc/clock_tree.png` and the congestion map `doc/congestion.png` are
+of `rel2` too; the placement picture `doc/placement.png` is of run `place9`.
 
-**Status: not signed off.** The release run is `rel1` (`runs/rel1.rst`):
-`make signoff` in a clone with an empty build folder, begun at commit 7e27e5d
-and carried on at commit e0c8282, whose stages up to the routed database have
-the same hashes. At 7e27e5d the timing ECO repaired with buffers on the
-extracted wires (+40.5 ps) and then routed the whole block again, which took
-setup to -300.6 ps; commit aa06da6 replaced it with swaps between the kit's
-threshold-voltage flavours, which keep every wire. On the routed block they
-took setup from -109.8 ps (413 endpoints) to -7.2 ps (one endpoint) and hold
-from -6.9 ps to +2.7 ps in the ECO's own timing. The views were built and
-copied into `views/`, and `signoff run signoff/ivrea_srl.toml --release` ran
-once, whole, on that database:
+**Status: release 1.0, not signed off.** Release 1.0 is the commit that
+carries this README. Its flow is that of commit 2714560, which `rel2` ran as
+`make signoff` in a clean clone with an empty build folder, end to end; the
+release commit adds the timing models and `runs/signoff.csv` that the run
+produced, and records, and changes no flow input. `signoff run
+signoff/ivrea_srl.toml --release` on that build:
 
-    SIGNOFF FAIL ivrea_srl (not signed off): 23 passed; failed: routing, drc,
-      lvs, slack, electrical, record; not applicable: lock, frozen, antenna,
-      levels, faults
+    SIGNOFF FAIL ivrea_srl (not signed off): 26 passed; failed: rtl, slack,
+      electrical; not applicable: lock, frozen, antenna, levels, faults
 
-Passed: rebuilt, placement, size, structure, grid, design, equiv, bench,
-macros, crossings, coverage, parasitics, corners, power, ir, gatesim,
-mutants, rtl, clocks (port registers within 44.8 ps of their mean, clock
-slew 37.5 ps), constrained, exceptions, sdc and goals. Failed:
+- `slack`: setup passes in every mode and corner (+13.2 ps at SS in `func`).
+  Hold misses by 5.2 ps at FF on three endpoints, in both modes, the worst
+  from `scan_in[2]` to `u_regs/gen_counter[1].value[26]`. The flow's step
+  that gives input paths delay cells before detailed routing missed the scan
+  inputs (their written input delays take one line for both bounds).
+- `electrical`: 67 pins over the 0.32 ns slew limit at each corner (worst
+  0.471 ns at `u_dma/u_load_fifo/_2260_/C`), on one net of the DMA's load FIFO
+  and a few nets of `u_lookup`; no pin is over its capacitance limit. The
+  repair before detailed routing judges a new buffer's net on its Steiner
+  estimate, which the routes of these nets exceed by about 1.4 times.
+- `rtl`: its registers item failed on 40 registers of `u_dma/u_load_fifo`,
+  while the record run on the same build passed `rtl` 7 of 7 and `rel1`'s
+  release run passed it on an identical synthesised netlist. The cause was
+  not found.
 
-- `slack`: setup -7.2 ps at SS in `func` at one endpoint
-  (`u_lookup/release_phase[2]` to `u_lookup/release_ok`); hold -15.5 ps at
-  FF on input `axi_rdata[34]` into the DMA's beat FIFO, 137 endpoints at FF
-  and 17 at TT, in both modes. The ECO judged hold +2.7 ps; the sign-off
-  command's input-port timing reads these paths lower, and the ECO with
-  buffers had covered them with its 10 ps margin.
-- `electrical`: 112 pins over the slew limit at SS (worst 0.518 ns against
-  0.32 ns), 79 at TT, 91 at FF; 2 pins over the capacitance limit. The repair
-  after global route met slew on the router's estimate; swaps can only speed
-  a driver up.
-- `drc`, `lvs`, `routing`: 141 shapes missing from the GDS and thousands of
-  corner-spacing and via-enclosure violations. The ECO session extracted
-  parasitics, which drops the wires' patches from its database, and then
-  wrote that database. Commit ab318f4 applies the list of swaps to the routed
-  database in a session of its own; see the check after the release run
-  below.
-- `record`: `runs/signoff.csv` holds `route7`'s figures (setup -75.1 ps,
-  748,211 um of wire, 4,191 excepted endpoints against 4,581 now).
-
-After the release run, the swaps of `rel1` were applied to its routed
-database with commit ab318f4's script, the finishing step and GDS ran again
-(setup -7.2 ps, hold +2.7 ps in their report), and `signoff run --only
-drc,lvs,routing` (own `--out`) on that result passed all three (drc 3 of 3,
-lvs 7 of 7, routing 6 of 6). That is not a whole run: the committed views and
-the pictures are of the database before the fix, which has the same cells
-and wires but lost its patches.
-
-`runs/signoff.csv` still holds the figures of `route7`: a release run can't
-record, and no run of its own with `--record` followed. Own checks on `rel1`: scan shift through all nine chains (10,613
-flops), reset X-check on the RTL and the netlist, SLVT share 24.60% (at most
-32%), and the views check (abstract on its planned edges, both timing models
-within 0.001 ps of flat timing on 2,488 slacks) pass. The open items, with
-their figures, causes and attempts, stand in `signoff/pending`.
+The sign-off run inside `make signoff` failed `rebuilt` (the committed models
+were `rel1`'s) and was ended 2,024 s in by the kernel's out-of-memory killer,
+with the record and release runs and an ECO trial beside it; the release run
+above is the whole verdict. `signoff run --record` on the same build read
+`SIGNOFF OPEN` (26 passed; open: slack, electrical) and wrote
+`runs/signoff.csv`. Own checks on `rel2`: scan shift through all nine chains
+(10,613 flops), reset X-check on the RTL and the netlist, SLVT share 23.27%
+(at most 32%) and the views check pass. Against `rel1` the commit took setup
+at global route from -376 ps to -288 ps before repair and from -75.1 ps to
++18.9 ps after it, the routed block from -109.8 ps (413 endpoints) to
+-17.5 ps (one endpoint) before the threshold-voltage swaps, input hold at FF
+from -15.5 ps on 137 endpoints to -5.2 ps on three, and slew from 112 pins to
+67. The open items, with their figures, causes and attempts, stand in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from the release run `rel1` (`signoff run --release` on the
-database of the flow at commit e0c8282) unless another run is named.
-Own checks: scan shift passes (9 chains, 10,613 flops), reset X-check
-passes on the RTL and the netlist, SLVT share 24.60% (at most 32%), views
-check passes (abstract on its planned edges, both timing models within
-0.001 ps of flat timing).
+Figures are from release run `rel2` (`signoff run --release` on the build of
+`make signoff` at commit 2714560) unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` | WNS >= 0 | -7.2 ps, 1 of 24,059 endpoints | `rel1`, sign-off `slack` |
-| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +484.3 ps (SS `shift`), +242.0 ps (TT), +342.3 ps (FF) | `rel1`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | -15.5 ps, 137 endpoints (input `axi_rdata[34]` into the DMA's beat FIFO) | `rel1`, sign-off `slack` |
-| hold, typical corner (TT) | no violation | -3.3 ps, 17 endpoints | `rel1`, sign-off `slack` |
-| hold, slow corner (SS) | no violation | +13.0 ps | `rel1`, sign-off `slack` |
-| slew, every corner | at most 0.32 ns | 112 pins over at SS (worst 0.5184 ns at `u_store/u_arbiter/_3740_/A`), 79 at TT, 91 at FF | `rel1`, sign-off `electrical` |
-| capacitance | Liberty limits | 2 pins over (25.4 fF against 23.04 fF at `u_lookup/_12085_/Y`) | `rel1`, sign-off `electrical` |
-| routing | no overflow, no violation | 0 overflow at global route and 0 violations after detailed route in the flow; the release run's `routing`, `drc` and `lvs` failed on the ECO database that had lost its wires' patches, and passed on the database with the swaps applied afresh (`--only drc,lvs,routing`) | `rel1` |
-| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers within 44.8 ps of their mean; clock slew 37.5 ps | `rel1`, sign-off `clocks` |
-| hit issue rate | 1.0 | 1.0 | `rel1`, `+test=workload` |
-| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel1`, `+test=latency` |
-| pass-through latency | exactly 2 cycles | 2 | `rel1`, `+test=latency`, `+test=workload` |
-| reference-count update | 1 cycle | 1 | `rel1`, `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel1`, sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel1`, sign-off `mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 72,258 placed and routed, `NUM_BANKS` = 16 | `rel1`, sign-off `size` and `placement` |
-| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel1`, sign-off `goals` |
-| static IR drop | 3% per rail | 2.09% VDD (14.7 mV), 1.97% VSS (13.8 mV) | `rel1`, sign-off `ir` |
-| power at the workload | recorded | 68.5 mW at TT (54.4 mW in the macros, 6.6 mW in the clock) | `rel1`, sign-off `power` |
+| setup, slow corner (SS), `func` | WNS >= 0 | +13.2 ps | `rel2`, sign-off `slack` |
+| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +482.9 ps (SS `shift`), +232.5 ps (TT), +313.1 ps (FF) | `rel2`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | -5.2 ps, 3 endpoints (worst `scan_in[2]` into `u_regs`) | `rel2`, sign-off `slack` |
+| hold, typical corner (TT) | no violation | +1.8 ps | `rel2`, sign-off `slack` |
+| hold, slow corner (SS) | no violation | +6.2 ps | `rel2`, sign-off `slack` |
+| slew, every corner | at most 0.32 ns | 67 pins over at SS, TT and FF (worst 0.471 ns at SS at `u_dma/u_load_fifo/_2260_/C`) | `rel2`, sign-off `electrical` |
+| capacitance | Liberty limits | no pin over | `rel2`, sign-off `electrical` |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route; sign-off `routing`, `drc` and `lvs` pass | `rel2` |
+| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers within 48.7 ps of their mean; clock slew 39.4 ps | `rel2`, sign-off `clocks` |
+| hit issue rate | 1.0 | 1.0 | `rel2`, `+test=workload` |
+| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel2`, `+test=latency` |
+| pass-through latency | exactly 2 cycles | 2 | `rel2`, `+test=latency`, `+test=workload` |
+| reference-count update | 1 cycle | 1 | `rel2`, `+test=workload` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel2`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel2`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 73,790 placed and routed, `NUM_BANKS` = 16 | `rel2`, sign-off `size` and `placement` |
+| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel2`, sign-off `goals` |
+| static IR drop | 3% per rail | 2.10% VDD (14.7 mV), 1.97% VSS (13.8 mV) | `rel2`, sign-off `ir` |
+| power at the workload | recorded | 68.9 mW at TT (54.4 mW in the macros, 6.6 mW in the clock) | `rel2`, sign-off `power` |
 
 The testbench figures come from the whole sign-off run on the RTL of the run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
@@ -119,15 +99,28 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | RTL and reference model | `rtl/` (top `ivrea_srl`), `model/srl_ref_model.sv`, `model/murphi/` |
 | scripts | `flow/` (configuration, constraints, hooks), `scripts/` (own checks, clock measurement, pictures, tables), `Makefile` |
 | abstract with the pin order | `views/ivrea_srl.lef` (`make views`), pin plan in `doc/interface.rst` and the floorplan note |
-| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel1`, checked by `make views-check` and by sign-off `rebuilt` |
+| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel2`, checked by `make views-check` and by sign-off `rebuilt` |
 | floorplan note with macro placement and the farthest-bank path | `doc/floorplan.rst` and its generated tables in `doc/generated/` (`make notes-tables`) |
-| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` run in the release run `rel1`) |
+| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` run in the release run `rel2`) |
 | sustained-workload throughput | bench figure `hit_issue_rate` of `+test=workload`, 1.0 task per cycle, in the table above and in `runs/bench_latency.txt` |
 | integration notes | `doc/integration.rst` |
 | sign-off configuration, limits, open items | `signoff/` |
 
 ## Known gaps in the checks
 
+- The figures before detailed routing (`reports/5_1_grt_gate.txt`: setup at
+  SS against its 20 ps margin, hold, pins over the slew and load limits) are
+  reported and do not stop the flow. In `rel2` they were not met (+18.9 ps,
+  -10.1 ps, 51 slew pins), and detailed routing went on.
+- The step that gives input paths delay cells before detailed routing
+  (`flow/scripts/route_repair.tcl`) finds the input ports from lines of the
+  written constraints that carry `-min`. Ports whose bounds the written file
+  gives on one line, the scan inputs in `rel2`, are not looked at, and its
+  target adds 25 ps for the routed tree on top of an offset that the
+  global-route estimate already shows (630 cells in `rel2`).
+- The prose of `doc/floorplan.rst`, `doc/integration.rst` and
+  `doc/design_review.rst` quotes figures of run `rel1` and names it; the
+  generated tables beside them are of `rel2`.
 - The bench's check that accesses during a long core reset end without wait
   states fails on a copy of the APB slave that answers them one cycle late
   (`tests/cases/apb_wait_state_in_core_reset.patch`, run by
