@@ -60,7 +60,9 @@ corner on the global-route estimate (``FLW-0972``), and with the 25 ps
 allowance for the routed tree it aimed at 51.2 ps and placed 630 delay cells.
 The allowance had been sized on ``rel1``'s tree-step estimate, which put the
 same register near the mean; on the global-route estimate the offset is
-already seen, so the two count it twice.
+already seen, so the two count it twice. On the routed block, with
+sign-off's FF extraction, that register was 16.6 ps after the mean, so an
+allowance of a few ps on top of the measured offset would have served.
 
 The slew repair after timing repair found 25 nets and the last one 60, and
 each time the pins came back over the limit once the new buffers' nets were
