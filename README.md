@@ -22,8 +22,8 @@ and the control logic in the band and the centre column. The clock-tree
 picture `doc/clock_tree.png` and the congestion map `doc/congestion.png` are
 of `rel2` too; the placement picture `doc/placement.png` is of run `place9`.
 
-**Status: release 1.0, not signed off.** Release 1.0 is the commit that
-carries this README. Its flow is that of commit 2714560, which `rel2` ran as
+**Status: release 1.0, not signed off.** Release 1.0 is commit ee7f98a.
+Its flow is that of commit 2714560, which `rel2` ran as
 `make signoff` in a clean clone with an empty build folder, end to end; the
 release commit adds the timing models and `runs/signoff.csv` that the run
 produced, and records, and changes no flow input. `signoff run
