@@ -44,12 +44,15 @@ repair_design_helper
 # registers' arrivals: on run rel1's routed block that register was clocked
 # 23 ps after the mean at FF, and sign-off read -15.5 ps on 137 inputs into
 # u_dma/u_beat_fifo where this step had seen its margin. Each input path
-# short of the margin, that register's offset here and 25 ps for the routed
-# tree gets a delay cell at its register.
+# short of the margin, that register's offset here and 10 ps for the routed
+# tree gets a delay cell at its register. In run rel2 the offset read here
+# (21.2 ps at the fast corner) was 4.6 ps more than on the routed block
+# (16.6 ps), so the offset alone already covers the routed tree; the 25 ps
+# that rel2 added placed 630 cells, and 10 ps is left for the input wires.
 set constraints [open $::env(RESULTS_DIR)/4_cts.sdc]
 set text [read $constraints]
 close $constraints
-set port_hold_margin 25.0
+set port_hold_margin 10.0
 source /opt/signoff/sdc.tcl
 set hold_cells 0
 foreach clock {clk pclk} {
@@ -74,13 +77,21 @@ foreach clock {clk pclk} {
   utl::info FLW 972 [format "%s: reference %s is %+.1f ps off the mean at the fast corner; input hold target %.1f ps." \
     $clock $reference $offset $target]
 
+  # a port's minimum delay is written on a line of its own with -min, or,
+  # where the minimum and maximum are equal (the scan inputs), on one line
+  # with neither -min nor -max
   set inputs {}
-  set pattern {^set_input_delay \S+ -clock \[get_clocks \{CLOCK\}\] -min .* \[get_ports \{([^\}]+)\}\]$}
+  set pattern {^set_input_delay \S+ -clock \[get_clocks \{CLOCK\}\] (.*)\[get_ports \{([^\}]+)\}\]$}
   foreach line [split $text \n] {
-    if {[regexp [string map [list CLOCK $clock] $pattern] $line -> port]} {
+    if {[regexp [string map [list CLOCK $clock] $pattern] $line -> options port]
+        && ![regexp {(^|\s)-max(\s|$)} $options]} {
       lappend inputs $port
     }
   }
+  if {![llength $inputs]} {
+    utl::error FLW 976 "No minimum input delay of $clock on a port in 4_cts.sdc."
+  }
+  utl::info FLW 977 "$clock: [llength $inputs] inputs with a minimum input delay."
   set inputs [get_ports $inputs]
 
   foreach round {1 2} {
@@ -122,11 +133,57 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -max
 repair_timing_helper -setup -skip_gate_cloning
+
+# hold again after the setup repair
+# in run rel2 the setup repair above took hold from its margin to -10.1 ps
+# before detailed routing, and sign-off read -3.6 ps at FF on the arbiter's
+# data register into the bank RAM u_store/gen_bank[2].u_bank/u_ram.
 estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement -max_displacement {80 60}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+report_worst_slack -min
+repair_timing_helper -hold
+
+# pins over their slew and load limits in a report of report_check_types
+proc electrical_violators { file_name } {
+  set stream [open $file_name]
+  set text [read $stream]
+  close $stream
+  set slew_pins 0
+  set load_pins 0
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max slew} $line]} {
+      set kind slew
+    } elseif {[regexp {^max capacitance} $line]} {
+      set kind load
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {$kind eq ""} {
+        utl::error FLW 979 "Violation before any check heading in $file_name."
+      }
+      incr ${kind}_pins
+    }
+  }
+  return [list $slew_pins $load_pins]
+}
+
+# slew and load until the routed estimate holds
+# each repair_design judges the nets of its new buffers on their Steiner
+# estimate; in run rel2 the last pass left 51 pins over the limit once those
+# nets were routed (u_dma/u_load_fifo net11225, 40 loads on a BUFx5 26 um
+# away). Repair, route the changed nets and judge them again, up to 4 times.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement -max_displacement {80 60}
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt
+  lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt] slew_pins load_pins
+  utl::info FLW 978 "Slew and load pass $pass: $slew_pins pins over the slew limit, $load_pins over the load limit."
+  if {$slew_pins + $load_pins == 0} {
+    break
+  }
+}
 check_placement
 
 # figures before detailed routing
@@ -137,20 +194,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
 set setup_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_worst [expr {[sta::worst_slack_cmd min] * 1e12}]
-set slew_pins 0
-set load_pins 0
-foreach line [split [exec cat $::env(REPORTS_DIR)/5_1_grt_electrical.rpt] \n] {
-  if {[regexp {^max slew} $line]} {
-    set kind slew
-  } elseif {[regexp {^max capacitance} $line]} {
-    set kind load
-  } elseif {[string match "*VIOLATED*" $line]} {
-    incr ${kind}_pins
-  }
-}
+lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical.rpt] slew_pins load_pins
 set gate [open $::env(REPORTS_DIR)/5_1_grt_gate.txt w]
 puts $gate [format "setup_ss_ps %.1f target %.1f" $setup_worst $::env(SETUP_SLACK_MARGIN)]
 puts $gate [format "hold_ps %.1f target 0.0" $hold_worst]
