@@ -169,7 +169,10 @@ proc electrical_violators { file_name } {
 # each repair_design judges the nets of its new buffers on their Steiner
 # estimate; in run rel2 the last pass left 51 pins over the limit once those
 # nets were routed (u_dma/u_load_fifo net11225, 40 loads on a BUFx5 26 um
-# away). Repair, route the changed nets and judge them again, up to 4 times.
+# away). Repair, route the changed nets and judge them again, at least twice
+# and up to 4 times: the second pass takes the first one's new nets to 15%
+# under their limits on their routed estimate, since on rel1's routed block
+# slews were up to 1.05 times that estimate.
 for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -global_routing
   repair_design_helper
@@ -180,7 +183,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt
   lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt] slew_pins load_pins
   utl::info FLW 978 "Slew and load pass $pass: $slew_pins pins over the slew limit, $load_pins over the load limit."
-  if {$slew_pins + $load_pins == 0} {
+  if {$pass >= 2 && $slew_pins + $load_pins == 0} {
     break
   }
 }
