@@ -31,9 +31,9 @@ the runs.
        per port and bank), placed timing of the arbiter to farthest-bank path
        in the first placement
      - ``+test=latency`` passes, with 5 cycles for every port and bank. On the
-       routed database of run ``rel1`` every stage of the read from each
+       routed database of run ``rel3`` every stage of the read from each
        port to its farthest bank and back meets setup at the slow corner with
-       at least +349 ps (the arbiter to the bank RAM inputs +729 ps), in the
+       at least +310.4 ps (the arbiter to the bank RAM inputs +771.9 ps), in the
        floorplan note's table of the farthest-bank path.
    * - R2
      - Three tasks of one new state in one set arrive back to back. The first
@@ -95,11 +95,11 @@ the runs.
        derived again (farthest bank about 180 um from the arbiter).
      - first placement (utilization per region, layout picture, placed
        arbiter to farthest-bank path)
-     - Covered by run ``rel1``: the design placed and routed with no
+     - Covered by run ``rel3``: the design placed and routed with no
        overflow and no routing violation, layout and congestion pictures in
        the documents, farthest-bank path as in R1, and utilization per region
-       in the floorplan note (band 49 to 60%, columns 77 to 78%, pair
-       channels 67 to 84%).
+       in the floorplan note (band 50 to 61%, columns 78 to 80%, pair
+       channels 67 to 88%).
    * - R7
      - The reclaim candidate comes from a pipelined recency tree some cycles
        old. A hit takes its count from 0 to 1 while the allocator reclaims it
@@ -146,9 +146,9 @@ the runs.
      - minor
      - The bound is corrected and the span stated.
      - first placement (placed timing from stage one to stage two)
-     - Covered by run ``rel1``: the stage from the first to the second
-       pass-through register crosses 214 um (333 um of wire) and has
-       +665.6 ps of setup slack at the slow corner after routing.
+     - Covered by run ``rel3``: the stage from the first to the second
+       pass-through register crosses 218 um (411 um of wire) and has
+       +621.1 ps of setup slack at the slow corner after routing.
    * - R11
      - The allocator's search for every run length and its recency tree come
        to at least 11,000 cells against 8,000 planned, with the hold buffers
@@ -337,9 +337,10 @@ simulation, equivalence, crossings, clocks, routing, DRC, LVS and ir, so the
 rows that rest on them stand on it as well. R1, R6 and R10 rest on its routed
 timing of the stages named there, which meets setup with the margins given,
 although the block as a whole still misses setup elsewhere (the allocator's
-recency stamps). R12 is closed by its clock tree. The release run ``rel1``
+recency stamps). R12 is closed by its clock tree. The release run ``rel3``
 passed the bench, coverage, mutants, gate-level simulation, equivalence,
-crossings, clocks and ir again, and R1, R2 and R10 above cite its figures.
+the rtl check's seven items, crossings, clocks, routing, DRC, LVS and ir again, and R1, R6
+and R10 above cite its figures.
 
 The RTL reaches the outcomes of R2 and case 1 without the L0 and L1 replays
 that the plan states. It corrects a read made on the edge of a tag write from

@@ -92,9 +92,9 @@ The regions follow the data flow.
 * The tag RAMs sit beside the lookup at the south edge of the band and leave
   the column open to the south pins.
 
-In run ``rel1`` the cells of ``u_lookup``, which holds the counts and the
+In run ``rel3`` the cells of ``u_lookup``, which holds the counts and the
 allocator, are the largest share of the band's west and east parts too, and
-the pair channels are 67 to 84% full, so the regions hold more than the plan
+the pair channels are 67 to 88% full, so the regions hold more than the plan
 gave them.
 
 Pins
@@ -165,9 +165,9 @@ power of the kit's macro views from each macro (about 2.3 mW per bank RAM and
 
 .. note::
 
-   Figures of run ``rel1`` (sign-off ``ir`` check). VDD drops 14.7 mV
-   (2.09%) and VSS 13.8 mV (1.97%), within the 3% limit; the place of the
-   worst drop was not read in this run (in ``route7`` it was tag RAM 0).
+   Figures of run ``rel3`` (sign-off ``ir`` check). VDD drops 14.7 mV
+   (2.10%) and VSS 13.8 mV (1.97%), within the 3% limit, both worst at tag
+   RAM 0 (``u_lookup/gen_tag_ram[0].u_tag_ram/u_ram``).
    The macro powers come from the SRAMs' typical-only views, so these
    figures are estimates.
 
@@ -197,9 +197,9 @@ hung on the tree by hand.
 
 .. include:: generated/clock_tree.rst
 
-In run ``rel1`` the sign-off command's clocks check holds the port registers
-within 44.8 ps of their mean arrival, against a window of 62.5 ps, and no
-register clock pin is over 37.5 ps of slew.
+In run ``rel3`` the sign-off command's clocks check holds the port registers
+within 48.5 ps of their mean arrival, against a window of 62.5 ps, and no
+register clock pin is over 38.3 ps of slew.
 
 Farthest-bank path
 ------------------
@@ -240,8 +240,8 @@ port budget of 560 ps.
 
 .. include:: generated/read_path.rst
 
-In run ``rel1`` every stage of the farthest read meets setup at SS in one
-cycle, with at least 349.0 ps to spare, so the latency that the testbench
+In run ``rel3`` every stage of the farthest read meets setup at SS in one
+cycle, with at least 310.4 ps to spare, so the latency that the testbench
 measures, 5 cycles, holds in the layout as well.
 
 The pass-through is measured the same way. Its middle stage crosses the whole

@@ -33,8 +33,8 @@ loaded. The mean column is the arrival that the port budgets count from.
 
 Every register is one cell below a balanced tree (a clone of its clock gate
 or a leaf buffer), and each SRAM clock pin has a buffer of its own at the
-level of the gates, one cell ahead of the registers. In run ``rel1`` the
-port registers lie within 44.8 ps of their mean arrival (the sign-off
+level of the gates, one cell ahead of the registers. In run ``rel3`` the
+port registers lie within 48.5 ps of their mean arrival (the sign-off
 command's clocks check), against a window of 62.5 ps (5% of the period) at
 every corner.
 
@@ -159,7 +159,7 @@ holds with each macro at the power of the kit's macro views at the workload,
 about 2.3 mW per bank RAM and 4.4 mW per tag RAM, above the specification's
 1.2 and 0.3 mW.
 
-In run ``rel1`` the sign-off command's static check reads 2.09% on VDD and
+In run ``rel3`` the sign-off command's static check reads 2.10% on VDD and
 1.97% on VSS. The macro powers come from the SRAMs' typical-only views, so
 these figures are estimates.
 
@@ -251,7 +251,7 @@ file                                                    contents                
 
 ``make views-update`` copies the abstract and the models into ``views/``, and
 sign-off compares the committed copies with the views just built. The
-committed views are from run ``rel1``.
+committed views are from run ``rel3``.
 
 The abstract obstructs M1 to M8 over the whole outline. M8 is obstructed
 because it carries the block's own straps. M9 has no obstruction, and its
@@ -296,7 +296,7 @@ slow    2,488            0.001 ps setup, 0.000 hold
 fast    2,488            0.001 ps setup, 0.000 hold
 ======  ===============  ============================
 
-The figures are from run ``rel1``. Of the 1,267 ports, 1,244 are compared.
+The figures are from run ``rel3``. Of the 1,267 ports, 1,244 are compared.
 The bad inputs were run on the views of run ``route4``: the fast model on slow
 timing put 2,371 slacks beyond 5 ps, up to 460 ps (setup, ``rp3_rvalid``).
 An early comparison with the raw ``write_timing_model`` arcs differed by up to

@@ -42,6 +42,11 @@ wire_rc      study of rel1's wires      -          -         -          -       
 rel2         VT ECO, GDS, release 1.0   +13.2      0         -5.2       0         0    10,317           ``rel2.rst``
 keptwire     kept-wire ECO on rel1,     -4.8       -         -          -         -    -                ``keptwire.rst``
              route stopped
+tail1        closing passes on rel2's   +12.6      -         -17.9      0         -    -                ``rel3.rst``
+             global route, trial
+rel3         VT ECO, GDS, release 1.1   +6.7       0         -3.6       0         0    10,288           ``rel3.rst``
+loop1        closing passes on rel3's   +20.1      -         +5.0       -         -    -                ``rel3.rst``
+             global route, trial
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -57,5 +62,7 @@ run     setup SS (ps)    hold (ps)       pins over slew / load
 ======  ===============  ==============  =========================
 rel1    -75.1            -8.1            103 / 0
 rel2    +18.9            -10.1           51 / 0
+rel3    -54.1            +5.0            0 / 0
+loop1   +20.1            +5.0            0 / 0
 ======  ===============  ==============  =========================
 

@@ -14,16 +14,18 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of release run `rel2` (`runs/rel2.rst`),
+The picture is the routed database of release run `rel3` (`runs/rel3.rst`),
 drawn with the power grid and wires hidden and the cells coloured by unit:
 bank RAMs in two rows of eight along the north and south edges with their pin
 edges facing the channels, the tag RAMs at the south edge of the central band,
-and the control logic in the band and the centre column. The clock-tree
-picture `doc/clock_tree.png` and the congestion map `doc/congestion.png` are
-of `rel2` too; the placement picture `doc/placement.png` is of run `place9`.
+and the control logic in the band and the centre column. The congestion map
+`doc/congestion.png` is of `rel3` too. The clock-tree picture
+`doc/clock_tree.png`, drawn from the tree step's database, was redrawn from
+`rel3` and is the same file byte for byte as `rel2`'s; the placement picture
+`doc/placement.png` is of run `place9`.
 
-**Status: release 1.0, not signed off.** Release 1.0 is commit ee7f98a.
-Its flow is that of commit 2714560, which `rel2` ran as
+**Status: release 1.1, not signed off.** Release 1.1 is the commit that
+records run `rel3`. Its flow is that of commit b82cd42, which `rel3` ran as
 `make signoff` in a clean clone with an empty build folder, end to end; the
 release commit adds the timing models and `runs/signoff.csv` that the run
 produced, and records, and changes no flow input. `signoff run
@@ -32,62 +34,67 @@ signoff/ivrea_srl.toml --release` on that build:
     SIGNOFF FAIL ivrea_srl (not signed off): 26 passed; failed: rtl, slack,
       electrical; not applicable: lock, frozen, antenna, levels, faults
 
-- `slack`: setup passes in every mode and corner (+13.2 ps at SS in `func`).
-  Hold misses by 5.2 ps at FF on three endpoints, in both modes, the worst
-  from `scan_in[2]` to `u_regs/gen_counter[1].value[26]`. The flow's step
-  that gives input paths delay cells before detailed routing missed the scan
-  inputs (their written input delays take one line for both bounds).
-- `electrical`: 67 pins over the 0.32 ns slew limit at each corner (worst
-  0.471 ns at `u_dma/u_load_fifo/_2260_/C`), on one net of the DMA's load FIFO
-  and a few nets of `u_lookup`; no pin is over its capacitance limit. The
-  repair before detailed routing judges a new buffer's net on its Steiner
-  estimate, which the routes of these nets exceed by about 1.4 times.
-- `rtl`: its registers item failed on 40 registers of `u_dma/u_load_fifo`,
-  while the record run on the same build passed `rtl` 7 of 7 and `rel1`'s
-  release run passed it on an identical synthesised netlist. The cause was
-  not found.
+- `slack`: setup passes in every mode and corner (+6.7 ps at SS in `func`).
+  Hold misses by 3.6 ps at FF on two endpoints, in both modes: the arbiter's
+  `u_store/u_arbiter/gen_bank[2].data_register[51]` into `wd_in[51]` of bank
+  2's RAM, and `u_lookup/l2_set_onehot[13]` into `u_lookup/state[75][1]`
+  (-3.1 ps). The hold repair before detailed routing left the RAM inputs at
+  its 5 ps margin, the routed block read at least 8.6 ps less, and the
+  swap-only ECO cannot slow a path whose cells are already in the slowest
+  flavour.
+- `electrical`: one pin over the 0.32 ns slew limit at SS (0.3208 ns) and
+  seven at FF (worst 0.3241 ns at `u_lookup/_17379_/A`), none at TT; no pin
+  is over its capacitance limit.
+- `rtl`: every item passed (15 of 34,275 compare points rest on the random
+  cycles); the check failed only because the open `rtl` row that release
+  1.0 had left in `signoff/pending` no longer had a failure under it. The
+  row is removed in the release commit.
 
-The sign-off run inside `make signoff` failed `rebuilt` (the committed models
-were `rel1`'s) and was ended 2,024 s in by the kernel's out-of-memory killer,
-with the record and release runs and an ECO trial beside it; the release run
-above is the whole verdict. `signoff run --record` on the same build read
-`SIGNOFF OPEN` (26 passed; open: slack, electrical) and wrote
-`runs/signoff.csv`. Own checks on `rel2`: scan shift through all nine chains
-(10,613 flops), reset X-check on the RTL and the netlist, SLVT share 23.27%
-(at most 32%) and the views check pass. Against `rel1` the commit took setup
-at global route from -376 ps to -288 ps before repair and from -75.1 ps to
-+18.9 ps after it, the routed block from -109.8 ps (413 endpoints) to
--17.5 ps (one endpoint) before the threshold-voltage swaps, input hold at FF
-from -15.5 ps on 137 endpoints to -5.2 ps on three, and slew from 112 pins to
-67. The open items, with their figures, causes and attempts, stand in
+The sign-off run inside `make signoff` failed `rebuilt` (the committed
+models were `rel2`'s) and was stopped, so that the record and release runs
+had the machine; the own checks and the views check that follow it ran.
+`signoff run --record` on the same build wrote `runs/signoff.csv`. Own checks
+on `rel3`: scan shift through all nine chains (10,613 flops), reset X-check
+on the RTL and the netlist, SLVT share 23.28% (at most 32%) and the views
+check pass. Against release 1.0 (`rel2`) the commit took hold at FF from
+-5.2 ps on three endpoints to -3.6 ps on two, and slew from 67 pins at each
+corner to 1 at SS, none at TT and 7 at FF; setup at SS went from +13.2 ps to
++6.7 ps. The open items, with their figures, causes and attempts, stand in
 `signoff/pending`.
+
+The commit after the release changes the closing passes of the repair after
+global route so that each one repairs setup and hold after slew. On `rel3`'s
+own global-route database that order met the gate before detailed routing
+(setup +20.1 ps, hold +5.0 ps, no pin over its slew or load limit; trial
+`loop1` in `runs/rel3.rst`), where `rel3` had -54.1 ps at
+`u_lookup/release_ok`. It has not yet run end to end.
 
 ## Targets and results
 
-Figures are from release run `rel2` (`signoff run --release` on the build of
-`make signoff` at commit 2714560) unless another run is named.
+Figures are from release run `rel3` (`signoff run --release` on the build of
+`make signoff` at commit b82cd42) unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` | WNS >= 0 | +13.2 ps | `rel2`, sign-off `slack` |
-| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +482.9 ps (SS `shift`), +232.5 ps (TT), +313.1 ps (FF) | `rel2`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | -5.2 ps, 3 endpoints (worst `scan_in[2]` into `u_regs`) | `rel2`, sign-off `slack` |
-| hold, typical corner (TT) | no violation | +1.8 ps | `rel2`, sign-off `slack` |
-| hold, slow corner (SS) | no violation | +6.2 ps | `rel2`, sign-off `slack` |
-| slew, every corner | at most 0.32 ns | 67 pins over at SS, TT and FF (worst 0.471 ns at SS at `u_dma/u_load_fifo/_2260_/C`) | `rel2`, sign-off `electrical` |
-| capacitance | Liberty limits | no pin over | `rel2`, sign-off `electrical` |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route; sign-off `routing`, `drc` and `lvs` pass | `rel2` |
-| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers within 48.7 ps of their mean; clock slew 39.4 ps | `rel2`, sign-off `clocks` |
-| hit issue rate | 1.0 | 1.0 | `rel2`, `+test=workload` |
-| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel2`, `+test=latency` |
-| pass-through latency | exactly 2 cycles | 2 | `rel2`, `+test=latency`, `+test=workload` |
-| reference-count update | 1 cycle | 1 | `rel2`, `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel2`, sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel2`, sign-off `mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 73,790 placed and routed, `NUM_BANKS` = 16 | `rel2`, sign-off `size` and `placement` |
-| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel2`, sign-off `goals` |
-| static IR drop | 3% per rail | 2.10% VDD (14.7 mV), 1.97% VSS (13.8 mV) | `rel2`, sign-off `ir` |
-| power at the workload | recorded | 68.9 mW at TT (54.4 mW in the macros, 6.6 mW in the clock) | `rel2`, sign-off `power` |
+| setup, slow corner (SS), `func` | WNS >= 0 | +6.7 ps | `rel3`, sign-off `slack` |
+| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +491.4 ps (SS `shift`), +237.4 ps (TT), +319.4 ps (FF) | `rel3`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | -3.6 ps, 2 endpoints (worst `u_store/u_arbiter/gen_bank[2].data_register[51]` into bank 2's RAM) | `rel3`, sign-off `slack` |
+| hold, typical corner (TT) | no violation | +7.6 ps | `rel3`, sign-off `slack` |
+| hold, slow corner (SS) | no violation | +14.3 ps | `rel3`, sign-off `slack` |
+| slew, every corner | at most 0.32 ns | 1 pin over at SS (0.3208 ns), none at TT, 7 at FF (worst 0.3241 ns at `u_lookup/_17379_/A`) | `rel3`, sign-off `electrical` |
+| capacitance | Liberty limits | no pin over | `rel3`, sign-off `electrical` |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route; sign-off `routing`, `drc` and `lvs` pass | `rel3` |
+| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers within 48.5 ps of their mean; clock slew 38.3 ps | `rel3`, sign-off `clocks` |
+| hit issue rate | 1.0 | 1.0 | `rel3`, `+test=workload` |
+| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel3`, `+test=latency` |
+| pass-through latency | exactly 2 cycles | 2 | `rel3`, `+test=latency`, `+test=workload` |
+| reference-count update | 1 cycle | 1 | `rel3`, `+test=workload` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel3`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel3`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 73,569 placed and routed, `NUM_BANKS` = 16 | `rel3`, sign-off `size` and `placement` |
+| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel3`, sign-off `goals` |
+| static IR drop | 3% per rail | 2.10% VDD (14.7 mV), 1.97% VSS (13.8 mV) | `rel3`, sign-off `ir` |
+| power at the workload | recorded | 68.8 mW at TT (54.4 mW in the macros, 6.6 mW in the clock) | `rel3`, sign-off `power` |
 
 The testbench figures come from the whole sign-off run on the RTL of the run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
@@ -99,9 +106,9 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | RTL and reference model | `rtl/` (top `ivrea_srl`), `model/srl_ref_model.sv`, `model/murphi/` |
 | scripts | `flow/` (configuration, constraints, hooks), `scripts/` (own checks, clock measurement, pictures, tables), `Makefile` |
 | abstract with the pin order | `views/ivrea_srl.lef` (`make views`), pin plan in `doc/interface.rst` and the floorplan note |
-| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel2`, checked by `make views-check` and by sign-off `rebuilt` |
+| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel3`, checked by `make views-check` and by sign-off `rebuilt` |
 | floorplan note with macro placement and the farthest-bank path | `doc/floorplan.rst` and its generated tables in `doc/generated/` (`make notes-tables`) |
-| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` run in the release run `rel2`) |
+| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` run in the release run `rel3`) |
 | sustained-workload throughput | bench figure `hit_issue_rate` of `+test=workload`, 1.0 task per cycle, in the table above and in `runs/bench_latency.txt` |
 | integration notes | `doc/integration.rst` |
 | sign-off configuration, limits, open items | `signoff/` |
@@ -110,17 +117,9 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 - The figures before detailed routing (`reports/5_1_grt_gate.txt`: setup at
   SS against its 20 ps margin, hold, pins over the slew and load limits) are
-  reported and do not stop the flow. In `rel2` they were not met (+18.9 ps,
-  -10.1 ps, 51 slew pins), and detailed routing went on.
-- The step that gives input paths delay cells before detailed routing
-  (`flow/scripts/route_repair.tcl`) finds the input ports from lines of the
-  written constraints that carry `-min`. Ports whose bounds the written file
-  gives on one line, the scan inputs in `rel2`, are not looked at, and its
-  target adds 25 ps for the routed tree on top of an offset that the
-  global-route estimate already shows (630 cells in `rel2`).
-- The prose of `doc/floorplan.rst`, `doc/integration.rst` and
-  `doc/design_review.rst` quotes figures of run `rel1` and names it; the
-  generated tables beside them are of `rel2`.
+  reported and do not stop the flow. In `rel3` setup was not met (-54.1 ps
+  at `u_lookup/release_ok`; hold +5.0 ps, no slew or load pin), and
+  detailed routing went on.
 - The bench's check that accesses during a long core reset end without wait
   states fails on a copy of the APB slave that answers them one cycle late
   (`tests/cases/apb_wait_state_in_core_reset.patch`, run by
