@@ -134,14 +134,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 repair_timing_helper -setup -skip_gate_cloning
 
-# hold again after the setup repair
-# in run rel2 the setup repair above took hold from its margin to -10.1 ps
-# before detailed routing, and sign-off read -3.6 ps at FF on the arbiter's
-# data register into the bank RAM u_store/gen_bank[2].u_bank/u_ram.
-estimate_parasitics -global_routing
-report_worst_slack -min
-repair_timing_helper -hold
-
 # pins over their slew and load limits in a report of report_check_types
 proc electrical_violators { file_name } {
   set stream [open $file_name]
@@ -165,25 +157,38 @@ proc electrical_violators { file_name } {
   return [list $slew_pins $load_pins]
 }
 
-# slew and load until the routed estimate holds
+# slew, load and hold until the routed estimate holds
 # each repair_design judges the nets of its new buffers on their Steiner
 # estimate; in run rel2 the last pass left 51 pins over the limit once those
 # nets were routed (u_dma/u_load_fifo net11225, 40 loads on a BUFx5 26 um
-# away). Repair, route the changed nets and judge them again, at least twice
-# and up to 4 times: the second pass takes the first one's new nets to 15%
-# under their limits on their routed estimate, since on rel1's routed block
-# slews were up to 1.05 times that estimate.
+# away), and the setup repair before it had taken hold from its margin to
+# -10.1 ps. Slew repair in turn takes load off registers' outputs, so their
+# scan inputs see hold afresh: on rel2's global-route database a slew pass
+# after hold repair took u_lookup/state[58][0] SI from +2.1 to -17.9 ps.
+# And in run rel3, whose passes repaired slew alone after one hold repair,
+# u_lookup/release_ok went from +20.3 ps after the setup repair to -54.1 ps
+# at the gate. So each pass repairs slew and load, then setup (no cloning)
+# and hold, routes the changed nets and judges all four again: at least
+# twice, since the second pass takes the first one's new nets under the
+# margin on their routed estimate (on rel1's routed block slews were up to
+# 1.05 times that estimate), and up to 4 times.
 for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -global_routing
   repair_design_helper
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup -skip_gate_cloning
+  repair_timing_helper -hold
   global_route -start_incremental
   detailed_placement -max_displacement {80 60}
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
   estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt
   lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt] slew_pins load_pins
-  utl::info FLW 978 "Slew and load pass $pass: $slew_pins pins over the slew limit, $load_pins over the load limit."
-  if {$pass >= 2 && $slew_pins + $load_pins == 0} {
+  set setup_pass [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_pass [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::info FLW 978 [format "Pass %d: %d pins over the slew limit, %d over the load limit, setup %.1f ps, hold %.1f ps." \
+    $pass $slew_pins $load_pins $setup_pass $hold_pass]
+  if {$pass >= 2 && $slew_pins + $load_pins == 0 && $setup_pass >= 0.0 && $hold_pass >= 0.0} {
     break
   }
 }
