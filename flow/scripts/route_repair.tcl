@@ -172,6 +172,18 @@ proc electrical_violators { file_name } {
 # twice, since the second pass takes the first one's new nets under the
 # margin on their routed estimate (on rel1's routed block slews were up to
 # 1.05 times that estimate), and up to 4 times.
+#
+# The passes repair with wider margins than the repair before them. On
+# rel3's global-route database (read again in a session of its own) the two
+# pins that sign-off found furthest over the slew limit read 249 ps
+# (u_store/u_crossbar/u_half_west/_3304_/A, SS) and 230 ps
+# (u_lookup/_17379_/A, FF), and 320.8 and 324.1 ps on the routed block: 1.29
+# and 1.41 times, where the 15% margin allows 1.18. The two hold endpoints
+# that sign-off found at FF read +5.3 ps (bank 2's RAM, wd_in[51]) and
+# +6.8 ps (u_lookup/state[75][1] SI) there, and -3.6 and -3.1 ps routed: 8.9
+# and 9.9 ps lost. Hence a slew margin of 30% and a hold margin of 15 ps.
+set ::env(SLEW_MARGIN) 30
+set ::env(HOLD_SLACK_MARGIN) 15
 for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -global_routing
   repair_design_helper
