@@ -151,4 +151,14 @@ No ECO with buffers ran on this database, so the two hold endpoints and the
 eight slew pins stand. The RAM input path lost at least 8.6 ps of hold from
 the global-route estimate (where no endpoint was below +5.0 ps) to the
 routed block (-3.6 ps), and ``rel2`` read the same -3.6 ps on it; a larger
-hold margin for the repair before detailed route was not tried.
+hold margin for the repair before detailed route was not tried in a run.
+
+Read again on ``rel3``'s global-route database in a session of its own, the
+pins that sign-off found furthest over the slew limit read 249 ps
+(``u_store/u_crossbar/u_half_west/_3304_/A`` at SS) and 230 ps
+(``u_lookup/_17379_/A`` at FF), against 320.8 and 324.1 ps on the routed
+block: 1.29 and 1.41 times, where the 15% margin allows 1.18. The two hold
+endpoints read +5.3 ps (``wd_in[51]`` of bank 2) and +6.8 ps
+(``u_lookup/state[75][1]`` SI) at FF, 8.9 and 9.9 ps above sign-off. The
+commit after the release's next one sets the closing passes' margins to 30%
+for slew and 15 ps for hold from these figures; it has not run.

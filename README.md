@@ -24,8 +24,8 @@ and the control logic in the band and the centre column. The congestion map
 `rel3` and is the same file byte for byte as `rel2`'s; the placement picture
 `doc/placement.png` is of run `place9`.
 
-**Status: release 1.1, not signed off.** Release 1.1 is the commit that
-records run `rel3`. Its flow is that of commit b82cd42, which `rel3` ran as
+**Status: release 1.1, not signed off.** Release 1.1 is commit d90ca1e,
+which records run `rel3`. Its flow is that of commit b82cd42, which `rel3` ran as
 `make signoff` in a clean clone with an empty build folder, end to end; the
 release commit adds the timing models and `runs/signoff.csv` that the run
 produced, and records, and changes no flow input. `signoff run
@@ -67,7 +67,11 @@ global route so that each one repairs setup and hold after slew. On `rel3`'s
 own global-route database that order met the gate before detailed routing
 (setup +20.1 ps, hold +5.0 ps, no pin over its slew or load limit; trial
 `loop1` in `runs/rel3.rst`), where `rel3` had -54.1 ps at
-`u_lookup/release_ok`. It has not yet run end to end.
+`u_lookup/release_ok`. The commit after that widens the passes' margins to
+30% for slew and 15 ps for hold, from what the misses of `rel3` lost
+between the global-route estimate and the routed block. Neither change has
+yet run end to end, so the flow at the head of the history is not the one
+that release 1.1 ran.
 
 ## Targets and results
 
