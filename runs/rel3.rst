@@ -160,5 +160,5 @@ pins that sign-off found furthest over the slew limit read 249 ps
 block: 1.29 and 1.41 times, where the 15% margin allows 1.18. The two hold
 endpoints read +5.3 ps (``wd_in[51]`` of bank 2) and +6.8 ps
 (``u_lookup/state[75][1]`` SI) at FF, 8.9 and 9.9 ps above sign-off. The
-commit after the release's next one sets the closing passes' margins to 30%
+commit 9c1df52 sets the closing passes' margins to 30%
 for slew and 15 ps for hold from these figures; it has not run.
