@@ -162,3 +162,14 @@ endpoints read +5.3 ps (``wd_in[51]`` of bank 2) and +6.8 ps
 (``u_lookup/state[75][1]`` SI) at FF, 8.9 and 9.9 ps above sign-off. The
 commit 9c1df52 sets the closing passes' margins to 30%
 for slew and 15 ps for hold from these figures; it has not run.
+
+``loop2`` and ``drt2`` are the closing passes with those margins on
+``rel3``'s global-route database (as ``loop1``), then the flow's detailed
+route and the ECO's read, in a scratch folder. The passes added 3,386 cells
+(2,937 hold buffers, 440 slew buffers) and met the gate in two passes: setup
++20.1 ps, hold +14.7 ps, no pin over its slew or load limit. Detailed route
+took 47 min to 0 violations. The ECO's read of the extracted block (not a
+sign-off run) was setup +17.4 ps with no endpoint below 0, hold -4.9 ps on
+one endpoint at FF, and 7 pins over the slew limit by at most 1.25 ps
+(``u_dma/u_program_buffer``, one in ``u_store/u_crossbar``); its swaps were
+not applied to a final database and sign-off did not run on it.

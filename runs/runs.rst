@@ -47,6 +47,7 @@ tail1        closing passes on rel2's   +12.6      -         -17.9      0       
 rel3         VT ECO, GDS, release 1.1   +6.7       0         -3.6       0         0    10,288           ``rel3.rst``
 loop1        closing passes on rel3's   +20.1      -         +5.0       -         -    -                ``rel3.rst``
              global route, trial
+drt2         loop2 routed, ECO's read   +17.4      0         -4.9       0         -    -                ``rel3.rst``
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -64,5 +65,6 @@ rel1    -75.1            -8.1            103 / 0
 rel2    +18.9            -10.1           51 / 0
 rel3    -54.1            +5.0            0 / 0
 loop1   +20.1            +5.0            0 / 0
+loop2   +20.1            +14.7           0 / 0
 ======  ===============  ==============  =========================
 
