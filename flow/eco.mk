@@ -12,8 +12,12 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.inputs
 
 # timing ECO on the routed database, as the eco variant: swaps of cells
 # between the kit's threshold-voltage flavours of one outline, which keep
-# every wire, so no routing follows (flow/scripts/eco_vt.tcl); then the
-# finishing steps and gds. Sign-off reads its result.
+# every wire (flow/scripts/eco_vt.tcl, applied by eco_vt_apply.tcl); then a
+# kept-wire patch for what the swaps leave (flow/scripts/eco_patch.tcl):
+# delay cells before hold endpoints and stronger drivers of nets near the
+# slew limit, with only the changed nets routed again
+# (flow/scripts/eco_patch_route.tcl); then the finishing steps and gds.
+# Sign-off reads its result.
 #
 # The ECO with buffers, resizes and a new route of the whole block
 # (flow/scripts/eco_timing.tcl, flow/scripts/eco_route.tcl) is no longer in
@@ -26,6 +30,7 @@ flow-eco: $(FLOW_STAMPS)/eco.done
 
 $(FLOW_STAMPS)/eco.inputs: $(FLOW_STAMPS)/route.outputs FORCE
 	$(call flow_hash,$< flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl \
+	  flow/scripts/eco_patch.tcl flow/scripts/eco_patch_route.tcl \
 	  $(filter-out %/final_layout_picture.tcl,$(wildcard flow/scripts/final_*.tcl)) flow/eco.mk \
 	  $(FLOW_BACKEND_INPUTS))
 
@@ -40,6 +45,14 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt run
 	set -o pipefail; $(ORFS) FLOW_VARIANT=eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply run
+	set -o pipefail; $(ORFS) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=5_8_eco_patch run
+	set -o pipefail; $(ORFS) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_9_eco_patch_route run
+	if test -e $(FLOW_WORK)/reports/asap7/ivrea_srl/eco/eco_patch_dropped.txt; then \
+	  cat $(FLOW_WORK)/reports/asap7/ivrea_srl/eco/eco_patch_dropped.txt; \
+	  cp $(FLOW_ECO_RESULTS)/6_1_swapped.odb $(FLOW_ECO_RESULTS)/6_1_fill.odb; \
+	fi
 	test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds

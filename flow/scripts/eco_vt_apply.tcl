@@ -36,4 +36,4 @@ while {[gets $file line] >= 0} {
 }
 close $file
 utl::info FLW 947 "Applied $applied swaps to the routed database."
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_swapped.odb
