@@ -48,6 +48,10 @@ rel3         VT ECO, GDS, release 1.1   +6.7       0         -3.6       0       
 loop1        closing passes on rel3's   +20.1      -         +5.0       -         -    -                ``rel3.rst``
              global route, trial
 drt2         loop2 routed, ECO's read   +17.4      0         -4.9       0         -    -                ``rel3.rst``
+patch1       kept-wire patch on drt2,   -          -         -          -         -    -                ``rel4.rst``
+             65 shorts left
+patch2       kept-wire hold patch on    +17.4      0         +4.1       0         0    -                ``rel4.rst``
+             drt2, sign-off groups
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing

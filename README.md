@@ -151,6 +151,14 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   judges on that state; within a round the swaps are not checked one by one.
   Its figures are the ECO's own; the block's are those of the report stage
   and of the sign-off command, which read the written database afresh.
+- The kept-wire patch (`flow/scripts/eco_patch.tcl`) places its delay cells
+  on the parasitics that the swaps read; the new cells' own short nets have
+  none there, so the patch's effect is judged only by the report stage and
+  the sign-off command on the routed result. It mends hold only: stronger
+  drivers for slew (`ECO_PATCH_DRIVERS=1`) left 65 shorts on their
+  high-fan-out nets in trial `patch1` (`runs/rel4.rst`) and are off. If its
+  route is not clean the patch is dropped with a message in the log and
+  `eco_patch_dropped.txt`, and the flow goes on with the swapped database.
 - The views check compares the timing models with flat timing whose arcs they
   were written from, so it shows that the models are read back as written, not
   that the arcs are right; the clock ports and the 21 ports under exceptions or
@@ -174,7 +182,7 @@ yet; it judges the rows, which keep them out afterwards.
 | --- | --- |
 | `make signoff` | the flow to a routed database, the timing ECO on it (`make flow-eco`) with its GDS, the hand-off views, the whole `signoff run signoff/ivrea_srl.toml` and the own checks |
 | `make flow-route` | the flow to a routed database (`build/flow/results/asap7/ivrea_srl/base`) |
-| `make flow-eco` | the timing ECO on the routed database into the `eco` variant: swaps of cells between the kit's threshold-voltage flavours of one outline, which keep every wire, so no route follows: faster cells on setup paths and on drivers over the slew limit, slower ones on hold paths, each round checked against the other check (`flow/scripts/eco_vt.tcl`, list of swaps as `eco_vt_swaps.txt` in the ECO's reports), applied to the routed database in a session of its own (`flow/scripts/eco_vt_apply.tcl`); then finishing and GDS |
+| `make flow-eco` | the timing ECO on the routed database into the `eco` variant: swaps of cells between the kit's threshold-voltage flavours of one outline, which keep every wire, so no route follows: faster cells on setup paths and on drivers over the slew limit, slower ones on hold paths, each round checked against the other check (`flow/scripts/eco_vt.tcl`, list of swaps as `eco_vt_swaps.txt` in the ECO's reports), applied to the routed database in a session of its own (`flow/scripts/eco_vt_apply.tcl`); then a kept-wire patch for the hold endpoints that the swaps leave below 4 ps: a delay cell before each, only the changed nets routed again, every other net's wire compared before and after, and the patch dropped if its route is not clean (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_patch_route.tcl`, edits as `eco_patch_changes.txt`); then finishing and GDS |
 | `make flow-eco-buffers` | the earlier timing ECO, outside the chain: repair with buffers and resizes on the extracted routed block, then a new route of the whole block, into the `eco_buffers` variant (not run since it left the chain) |
 | `make views` | the hand-off views of the ECO's final database into `build/views` (`views-check` compares them with flat timing and the pin plan, `views-update` copies the abstract and models into `views/`) |
 | `make notes-tables NOTES_RUN=NAME` | the generated tables of the floorplan note, from the ECO's final database |
