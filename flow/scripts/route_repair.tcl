@@ -204,6 +204,28 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
+
+# slew and load alone, while pins are over: the last pass's repair_design can
+# leave a new buffer's net that it judged on its Steiner estimate over the
+# limit on the routed one, and no pass follows to see it. In run rel4 the
+# fourth pass ended with setup +20.3 ps and hold +14.8 ps but 31 pins over,
+# 28 of them on one new net of u_task_queue.u_fifo (42 loads on a BUFx5,
+# 480 ps), which came out of detailed routing at 450 ps. One such pass on
+# rel4's global-route database (trial tail5) left no pin over, setup
+# +20.3 ps and hold +13.0 ps, with 13 cells added.
+for {set tail 1} {$tail <= 3 && $slew_pins + $load_pins > 0} {incr tail} {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement -max_displacement {80 60}
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_tail$tail.rpt
+  lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical_tail$tail.rpt] slew_pins load_pins
+  utl::info FLW 978 [format "Slew and load pass %d after the closing passes: %d pins over the slew limit,\
+    %d over the load limit, setup %.1f ps, hold %.1f ps." $tail $slew_pins $load_pins \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 check_placement
 
 # figures before detailed routing
