@@ -74,3 +74,98 @@ judged it with ``--only`` (its own ``--out``; the synthesised netlist is
 - ``drc``, ``lvs`` (7 of 7 items) and ``routing`` (6 of 6) pass on the
   patched GDS; routed wire 797,190 um (``drt2`` before the patch: 797,188 um
   at the router).
+
+Run rel4
+--------
+
+Run ``rel4`` is ``make signoff`` in a clean clone of commit 7d75fd8 with an
+empty build folder, started at 11:20 UTC at the flow's 12 threads. Its flow
+is that of commits b29dc85 and 9c1df52 (the closing passes after global
+route), which had not run end to end before. Synthesis, floorplan,
+placement and the clock tree gave stage outputs whose hashes equal
+``rel3``'s, so everything before global route repeated ``rel3`` exactly.
+
+Global route and its repair took 2 h 37 min (``rel3``: 1 h 51 min):
+
+=====================================  ========================  ========================
+step                                   ``rel3``                  ``rel4``
+=====================================  ========================  ========================
+before repair after global route       -288.2 ps                 -288.2 ps
+timing repair                          52 min                    53 min, 311 buffers
+input-hold step                        436 cells                 436 cells
+setup repair after legalisation        -39.8 to +20.3 ps         -39.8 ps, 65 buffers
+                                                                 (12 min)
+closing passes (slew and load, setup,  slew passes only:         pass 1: 59 slew pins,
+hold, then judged on the routed        10, 2, 0 pins over        setup -70.2, hold -1.1 ps
+estimate of the changed nets)                                    (hold repair 27 min);
+                                                                 pass 2: 34, -36.4, +12.1;
+                                                                 pass 3: 16, -18.6, +3.6;
+                                                                 pass 4: 31, +20.3, +14.8
+gate figures before detailed route     setup -54.1 ps, hold      setup +20.3 ps, hold
+                                       +5.0 ps, 0 slew pins,     +14.8 ps, 31 slew pins,
+                                       0 load pins               0 load pins
+=====================================  ========================  ========================
+
+The passes did not converge on slew: each ``repair_design`` with its 30%
+margin cleared the pins that it read on its own estimate, and the routed
+estimate of the changed nets then put 59, 34, 16 and 31 pins over the
+limit. Trial ``loop2``, the same passes on ``rel3``'s global route after
+``rel3``'s own slew passes, had met all four figures in two passes; from
+the state before those slew passes the fourth pass still ended over.
+
+Detailed routing took 50 min 41 s at 12 threads (30.2 GB) and ended with
+0 violations and 813,439 um of wire (``rel3``: 785,692 um).
+
+When the route stage had written its database (15:17 UTC), the clone was
+moved to commit 687be93, which adds the kept-wire patch and changes only
+the ECO stage's files (``flow/eco.mk``, ``flow/scripts/eco_*.tcl``), and
+``make flow-eco`` ran: the stamps of every stage up to routing hash the
+same inputs at both commits, so none was made again. ``rel4`` is therefore
+not a release run: its stages up to routing come from 7d75fd8 and the ECO
+from 687be93.
+
+==================================  =========================================
+ECO step                            ``rel4``
+==================================  =========================================
+routed, extracted, before the swaps setup -8.1 ps (6 endpoints), hold +4.0 ps
+                                    (none below 0)
+flavour swaps                       50: 44 for setup in three rounds, 6
+                                    drivers for slew, none for hold; SLVT
+                                    share 22.34%
+after the swaps                     setup +13.5 ps, hold +4.0 ps; 93 pins over
+                                    the slew limit in the ECO's reading
+kept-wire patch                     no endpoint below its 4 ps target, so no
+                                    cell and no route; fill placed again
+==================================  =========================================
+
+Sign-off on ``rel4``'s final database, ``signoff run --record --only
+placement,slack,electrical`` (own ``--out``, in the clone; the figures that
+it wrote to the clone's ``runs/signoff.csv`` are not committed):
+
+- ``slack``: every timing item passes in both modes at every corner. Setup
+  +13.5 ps at SS in ``func`` (``u_regs/entry_select[4]`` to
+  ``u_lookup/release_ok``), hold +4.0 ps at FF (bank 2's RAM ``wd_in[51]``
+  from the arbiter's data register, the endpoint that ``rel3`` missed by
+  3.6 ps), +16.6 ps at TT, +30.0 ps at SS. The check failed only on the
+  pending row, which had no failure under it.
+- ``electrical``: 57 pins over the slew limit at SS and TT, 93 at FF; worst
+  0.4502 ns at FF at ``u_task_queue.u_fifo/_4945_/A``, on the net
+  ``u_task_queue.u_fifo/net11057`` (42 loads on the BUFx5
+  ``place11058``), which the fourth closing pass had made and left at
+  480 ps on its routed estimate. No capacitance pin.
+- ``placement``: cell area 10,620 um2 (``rel3``: 10,288).
+
+Own checks on the final database: scan shift through all nine chains
+(10,613 flops), reset X-check on the RTL and the netlist, SLVT share
+22.34%: all pass.
+
+Trial tail5: slew passes after the closing passes
+-------------------------------------------------
+
+On ``rel4``'s global-route database (after the fourth pass), one more pass
+of ``repair_design`` with the 30% margin, incremental global route of the
+changed nets and the same judgement left no pin over the slew or load
+limit, setup +20.3 ps and hold +13.0 ps, with 13 cells added. Commit
+e1151c0 makes such passes (up to three, while pins are over) part of the
+repair after global route. It changes the route stage, so it needs a new
+whole run; none has been made.

@@ -52,6 +52,11 @@ patch1       kept-wire patch on drt2,   -          -         -          -       
              65 shorts left
 patch2       kept-wire hold patch on    +17.4      0         +4.1       0         0    -                ``rel4.rst``
              drt2, sign-off groups
+rel4         closing passes, ECO with   +13.5      0         +4.0       0         -    10,620           ``rel4.rst``
+             patch (no edit), sign-off
+             slack and electrical
+tail5        slew pass after rel4's     +20.3      -         +13.0      -         -    -                ``rel4.rst``
+             closing passes, trial
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -70,5 +75,7 @@ rel2    +18.9            -10.1           51 / 0
 rel3    -54.1            +5.0            0 / 0
 loop1   +20.1            +5.0            0 / 0
 loop2   +20.1            +14.7           0 / 0
+rel4    +20.3            +14.8           31 / 0
+tail5   +20.3            +13.0           0 / 0
 ======  ===============  ==============  =========================
 

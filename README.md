@@ -62,16 +62,33 @@ corner to 1 at SS, none at TT and 7 at FF; setup at SS went from +13.2 ps to
 +6.7 ps. The open items, with their figures, causes and attempts, stand in
 `signoff/pending`.
 
-The commit after the release changes the closing passes of the repair after
-global route so that each one repairs setup and hold after slew. On `rel3`'s
-own global-route database that order met the gate before detailed routing
-(setup +20.1 ps, hold +5.0 ps, no pin over its slew or load limit; trial
-`loop1` in `runs/rel3.rst`), where `rel3` had -54.1 ps at
-`u_lookup/release_ok`. The commit after that widens the passes' margins to
-30% for slew and 15 ps for hold, from what the misses of `rel3` lost
-between the global-route estimate and the routed block. Neither change has
-yet run end to end, so the flow at the head of the history is not the one
-that release 1.1 ran.
+Four flow commits follow the release, and the head of the history is not
+the flow that release 1.1 ran:
+
+- b29dc85 and 9c1df52 change the closing passes of the repair after global
+  route: each pass repairs slew and load, then setup and hold, routes the
+  changed nets and judges all four again, with margins of 30% for slew and
+  15 ps for hold.
+- 687be93 adds a kept-wire patch to the ECO stage: a delay cell before each
+  hold endpoint that the flavour swaps leave below 4 ps, with only the
+  changed nets routed again and the patch dropped if that route is not
+  clean. On the routed block of trial `drt2` it put one cell before the
+  -4.9 ps endpoint; the route kept 78,364 nets' wires unchanged and ended
+  with 0 violations, and sign-off's `slack`, `electrical`, `drc`, `lvs` and
+  `routing` items all passed on the result (trial `patch2`,
+  `runs/rel4.rst`).
+- e1151c0 adds slew and load passes after the closing passes, while pins
+  are over.
+
+Run `rel4` (`runs/rel4.rst`) is `make signoff` from an empty build at
+7d75fd8 (the first two commits) whose ECO stage was run at 687be93; it is
+not a release run. Sign-off's `slack` passes every timing item there:
+setup +13.5 ps at SS, hold +4.0 ps at FF, at the RAM input that release 1.1
+missed. Its `electrical` is worse than release 1.1's: 57 / 57 / 93 pins
+over the slew limit at SS / TT / FF, worst 0.4502 ns, on one net that the
+last closing pass made (42 loads on a BUFx5) and left over the limit on its
+routed estimate. Commit e1151c0 answers that; on `rel4`'s global route one
+such pass left no pin over (trial `tail5`). It has not run end to end.
 
 ## Targets and results
 
@@ -123,7 +140,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   SS against its 20 ps margin, hold, pins over the slew and load limits) are
   reported and do not stop the flow. In `rel3` setup was not met (-54.1 ps
   at `u_lookup/release_ok`; hold +5.0 ps, no slew or load pin), and
-  detailed routing went on.
+  detailed routing went on; in `rel4` slew was not met (31 pins over; setup
+  +20.3 ps, hold +14.8 ps), and it went on too.
 - The bench's check that accesses during a long core reset end without wait
   states fails on a copy of the APB slave that answers them one cycle late
   (`tests/cases/apb_wait_state_in_core_reset.patch`, run by
