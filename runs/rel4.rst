@@ -169,3 +169,22 @@ limit, setup +20.3 ps and hold +13.0 ps, with 13 cells added. Commit
 e1151c0 makes such passes (up to three, while pins are over) part of the
 repair after global route. It changes the route stage, so it needs a new
 whole run; none has been made.
+
+The last setup endpoint, read on rel4
+-------------------------------------
+
+``rel4``'s worst setup path at SS (+13.5 ps) still ends at
+``u_lookup/release_ok``. It starts at ``u_regs/entry_select[4]``, the APB
+register that selects the entry whose state the configuration port reads,
+and runs through 17 cells: the select of the probe multiplexer
+(``probe_entry = release_reading ? release_entry : entry_select`` in
+``srl_lookup``; a 13-load OA21 and a 7-load NAND2x2 at 170 ps), the
+128-way multiplexer of counts, state and current bit, and the comparison
+into ``release_ok``. Its capturing clock arrives 25 ps before the launching
+one. The multiplexer is shared by the release check and the configuration
+read, so the APB select is timed into ``release_ok`` although only
+``release_entry`` matters there while a release reads. A release check
+with a multiplexer of its own, selected by ``release_entry`` alone, would
+take the APB register and the select stage out of this path; it changes the
+RTL and needs the bench, the function checks and a whole run, and has not
+been made.

@@ -177,6 +177,10 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   high-fan-out nets in trial `patch1` (`runs/rel4.rst`) and are off. If its
   route is not clean the patch is dropped with a message in the log and
   `eco_patch_dropped.txt`, and the flow goes on with the swapped database.
+  Each route attempt of the patch visits the whole block (about 17 minutes
+  at 8 threads); on `drt2` the first stopped on DRT-1231 at a scan-enable
+  pin of a net that the patch had not touched, and the second finished, so
+  a patch costs about 45 minutes.
 - The views check compares the timing models with flat timing whose arcs they
   were written from, so it shows that the models are read back as written, not
   that the arcs are right; the clock ports and the 21 ports under exceptions or
