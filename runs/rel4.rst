@@ -188,3 +188,30 @@ with a multiplexer of its own, selected by ``release_entry`` alone, would
 take the APB register and the select stage out of this path; it changes the
 RTL and needs the bench, the function checks and a whole run, and has not
 been made.
+
+The whole sign-off run on rel4
+------------------------------
+
+After the views of ``rel4``'s final database had been copied into the
+clone's ``views/`` (``make views-update``; ``make views-check`` passed),
+``signoff run signoff/ivrea_srl.toml -j 8`` (own ``--out``, 35 min) gave::
+
+    SIGNOFF FAIL ivrea_srl (not signed off): 26 passed; failed: slack,
+      record; open: electrical; not applicable: lock, frozen, antenna,
+      levels, faults
+
+- ``slack`` failed only on its pending row, as in the quick run above.
+- ``record`` failed on wire length alone: 813,440 um against the 785,690 um
+  recorded from ``rel3`` (2% allows 15,700). The clone's
+  ``runs/signoff.csv`` held the placement and slack figures that the quick
+  run had recorded; a release run records all of them first.
+- ``drc`` (3 of 3 items), ``lvs`` (7 of 7) and ``routing`` (6 of 6: no
+  open, short or rule violation in 78,554 signal nets) pass on the database
+  that went through the patch's session without an edit (fill removed,
+  global route opened and closed, fill placed again).
+- ``clocks`` passes: port registers within 53.7 ps of their mean at SS
+  (at most 62.5), clock slew 38.6 ps at TT. ``ir``: 2.11% on VDD, 1.98% on
+  VSS. ``power``: 69.1 mW at TT on the workload (``rel3``: 68.8 mW).
+- ``rebuilt``, ``bench``, ``coverage``, ``mutants``, ``rtl``, ``gatesim``,
+  ``equiv``, ``sdc``, ``constrained``, ``exceptions``, ``corners``, ``goals``
+  and the rest pass.

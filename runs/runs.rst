@@ -52,9 +52,9 @@ patch1       kept-wire patch on drt2,   -          -         -          -       
              65 shorts left
 patch2       kept-wire hold patch on    +17.4      0         +4.1       0         0    -                ``rel4.rst``
              drt2, sign-off groups
-rel4         closing passes, ECO with   +13.5      0         +4.0       0         -    10,620           ``rel4.rst``
-             patch (no edit), sign-off
-             slack and electrical
+rel4         closing passes, ECO with   +13.5      0         +4.0       0         0    10,620           ``rel4.rst``
+             patch (no edit), whole
+             sign-off run
 tail5        slew pass after rel4's     +20.3      -         +13.0      -         -    -                ``rel4.rst``
              closing passes, trial
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
