@@ -82,7 +82,10 @@ the flow that release 1.1 ran:
 
 Run `rel4` (`runs/rel4.rst`) is `make signoff` from an empty build at
 7d75fd8 (the first two commits) whose ECO stage was run at 687be93; it is
-not a release run. Sign-off's `slack` passes every timing item there:
+not a release run. The whole sign-off run on it passed 26 checks (`drc`,
+`lvs`, `routing`, `clocks`, `ir` among them) and failed `slack` only on
+its pending row and `record` on wire length (813,440 um against
+`rel3`'s 785,690). Sign-off's `slack` passes every timing item there:
 setup +13.5 ps at SS, hold +4.0 ps at FF, at the RAM input that release 1.1
 missed. Its `electrical` is worse than release 1.1's: 57 / 57 / 93 pins
 over the slew limit at SS / TT / FF, worst 0.4502 ns, on one net that the
