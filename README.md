@@ -183,7 +183,10 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   Each route attempt of the patch visits the whole block (about 17 minutes
   at 8 threads); on `drt2` the first stopped on DRT-1231 at a scan-enable
   pin of a net that the patch had not touched, and the second finished, so
-  a patch costs about 45 minutes.
+  a patch costs about 45 minutes. The drop of a patch whose route is not
+  clean has not yet run: `patch1`, which ended with 65 violations, ran
+  before that step was written. The comparison of kept wires did flag one
+  net there (`u_lookup/_03510_`, moved by the router).
 - The views check compares the timing models with flat timing whose arcs they
   were written from, so it shows that the models are read back as written, not
   that the arcs are right; the clock ports and the 21 ports under exceptions or
