@@ -57,6 +57,8 @@ rel4         closing passes, ECO with   +13.5      0         +4.0       0       
              sign-off run
 tail5        slew pass after rel4's     +20.3      -         +13.0      -         -    -                ``rel4.rst``
              closing passes, trial
+drop1        patch2's edit routed with  -          -         -          -         -    -                ``rel5.rst``
+             one iteration, dropped
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing

@@ -184,8 +184,10 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   at 8 threads); on `drt2` the first stopped on DRT-1231 at a scan-enable
   pin of a net that the patch had not touched, and the second finished, so
   a patch costs about 45 minutes. The drop of a patch whose route is not
-  clean has not yet run: `patch1`, which ended with 65 violations, ran
-  before that step was written. The comparison of kept wires did flag one
+  clean ran once on a bad input (trial `drop1`, `runs/rel5.rst`: `patch2`'s
+  edit routed with one router iteration, 14 violations, the patch dropped
+  and the swapped database taken as it was); the drops on unrouted nets and
+  on a stop in the last attempt have not run on a bad input. The comparison of kept wires did flag one
   net there (`u_lookup/_03510_`, moved by the router).
 - The views check compares the timing models with flat timing whose arcs they
   were written from, so it shows that the models are read back as written, not
