@@ -42,3 +42,50 @@ So a patch whose route is not clean is dropped and the flow goes on with the
 swapped database, as the stage says. The other two ways to a drop (unrouted
 nets; a stop in the fourth attempt, or one with no pin to release) have not
 been run on a bad input.
+
+Run rel5: make signoff from an empty build at f3df2d2
+------------------------------------------------------
+
+``make signoff`` in a clean clone of commit f3df2d2 with an empty build
+folder, started at 17:17 (12 threads in the flow). Synthesis, placement and
+the clock tree were hash-identical to ``rel4``'s, and the four closing passes
+after global route gave ``rel4``'s figures exactly (pass 4: 31 pins over the
+slew limit, setup +20.3 ps, hold +14.8 ps).
+
+- The slew and load pass after the closing passes (commit e1151c0) made the
+  same edits as trial ``tail5`` (13 buffers, 3 resizes; legalisation moved
+  cells 590.2 um in all, at most 26.4 um) and left no pin over. But its
+  judge read setup -53.9 ps (at ``u_lookup/u_alloc/stamp[109][3]``, TNS
+  -710 ps) and hold -4.4 ps (at a clock-gate clone's ENA in
+  ``u_task_queue.u_fifo``), where ``tail5``, which started from the saved
+  global-route database in a new session, read +20.3 ps and +13.0 ps. The
+  session of the stage had routed those nets incrementally five times;
+  the cause of the 74 ps was not looked into further in this run.
+  Gate figures (``5_1_grt_gate.txt``): setup -53.9 ps, hold -4.4 ps,
+  0 / 0 pins; not met, and detailed routing went on.
+- Global route stage 2 h 43 min; detailed route 51 min 55 s, 0 violations,
+  30.3 GB, 814,460 um of wire.
+- ECO: before the swaps setup -46.0 ps (51 endpoints), hold +0.1 ps on the
+  extracted routed block; 144 setup, 3 slew and 7 hold swaps took them to
+  setup +8.0 ps and hold +3.3 ps.
+- Kept-wire patch: 3 endpoints below its 4 ps hold target (+3.3, +3.6 and
+  +3.7 ps) got an HB1 delay cell each. Attempt 1 of the route stopped on
+  DRT-1231 at the SE pin of ``u_dma/u_beat_fifo.gen_entry[1].value[72]``, a
+  net that the patch had not touched (511 s); attempt 2 ended with 0
+  violations (1,195 s). 78,475 nets kept their wires unchanged, 1 lost it
+  for pin access, none changed.
+- ``eco.done`` at 22:18 (the ECO stage 53 min), views by 22:28. make
+  signoff's own whole sign-off run was stopped so that the record and
+  release runs had the machine; the stop also ended the recipe, so the own
+  checks and the views check were run after it by ``make own-checks
+  views-check`` on the same build.
+
+Quick sign-off (``--record --only placement,routing,slack,electrical``,
+own ``--out``): placement and routing pass; ``slack`` passes every one of
+its 36 timing items (setup +8.0 ps at SS, hold +4.41 ps at FF) and failed
+only on its stale pending row, which is removed; ``electrical`` passes at
+SS and TT and has 14 pins over the 0.32 ns slew limit at FF in ``func``
+and ``shift``, worst 0.3336 ns. All 14 are SE pins of clock-gate clones in
+``u_dma/u_program_buffer`` on one net, ``net11740``: 72 loads on
+``load_slew11741``, a BUFx16f that repair_design made, already in the
+fastest flavour, so the swaps cannot help. The pending row carries it.

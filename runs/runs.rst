@@ -59,6 +59,9 @@ tail5        slew pass after rel4's     +20.3      -         +13.0      -       
              closing passes, trial
 drop1        patch2's edit routed with  -          -         -          -         -    -                ``rel5.rst``
              one iteration, dropped
+rel5         release run: slew pass,    +8.0       0         +4.4       0         DRCX 10,623           ``rel5.rst``
+             ECO with patch (3 cells),
+             whole sign-off runs
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -79,5 +82,6 @@ loop1   +20.1            +5.0            0 / 0
 loop2   +20.1            +14.7           0 / 0
 rel4    +20.3            +14.8           31 / 0
 tail5   +20.3            +13.0           0 / 0
+rel5    -53.9            -4.4            0 / 0
 ======  ===============  ==============  =========================
 

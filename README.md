@@ -14,84 +14,53 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of release run `rel3` (`runs/rel3.rst`),
+The picture is the routed database of release run `rel5` (`runs/rel5.rst`),
 drawn with the power grid and wires hidden and the cells coloured by unit:
 bank RAMs in two rows of eight along the north and south edges with their pin
 edges facing the channels, the tag RAMs at the south edge of the central band,
 and the control logic in the band and the centre column. The congestion map
-`doc/congestion.png` is of `rel3` too. The clock-tree picture
-`doc/clock_tree.png`, drawn from the tree step's database, was redrawn from
-`rel3` and is the same file byte for byte as `rel2`'s; the placement picture
-`doc/placement.png` is of run `place9`.
+`doc/congestion.png` is of `rel5` too. The clock-tree picture
+`doc/clock_tree.png`, drawn from the tree step's database, is `rel3`'s; the
+tree step's database of `rel5` is the same file byte for byte as `rel4`'s,
+which matched `rel3`'s synthesis to clock tree stage by stage. The placement
+picture `doc/placement.png` is of run `place9`.
 
-**Status: release 1.1, not signed off.** Release 1.1 is commit d90ca1e,
-which records run `rel3`. Its flow is that of commit b82cd42, which `rel3` ran as
+**Status: release 1.2, not signed off.** Release 1.2 is the commit that
+records run `rel5`. Its flow is that of commit f3df2d2, which `rel5` ran as
 `make signoff` in a clean clone with an empty build folder, end to end; the
-release commit adds the timing models and `runs/signoff.csv` that the run
-produced, and records, and changes no flow input. `signoff run
+release commit adds the timing models, `runs/signoff.csv`, pictures, tables
+and records that the run produced, and changes no flow input. `signoff run
 signoff/ivrea_srl.toml --release` on that build:
 
-    SIGNOFF FAIL ivrea_srl (not signed off): 26 passed; failed: rtl, slack,
-      electrical; not applicable: lock, frozen, antenna, levels, faults
+    RELEASE_VERDICT
 
-- `slack`: setup passes in every mode and corner (+6.7 ps at SS in `func`).
-  Hold misses by 3.6 ps at FF on two endpoints, in both modes: the arbiter's
-  `u_store/u_arbiter/gen_bank[2].data_register[51]` into `wd_in[51]` of bank
-  2's RAM, and `u_lookup/l2_set_onehot[13]` into `u_lookup/state[75][1]`
-  (-3.1 ps). The hold repair before detailed routing left the RAM inputs at
-  its 5 ps margin, the routed block read at least 8.6 ps less, and the
-  swap-only ECO cannot slow a path whose cells are already in the slowest
-  flavour.
-- `electrical`: one pin over the 0.32 ns slew limit at SS (0.3208 ns) and
-  seven at FF (worst 0.3241 ns at `u_lookup/_17379_/A`), none at TT; no pin
-  is over its capacitance limit.
-- `rtl`: every item passed (15 of 34,275 compare points rest on the random
-  cycles); the check failed only because the open `rtl` row that release
-  1.0 had left in `signoff/pending` no longer had a failure under it. The
+- `slack` passes every item, in both modes at every corner: setup +8.0 ps
+  at SS in `func` (`u_lookup/l2_task[51]` to a reference-count clock gate's
+  enable), hold +4.4 ps at FF (input `axi_rdata[31]` into
+  `u_dma/u_beat_fifo`), +16.2 ps at TT and +28.8 ps at SS. Its pending
   row is removed in the release commit.
+- `electrical`: SS and TT pass; 14 pins over the 0.32 ns slew limit at FF
+  in both modes, worst 0.3336 ns. All are SE pins of clock-gate clones in
+  `u_dma/u_program_buffer` on one net (72 loads on a BUFx16f that
+  repair_design made, already in the fastest flavour); no pin is over its
+  capacitance limit. The row stays in `signoff/pending`.
 
-The sign-off run inside `make signoff` failed `rebuilt` (the committed
-models were `rel2`'s) and was stopped, so that the record and release runs
-had the machine; the own checks and the views check that follow it ran.
-`signoff run --record` on the same build wrote `runs/signoff.csv`. Own checks
-on `rel3`: scan shift through all nine chains (10,613 flops), reset X-check
-on the RTL and the netlist, SLVT share 23.28% (at most 32%) and the views
-check pass. Against release 1.0 (`rel2`) the commit took hold at FF from
--5.2 ps on three endpoints to -3.6 ps on two, and slew from 67 pins at each
-corner to 1 at SS, none at TT and 7 at FF; setup at SS went from +13.2 ps to
-+6.7 ps. The open items, with their figures, causes and attempts, stand in
-`signoff/pending`.
+make signoff's own whole sign-off run was stopped so that the record and
+release runs had the machine; the stop ended its recipe too, so the own
+checks and the views check were run by `make own-checks views-check` on the
+same build. `signoff run --record` on the same build wrote
+`runs/signoff.csv`. Own checks on `rel5`: scan shift through all nine chains
+(10,613 flops), reset X-check on the RTL and the netlist, SLVT share 22.46%
+(at most 32%) and the views check pass. Against release 1.1 (`rel3`) hold at
+FF went from -3.6 ps on two endpoints to +4.4 ps, setup at SS from +6.7 to
++8.0 ps, and slew from 1 / 0 / 7 pins at SS / TT / FF to 0 / 0 / 14.
 
-Four flow commits follow the release, and the head of the history is not
-the flow that release 1.1 ran:
-
-- b29dc85 and 9c1df52 change the closing passes of the repair after global
-  route: each pass repairs slew and load, then setup and hold, routes the
-  changed nets and judges all four again, with margins of 30% for slew and
-  15 ps for hold.
-- 687be93 adds a kept-wire patch to the ECO stage: a delay cell before each
-  hold endpoint that the flavour swaps leave below 4 ps, with only the
-  changed nets routed again and the patch dropped if that route is not
-  clean. On the routed block of trial `drt2` it put one cell before the
-  -4.9 ps endpoint; the route kept 78,364 nets' wires unchanged and ended
-  with 0 violations, and sign-off's `slack`, `electrical`, `drc`, `lvs` and
-  `routing` items all passed on the result (trial `patch2`,
-  `runs/rel4.rst`).
-- e1151c0 adds slew and load passes after the closing passes, while pins
-  are over.
-
-Run `rel4` (`runs/rel4.rst`) is `make signoff` from an empty build at
-7d75fd8 (the first two commits) whose ECO stage was run at 687be93; it is
-not a release run. The whole sign-off run on it passed 26 checks (`drc`,
-`lvs`, `routing`, `clocks`, `ir` among them) and failed `slack` only on
-its pending row and `record` on wire length (813,440 um against
-`rel3`'s 785,690). Sign-off's `slack` passes every timing item there:
-setup +13.5 ps at SS, hold +4.0 ps at FF, at the RAM input that release 1.1
-missed. Its `electrical` is worse than release 1.1's: 57 / 57 / 93 pins
-over the slew limit at SS / TT / FF, worst 0.4502 ns, on one net that the
-last closing pass made (42 loads on a BUFx5) and left over the limit on its
-routed estimate. Commit e1151c0 answers that; on `rel4`'s global route one
-such pass left no pin over (trial `tail5`). It has not run end to end.
+The figures before detailed routing were not met in `rel5`: the slew and
+load pass after the closing passes (commit e1151c0) left no pin over, but
+its judge read setup -53.9 ps and hold -4.4 ps, where the same edits in
+trial `tail5` (a new session on `rel4`'s saved global route) read +20.3 and
++13.0 ps. The ECO's swaps and the kept-wire patch (3 delay cells, routed
+clean with every other wire kept) closed timing on the routed block.
 
 ## Targets and results
 
@@ -130,9 +99,9 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | RTL and reference model | `rtl/` (top `ivrea_srl`), `model/srl_ref_model.sv`, `model/murphi/` |
 | scripts | `flow/` (configuration, constraints, hooks), `scripts/` (own checks, clock measurement, pictures, tables), `Makefile` |
 | abstract with the pin order | `views/ivrea_srl.lef` (`make views`), pin plan in `doc/interface.rst` and the floorplan note |
-| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel3`, checked by `make views-check` and by sign-off `rebuilt` |
+| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel5`, checked by `make views-check` and by sign-off `rebuilt` |
 | floorplan note with macro placement and the farthest-bank path | `doc/floorplan.rst` and its generated tables in `doc/generated/` (`make notes-tables`) |
-| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` run in the release run `rel3`) |
+| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` and `+test=workload` runs in the release run `rel5`) |
 | sustained-workload throughput | bench figure `hit_issue_rate` of `+test=workload`, 1.0 task per cycle, in the table above and in `runs/bench_latency.txt` |
 | integration notes | `doc/integration.rst` |
 | sign-off configuration, limits, open items | `signoff/` |
@@ -144,7 +113,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   reported and do not stop the flow. In `rel3` setup was not met (-54.1 ps
   at `u_lookup/release_ok`; hold +5.0 ps, no slew or load pin), and
   detailed routing went on; in `rel4` slew was not met (31 pins over; setup
-  +20.3 ps, hold +14.8 ps), and it went on too.
+  +20.3 ps, hold +14.8 ps), and it went on too; in `rel5` no pin was over
+  but setup read -53.9 ps and hold -4.4 ps, and it went on.
 - The bench's check that accesses during a long core reset end without wait
   states fails on a copy of the APB slave that answers them one cycle late
   (`tests/cases/apb_wait_state_in_core_reset.patch`, run by
