@@ -89,3 +89,26 @@ and ``shift``, worst 0.3336 ns. All 14 are SE pins of clock-gate clones in
 ``u_dma/u_program_buffer`` on one net, ``net11740``: 72 loads on
 ``load_slew11741``, a BUFx16f that repair_design made, already in the
 fastest flavour, so the swaps cannot help. The pending row carries it.
+
+Record and release runs (``--record`` and ``--release``, -j 6 each, own
+``--out``, side by side on the same build, 22:30 to 23:08):
+
+- ``--record``: ``SIGNOFF FAIL ivrea_srl (not signed off): 26 passed;
+  failed: clocks; open: electrical``; ``runs/signoff.csv`` written.
+- ``--release``: ``SIGNOFF FAIL ivrea_srl (not signed off): 27 passed;
+  failed: clocks, electrical; not applicable: lock, frozen, antenna,
+  levels, faults``. ``slack`` 36 of 36 items, ``record``, ``drc``, ``lvs``,
+  ``routing``, ``ir`` (2.11% VDD), ``power`` (69.1 mW), ``gatesim``,
+  ``equiv``, ``rtl``, ``bench``, ``coverage`` and ``mutants`` pass.
+- ``clocks`` failed on port-register skew of ``clk`` in ``func``: 69.0 /
+  66.2 / 64.9 ps at SS / TT / FF against 62.5 ps (16, 16 and 22 of 2,406
+  port registers over), latest ``u_task_queue.u_fifo/gen_entry[4].value[17]``
+  at 415.2 ps against a mean of 346.2 ps at SS. ``rel4``'s tree-step
+  database is the same file and its check passed at 53.7 ps, so the clock
+  of entry 4 moved after the tree: most likely in the slew pass after the
+  closing passes, whose legalisation moved cells by up to 26.4 um and whose
+  judge read hold -4.4 ps at entry 4's clock-gate clones. Not yet confirmed
+  on the database.
+- Own checks (``make own-checks views-check``): scan shift through 9
+  chains (10,613 flops), reset X-check on RTL and netlist, SLVT share
+  22.46% and both views checks pass.

@@ -59,7 +59,7 @@ tail5        slew pass after rel4's     +20.3      -         +13.0      -       
              closing passes, trial
 drop1        patch2's edit routed with  -          -         -          -         -    -                ``rel5.rst``
              one iteration, dropped
-rel5         release run: slew pass,    +8.0       0         +4.4       0         DRCX 10,623           ``rel5.rst``
+rel5         release run: slew pass,    +8.0       0         +4.4       0         0    10,623           ``rel5.rst``
              ECO with patch (3 cells),
              whole sign-off runs
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================

@@ -12,7 +12,7 @@ ivrea_srl,exceptions,18
 ivrea_srl,hold_slack_ns,0.00441
 ivrea_srl,max_delays_ns,11.25
 ivrea_srl,period_ns,1.25
-ivrea_srl,power_mw,68.8191
+ivrea_srl,power_mw,69.1434
 ivrea_srl,setup_slack_ns,0.008007
 ivrea_srl,synth_cells,66877
 ivrea_srl,timed_endpoints,49414

@@ -32,7 +32,8 @@ release commit adds the timing models, `runs/signoff.csv`, pictures, tables
 and records that the run produced, and changes no flow input. `signoff run
 signoff/ivrea_srl.toml --release` on that build:
 
-    RELEASE_VERDICT
+    SIGNOFF FAIL ivrea_srl (not signed off): 27 passed; failed: clocks,
+      electrical; not applicable: lock, frozen, antenna, levels, faults
 
 - `slack` passes every item, in both modes at every corner: setup +8.0 ps
   at SS in `func` (`u_lookup/l2_task[51]` to a reference-count clock gate's
@@ -44,6 +45,15 @@ signoff/ivrea_srl.toml --release` on that build:
   `u_dma/u_program_buffer` on one net (72 loads on a BUFx16f that
   repair_design made, already in the fastest flavour); no pin is over its
   capacitance limit. The row stays in `signoff/pending`.
+- `clocks`: port-register skew of `clk` in `func` is 69.0 / 66.2 / 64.9 ps
+  at SS / TT / FF against the 62.5 ps window (16 to 22 of 2,406 port
+  registers over), the latest being the registers of entry 4 of
+  `u_task_queue.u_fifo`. The tree step's database is `rel4`'s, whose check
+  passed (53.7 ps); the probable cause, not yet confirmed, is the slew pass
+  after the closing passes, which legalised cells up to 26.4 um in that
+  area. A new row in `signoff/pending` carries it.
+- `record` passed: the quick and whole `--record` runs had written
+  `runs/signoff.csv` first.
 
 make signoff's own whole sign-off run was stopped so that the record and
 release runs had the machine; the stop ended its recipe too, so the own
@@ -53,7 +63,8 @@ same build. `signoff run --record` on the same build wrote
 (10,613 flops), reset X-check on the RTL and the netlist, SLVT share 22.46%
 (at most 32%) and the views check pass. Against release 1.1 (`rel3`) hold at
 FF went from -3.6 ps on two endpoints to +4.4 ps, setup at SS from +6.7 to
-+8.0 ps, and slew from 1 / 0 / 7 pins at SS / TT / FF to 0 / 0 / 14.
++8.0 ps, and slew from 1 / 0 / 7 pins at SS / TT / FF to 0 / 0 / 14; port
+skew went from 48.5 ps (pass) to 69.0 ps (fail).
 
 The figures before detailed routing were not met in `rel5`: the slew and
 load pass after the closing passes (commit e1151c0) left no pin over, but
@@ -64,30 +75,30 @@ clean with every other wire kept) closed timing on the routed block.
 
 ## Targets and results
 
-Figures are from release run `rel3` (`signoff run --release` on the build of
-`make signoff` at commit b82cd42) unless another run is named.
+Figures are from release run `rel5` (`signoff run --release` on the build of
+`make signoff` at commit f3df2d2) unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` | WNS >= 0 | +6.7 ps | `rel3`, sign-off `slack` |
-| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +491.4 ps (SS `shift`), +237.4 ps (TT), +319.4 ps (FF) | `rel3`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | -3.6 ps, 2 endpoints (worst `u_store/u_arbiter/gen_bank[2].data_register[51]` into bank 2's RAM) | `rel3`, sign-off `slack` |
-| hold, typical corner (TT) | no violation | +7.6 ps | `rel3`, sign-off `slack` |
-| hold, slow corner (SS) | no violation | +14.3 ps | `rel3`, sign-off `slack` |
-| slew, every corner | at most 0.32 ns | 1 pin over at SS (0.3208 ns), none at TT, 7 at FF (worst 0.3241 ns at `u_lookup/_17379_/A`) | `rel3`, sign-off `electrical` |
-| capacitance | Liberty limits | no pin over | `rel3`, sign-off `electrical` |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route; sign-off `routing`, `drc` and `lvs` pass | `rel3` |
-| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers within 48.5 ps of their mean; clock slew 38.3 ps | `rel3`, sign-off `clocks` |
-| hit issue rate | 1.0 | 1.0 | `rel3`, `+test=workload` |
-| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel3`, `+test=latency` |
-| pass-through latency | exactly 2 cycles | 2 | `rel3`, `+test=latency`, `+test=workload` |
-| reference-count update | 1 cycle | 1 | `rel3`, `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel3`, sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel3`, sign-off `mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 73,569 placed and routed, `NUM_BANKS` = 16 | `rel3`, sign-off `size` and `placement` |
-| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel3`, sign-off `goals` |
-| static IR drop | 3% per rail | 2.10% VDD (14.7 mV), 1.97% VSS (13.8 mV) | `rel3`, sign-off `ir` |
-| power at the workload | recorded | 68.8 mW at TT (54.4 mW in the macros, 6.6 mW in the clock) | `rel3`, sign-off `power` |
+| setup, slow corner (SS), `func` | WNS >= 0 | +8.0 ps | `rel5`, sign-off `slack` |
+| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +489.2 ps (SS `shift`), +235.2 ps (TT), +348.7 ps (FF) | `rel5`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | +4.4 ps (input `axi_rdata[31]` into `u_dma/u_beat_fifo`) | `rel5`, sign-off `slack` |
+| hold, typical corner (TT) | no violation | +16.2 ps | `rel5`, sign-off `slack` |
+| hold, slow corner (SS) | no violation | +28.8 ps | `rel5`, sign-off `slack` |
+| slew, every corner | at most 0.32 ns | none over at SS and TT (worst 0.3190 ns at TT), 14 pins over at FF (worst 0.3336 ns, SE pins of clock-gate clones in `u_dma/u_program_buffer` on one net) | `rel5`, sign-off `electrical` |
+| capacitance | Liberty limits | no pin over | `rel5`, sign-off `electrical` |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route and after the patch's route; sign-off `routing`, `drc` and `lvs` pass | `rel5` |
+| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers of `clk` within 69.0 ps of their mean at SS (missed; 66.2 at TT, 64.9 at FF); clock slew 38.1 ps | `rel5`, sign-off `clocks` |
+| hit issue rate | 1.0 | 1.0 | `rel5`, `+test=workload` |
+| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel5`, `+test=latency` |
+| pass-through latency | exactly 2 cycles | 2 | `rel5`, `+test=latency`, `+test=workload` |
+| reference-count update | 1 cycle | 1 | `rel5`, `+test=workload` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel5`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel5`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 77,070 placed and routed, `NUM_BANKS` = 16 | `rel5`, sign-off `size` and `placement` |
+| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel5`, sign-off `goals` |
+| static IR drop | 3% per rail | 2.11% VDD (14.7 mV), 1.98% VSS (13.8 mV) | `rel5`, sign-off `ir` |
+| power at the workload | recorded | 69.1 mW at TT (54.4 mW in the macros, 6.7 mW in the clock) | `rel5`, sign-off `power` |
 
 The testbench figures come from the whole sign-off run on the RTL of the run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
