@@ -25,8 +25,8 @@ tree step's database of `rel5` is the same file byte for byte as `rel4`'s,
 which matched `rel3`'s synthesis to clock tree stage by stage. The placement
 picture `doc/placement.png` is of run `place9`.
 
-**Status: release 1.2, not signed off.** Release 1.2 is the commit that
-records run `rel5`. Its flow is that of commit f3df2d2, which `rel5` ran as
+**Status: release 1.2, not signed off.** Release 1.2 is commit 815d34d,
+which records run `rel5`. Its flow is that of commit f3df2d2, which `rel5` ran as
 `make signoff` in a clean clone with an empty build folder, end to end; the
 release commit adds the timing models, `runs/signoff.csv`, pictures, tables
 and records that the run produced, and changes no flow input. `signoff run
