@@ -2,12 +2,163 @@
 # the flow's own repair after global route legalises with the default reach
 # of about 27 um, which failed twice in the task queue FIFO (DPL-0036, runs
 # route3 and route4), so it is skipped and done here with a reach of 80 x 60 um.
+
+# legalisation that keeps the clock tree in place
+# every legalisation here moved clock tree cells that the tree step had
+# placed: in run rel4 258 of its 2,518 buffers, inverters and gates moved
+# (up to 22.5 um), and each move sent the cell's clock nets back to the
+# incremental global route. In run rel5 the last slew pass moved the write
+# clock buffer of tag RAM 2 by one row; its input net clknet_5_22_0_clk_root
+# was routed again around the crowded area with 190.7 um of wire (95.3 um in
+# rel4), partly on M2 and M3, and its leaf clknet_leaf_269_clk_root came
+# 91 ps later at SS. That put u_task_queue.u_fifo entry 4 at 69.0 ps from the
+# port registers' mean (the limit is 62.5) and read setup -53.9 ps and hold
+# -4.4 ps at the gate. So the tree's cells (every cell on a clock net other
+# than the registers and macros) are LOCKED while the new and resized cells
+# are legalised, and PLACED again after it.
+proc clock_tree_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match "*DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
+proc legalise_around_clock_tree {} {
+  set locked {}
+  foreach inst [clock_tree_cells] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 962 "Clock tree cells held in place during legalisation: [llength $locked]."
+  detailed_placement -max_displacement {80 60}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# slew and load with the scan enable free
+# the constraints hold scan_en at 0, and repair_design skips a constant net
+# (the placement step frees the enable for that reason), so the enable's
+# tree was repaired only at placement.
+# In run rel5 sign-off found 14 pins over the slew limit at FF (worst
+# 0.3336 ns), all on one enable net of u_dma/u_program_buffer (72 clock gate
+# SE pins on a BUFx16f), while this step had read no pin over. Slew and load
+# are therefore repaired and judged with scan_en free, and its case set again
+# for timing.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design_helper
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# scan enable nets split by location
+# on rel5's routed block that enable net (72 loads over 28 x 19 um) read
+# 0.334 ns at the clock gates' SE pins at FF with 30.2 fF of wire, of which
+# 82 um on M2 and M3, against 0.150 ns on its global-route estimate with
+# 29.0 fF: its wire resistance, not its load, made the slew, so no repair
+# margin on the estimate covers it. Of the 527 nets of the enable's tree on
+# rel5's global route, 29 had more than 32 loads. The enable is static in
+# both modes, so each such net is split by location into groups of at most
+# 32 loads, each behind a buffer at its group's centre.
+proc scan_enable_nets {} {
+  set nets {}
+  set seen [dict create]
+  set todo [list [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    lappend nets $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [$pin instance]
+      set master [get_property $inst ref_name]
+      if {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "HB*" $master]} {
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+          lappend todo [get_nets -of_objects $output]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_location { pin } {
+  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+  return [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+}
+
+# halves a list of pins along its longer side until each part has at most
+# limit pins
+proc bisect_pins { pins limit } {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set placed {}
+  foreach pin $pins {
+    lappend placed [list {*}[pin_location $pin] $pin]
+  }
+  set xs [lmap item $placed {lindex $item 0}]
+  set ys [lmap item $placed {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap item [lsort -real -index $axis $placed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [bisect_pins [lrange $sorted $half end] $limit]]
+}
+
+proc split_scan_enable_nets { limit cell } {
+  set buffers 0
+  set split 0
+  foreach net [scan_enable_nets] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    incr split
+    foreach group [bisect_pins $loads $limit] {
+      set xs [lmap pin $group {lindex [pin_location $pin] 0}]
+      set ys [lmap pin $group {lindex [pin_location $pin] 1}]
+      set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+      set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+      incr buffers
+      insert_buffer -buffer_cell $cell -load_pins $group -location [list $x $y] \
+        -buffer_name scan_enable_split_$buffers -net_name scan_enable_split_net_$buffers
+    }
+  }
+  utl::info FLW 963 "Scan enable nets over $limit loads: $split, split behind $buffers buffers."
+}
+
+proc report_electrical { file_name } {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $file_name
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 source $::env(PROJECT_DIR)/flow/scripts/cts_wire_rc.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_before.rpt
+report_electrical $::env(REPORTS_DIR)/5_1_grt_electrical_before.rpt
 
 # margins carried into detailed routing
 # on run rel1's routed block the slews of the pins over the limit were 0.85 to
@@ -17,9 +168,13 @@ report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPO
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 15
 set ::env(SETUP_SLACK_MARGIN) 20
-repair_design_helper
+repair_design_with_scan_enable
 global_route -start_incremental
-detailed_placement -max_displacement {80 60}
+legalise_around_clock_tree
+# after a legalisation: insert_buffer legalises its buffer with the detailed
+# placer's grid, which a session builds at its first detailed_placement
+# (before it, insert_buffer stopped with a floating point exception)
+split_scan_enable_nets 32 BUFx6f_ASAP7_75t_R
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -27,7 +182,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
-detailed_placement -max_displacement {80 60}
+legalise_around_clock_tree
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # slew and load again after timing repair
@@ -35,8 +190,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # the slew limit (up to 582 ps), the same pins that sign-off found; one of
 # them, u_lookup/place9001/A, was the 233.6 ps stage of the worst routed path.
 estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_timing.rpt
-repair_design_helper
+report_electrical $::env(REPORTS_DIR)/5_1_grt_electrical_timing.rpt
+repair_design_with_scan_enable
 
 # input hold at the fast corner
 # the written constraints count the port budgets from the register that the
@@ -123,7 +278,7 @@ foreach clock {clk pclk} {
 utl::info FLW 974 "Inserted $hold_cells delay cells on input paths."
 
 global_route -start_incremental
-detailed_placement -max_displacement {80 60}
+legalise_around_clock_tree
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_inputs.rpt
 
 # setup again after legalisation
@@ -186,15 +341,15 @@ set ::env(SLEW_MARGIN) 30
 set ::env(HOLD_SLACK_MARGIN) 15
 for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -global_routing
-  repair_design_helper
+  repair_design_with_scan_enable
   estimate_parasitics -global_routing
   repair_timing_helper -setup -skip_gate_cloning
   repair_timing_helper -hold
   global_route -start_incremental
-  detailed_placement -max_displacement {80 60}
+  legalise_around_clock_tree
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
   estimate_parasitics -global_routing
-  report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt
+  report_electrical $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt
   lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical_pass$pass.rpt] slew_pins load_pins
   set setup_pass [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold_pass [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -215,12 +370,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # +20.3 ps and hold +13.0 ps, with 13 cells added.
 for {set tail 1} {$tail <= 3 && $slew_pins + $load_pins > 0} {incr tail} {
   estimate_parasitics -global_routing
-  repair_design_helper
+  repair_design_with_scan_enable
   global_route -start_incremental
-  detailed_placement -max_displacement {80 60}
+  legalise_around_clock_tree
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
   estimate_parasitics -global_routing
-  report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical_tail$tail.rpt
+  report_electrical $::env(REPORTS_DIR)/5_1_grt_electrical_tail$tail.rpt
   lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical_tail$tail.rpt] slew_pins load_pins
   utl::info FLW 978 [format "Slew and load pass %d after the closing passes: %d pins over the slew limit,\
     %d over the load limit, setup %.1f ps, hold %.1f ps." $tail $slew_pins $load_pins \
@@ -238,7 +393,7 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
+report_electrical $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
 set setup_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_worst [expr {[sta::worst_slack_cmd min] * 1e12}]
 lassign [electrical_violators $::env(REPORTS_DIR)/5_1_grt_electrical.rpt] slew_pins load_pins
