@@ -62,6 +62,12 @@ drop1        patch2's edit routed with  -          -         -          -       
 rel5         release run: slew pass,    +8.0       0         +4.4       0         0    10,623           ``rel5.rst``
              ECO with patch (3 cells),
              whole sign-off runs
+skew1        study of rel5's clock net  -          -         -          -         -    -                ``rel6.rst``
+             and enable net
+tail6        tail5 with the tree held,  +18.4      -         +14.8      -         -    -                ``rel6.rst``
+             trial
+se6          enable split on rel5's     -53.8      -         -4.1       -         -    -                ``rel6.rst``
+             global route, trial
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -83,5 +89,7 @@ loop2   +20.1            +14.7           0 / 0
 rel4    +20.3            +14.8           31 / 0
 tail5   +20.3            +13.0           0 / 0
 rel5    -53.9            -4.4            0 / 0
+tail6   +18.4            +14.8           0 / 0
+se6     -53.8            -4.1            0 / 0
 ======  ===============  ==============  =========================
 

@@ -44,14 +44,19 @@ signoff/ivrea_srl.toml --release` on that build:
   in both modes, worst 0.3336 ns. All are SE pins of clock-gate clones in
   `u_dma/u_program_buffer` on one net (72 loads on a BUFx16f that
   repair_design made, already in the fastest flavour); no pin is over its
-  capacitance limit. The row stays in `signoff/pending`.
+  capacitance limit. The row stays in `signoff/pending`. The net belongs to
+  the scan enable's tree, which the flow holds constant, so nothing after
+  placement repaired it; commit cf90178 splits the enable's nets over 32
+  loads and repairs slew with the enable free.
 - `clocks`: port-register skew of `clk` in `func` is 69.0 / 66.2 / 64.9 ps
   at SS / TT / FF against the 62.5 ps window (16 to 22 of 2,406 port
   registers over), the latest being the registers of entry 4 of
   `u_task_queue.u_fifo`. The tree step's database is `rel4`'s, whose check
-  passed (53.7 ps); the probable cause, not yet confirmed, is the slew pass
-  after the closing passes, which legalised cells up to 26.4 um in that
-  area. A new row in `signoff/pending` carries it.
+  passed (53.7 ps). Study `skew1` (`runs/rel6.rst`) found the cause: the
+  slew pass after the closing passes moved one clock buffer one row, and
+  its input clock net was routed again with twice the wire, 91 ps slower at
+  SS. A new row in `signoff/pending` carries it; commit cf90178 holds the
+  tree's cells in place during every legalisation after global route.
 - `record` passed: the quick and whole `--record` runs had written
   `runs/signoff.csv` first.
 
@@ -70,8 +75,11 @@ The figures before detailed routing were not met in `rel5`: the slew and
 load pass after the closing passes (commit e1151c0) left no pin over, but
 its judge read setup -53.9 ps and hold -4.4 ps, where the same edits in
 trial `tail5` (a new session on `rel4`'s saved global route) read +20.3 and
-+13.0 ps. The ECO's swaps and the kept-wire patch (3 delay cells, routed
-clean with every other wire kept) closed timing on the routed block.
++13.0 ps. Both figures are paths through the clock net that the pass sent
+round the crowded area (study `skew1`); a new session on `rel5`'s own saved
+global route reads them again to 0.1 ps. The ECO's swaps and the kept-wire
+patch (3 delay cells, routed clean with every other wire kept) closed
+timing on the routed block.
 
 ## Targets and results
 
