@@ -63,6 +63,17 @@ signoff: flow-eco views
 	  $(MAKE) --no-print-directory --keep-going own-checks views-check CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
 	  exit $$status
 
+# slack of the same endpoints as the timing ECO reads it and as a sign-off
+# run read it (setup at SS, hold at FF), on the ECO's final database
+COMPARE_OUT ?= build/eco_compare/compare.txt
+.PHONY: eco-compare
+eco-compare:
+	@test -n "$(COMPARE_SIGNOFF)" || { echo "eco-compare: name a sign-off run's folder, COMPARE_SIGNOFF=DIR"; exit 1; }
+	@mkdir -p $(dir $(abspath $(COMPARE_OUT)))
+	set -o pipefail; $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/eco_signoff_compare.tcl \
+	  RUN_LOG_NAME_STEM=eco_compare COMPARE_SIGNOFF=$(abspath $(COMPARE_SIGNOFF)) \
+	  COMPARE_OUT=$(abspath $(COMPARE_OUT)) run
+
 # clock quality and tree picture before detailed routing, one corner a session
 CLOCK_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
 CLOCK_SPEF ?= none

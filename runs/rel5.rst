@@ -112,3 +112,30 @@ Record and release runs (``--record`` and ``--release``, -j 6 each, own
 - Own checks (``make own-checks views-check``): scan shift through 9
   chains (10,613 flops), reset X-check on RTL and netlist, SLVT share
   22.46% and both views checks pass.
+
+The ECO's reading against sign-off's, on rel5
+---------------------------------------------
+
+``make eco-compare`` (``scripts/eco_signoff_compare.tcl``) reads ``rel5``'s
+final database as the timing ECO reads a database (both corners of the flow
+loaded, parasitics extracted from the routed wires and read for each corner,
+constraints read after them, scan_en free, each pin's slack its worst over
+the loaded corners) and lists, beside it, the slack that the release run's
+``slack`` check wrote for the same endpoints (its ``sta.tsv`` facts of
+``func`` at SS and at FF). The whole table is ``runs/eco_signoff_rel5.txt``.
+
+=========================  ===========================================
+the 100 worst endpoints    ECO's reading minus sign-off's
+=========================  ===========================================
+setup at SS                0.00 ps on every endpoint
+hold at FF                 0.05 ps on average; 92 endpoints equal, 8
+                           read 0.63 to 0.64 ps better by the ECO
+=========================  ===========================================
+
+The eight are the paths from inputs (``axi_rdata`` into
+``u_dma/u_beat_fifo``, and the scan input into
+``u_regs/gen_counter[0].value[22]``), among them the worst hold endpoint
+(+4.41 ps in sign-off's reading, +5.04 ps in the ECO's). The 0.63 ps was not
+traced further. In ``rel1`` the ECO had read these inputs 18 ps better than
+sign-off; reading the constraints after the parasitics (commit 2714560) and
+the one-corner reading of the port budgets closed that.
