@@ -137,5 +137,7 @@ The eight are the paths from inputs (``axi_rdata`` into
 ``u_regs/gen_counter[0].value[22]``), among them the worst hold endpoint
 (+4.41 ps in sign-off's reading, +5.04 ps in the ECO's). The 0.63 ps was not
 traced further. In ``rel1`` the ECO had read these inputs 18 ps better than
-sign-off; reading the constraints after the parasitics (commit 2714560) and
-the one-corner reading of the port budgets closed that.
+sign-off; since then it reads the constraints after the routed parasitics,
+so that the port budgets count from the register nearest the mean on the
+routed tree (``flow/scripts/eco_vt.tcl``). This comparison was not made on
+``rel1``'s to ``rel4``'s databases.
