@@ -257,7 +257,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement -max_displacement {20 10}
+# within 20 x 10 um first; in run rel6 both delay cells, placed at their
+# pins, found no free site that near (DPL-0036) and stopped the stage, so
+# the reach of the repair after global route, 80 x 60 um, follows
+if {[catch {detailed_placement -max_displacement {20 10}} message]} {
+  utl::warn FLW 992 "Legalisation of the patch within 20 x 10 um failed ($message); again within 80 x 60 um."
+  detailed_placement -max_displacement {80 60}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
