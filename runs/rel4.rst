@@ -124,19 +124,19 @@ same inputs at both commits, so none was made again. ``rel4`` is therefore
 not a release run: its stages up to routing come from 7d75fd8 and the ECO
 from 687be93.
 
-==================================  =========================================
-ECO step                            ``rel4``
-==================================  =========================================
-routed, extracted, before the swaps setup -8.1 ps (6 endpoints), hold +4.0 ps
-                                    (none below 0)
-flavour swaps                       50: 44 for setup in three rounds, 6
-                                    drivers for slew, none for hold; SLVT
-                                    share 22.34%
-after the swaps                     setup +13.5 ps, hold +4.0 ps; 93 pins over
-                                    the slew limit in the ECO's reading
-kept-wire patch                     no endpoint below its 4 ps target, so no
-                                    cell and no route; fill placed again
-==================================  =========================================
+===================================  =========================================
+ECO step                             ``rel4``
+===================================  =========================================
+routed, extracted, before the swaps  setup -8.1 ps (6 endpoints), hold +4.0 ps
+                                     (none below 0)
+flavour swaps                        50: 44 for setup in three rounds, 6
+                                     drivers for slew, none for hold; SLVT
+                                     share 22.34%
+after the swaps                      setup +13.5 ps, hold +4.0 ps; 93 pins over
+                                     the slew limit in the ECO's reading
+kept-wire patch                      no endpoint below its 4 ps target, so no
+                                     cell and no route; fill placed again
+===================================  =========================================
 
 Sign-off on ``rel4``'s final database, ``signoff run --record --only
 placement,slack,electrical`` (own ``--out``, in the clone; the figures that
@@ -165,7 +165,10 @@ Trial tail5: slew passes after the closing passes
 On ``rel4``'s global-route database (after the fourth pass), one more pass
 of ``repair_design`` with the 30% margin, incremental global route of the
 changed nets and the same judgement left no pin over the slew or load
-limit, setup +20.3 ps and hold +13.0 ps, with 13 cells added. Commit
+limit, setup +20.3 ps and hold +13.0 ps, with 13 cells added. (That session had no
+global route of its own, and its incremental route printed no router
+message; the changed nets were most likely not routed, so these figures
+rest on the timer's fallback estimate for them: ``runs/rel6.rst``.) Commit
 e1151c0 makes such passes (up to three, while pins are over) part of the
 repair after global route. It changes the route stage, so it needs a new
 whole run; none has been made.

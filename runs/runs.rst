@@ -68,6 +68,11 @@ tail6        tail5 with the tree held,  +18.4      -         +14.8      -       
              trial
 se6          enable split on rel5's     -53.8      -         -4.1       -         -    -                ``rel6.rst``
              global route, trial
+rel6         routed, swaps (ECO's       +8.2       0         +3.7       0         -    -                ``rel6.rst``
+             reading); patch stopped
+             (DPL-0036), no sign-off
+pt6          patch legalisation with    -          -         -          -         -    -                ``rel6.rst``
+             the wider reach, trial
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -91,5 +96,6 @@ tail5   +20.3            +13.0           0 / 0
 rel5    -53.9            -4.4            0 / 0
 tail6   +18.4            +14.8           0 / 0
 se6     -53.8            -4.1            0 / 0
+rel6    -86.2            +15.0           0 / 0
 ======  ===============  ==============  =========================
 

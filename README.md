@@ -47,7 +47,10 @@ signoff/ivrea_srl.toml --release` on that build:
   capacitance limit. The row stays in `signoff/pending`. The net belongs to
   the scan enable's tree, which the flow holds constant, so nothing after
   placement repaired it; commit cf90178 splits the enable's nets over 32
-  loads and repairs slew with the enable free.
+  loads and repairs slew with the enable free. On `rel6`'s routed block an
+  OpenSTA reading with sign-off's libraries and constraints (not the
+  sign-off command) found no pin over at any corner, the worst SE pin at
+  188.3 ps at FF.
 - `clocks`: port-register skew of `clk` in `func` is 69.0 / 66.2 / 64.9 ps
   at SS / TT / FF against the 62.5 ps window (16 to 22 of 2,406 port
   registers over), the latest being the registers of entry 4 of
@@ -56,7 +59,10 @@ signoff/ivrea_srl.toml --release` on that build:
   slew pass after the closing passes moved one clock buffer one row, and
   its input clock net was routed again with twice the wire, 91 ps slower at
   SS. A new row in `signoff/pending` carries it; commit cf90178 holds the
-  tree's cells in place during every legalisation after global route.
+  tree's cells in place during every legalisation after global route. Run
+  `rel6` showed that this is not enough: with no tree cell moved, the net
+  keeps the detour of its initial global route, and the port registers
+  read 67.1 ps at SS on `rel6`'s global route (`make clock-quality`).
 - `record` passed: the quick and whole `--record` runs had written
   `runs/signoff.csv` first.
 
@@ -80,6 +86,17 @@ round the crowded area (study `skew1`); a new session on `rel5`'s own saved
 global route reads them again to 0.1 ps. The ECO's swaps and the kept-wire
 patch (3 delay cells, routed clean with every other wire kept) closed
 timing on the routed block.
+
+Run `rel6` (`runs/rel6.rst`), `make signoff` of commit cf90178 from an
+empty build, carried the two fixes for these misses. Before detailed
+routing setup read -86.2 ps (the same clock net), hold +15.0 ps and no pin
+over a slew or load limit; detailed routing ended with 0 violations; the
+flavour swaps took setup from -92.1 to +8.2 ps and hold to +3.7 ps in the
+ECO's reading. Then the kept-wire patch could not legalise its two delay
+cells within 20 x 10 um (DPL-0036) and the run stopped before its final
+database, so no sign-off run was made on it and release 1.2 stands. Commit
+85a15f8 retries that legalisation within 80 x 60 um (trial `pt6` placed
+both cells on `rel6`'s swapped database).
 
 ## Targets and results
 
@@ -133,7 +150,13 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   at `u_lookup/release_ok`; hold +5.0 ps, no slew or load pin), and
   detailed routing went on; in `rel4` slew was not met (31 pins over; setup
   +20.3 ps, hold +14.8 ps), and it went on too; in `rel5` no pin was over
-  but setup read -53.9 ps and hold -4.4 ps, and it went on.
+  but setup read -53.9 ps and hold -4.4 ps, and it went on; in `rel6`
+  setup read -86.2 ps, and it went on.
+- Trials run in a new session on a saved global route (`tail5`, `tail6`,
+  `se6`) had no global route of their own, and their incremental route
+  printed no router message: the nets that they changed were most likely
+  not routed, so their figures for those nets rest on the timer's fallback
+  estimate (`runs/rel6.rst`).
 - The bench's check that accesses during a long core reset end without wait
   states fails on a copy of the APB slave that answers them one cycle late
   (`tests/cases/apb_wait_state_in_core_reset.patch`, run by
