@@ -100,21 +100,21 @@ record.
   capacitance limit. The ECO read eleven before its swaps and swapped three
   drivers to the fastest flavour.
 
-=============================  =========================  =========================
-figure                         ``rel2``                   ``rel3``
-=============================  =========================  =========================
+=============================  ==========================  =========================
+figure                         ``rel2``                    ``rel3``
+=============================  ==========================  =========================
 setup SS / TT / FF (``func``)  +13.2 / +232.5 / +313.1 ps  +6.7 / +237.4 / +319.4 ps
-hold SS / TT / FF              +6.2 / +1.8 / -5.2 ps      +14.3 / +7.6 / -3.6 ps
-slew pins SS / TT / FF         67 / 67 / 67               1 / 0 / 7
-capacitance pins               0                          0
-cell area                      10,317 um2                 10,288 um2
-placed cells                   73,790                     73,569
-routed wire                    787,427 um                 785,692 um
-port registers, clock slew     48.7 ps, 39.4 ps           48.5 ps, 38.3 ps
-IR drop VDD / VSS              2.10% / 1.97%              2.10% / 1.97%
-power at TT                    68.9 mW                    68.8 mW
-SLVT share                     23.27%                     23.28%
-=============================  =========================  =========================
+hold SS / TT / FF              +6.2 / +1.8 / -5.2 ps       +14.3 / +7.6 / -3.6 ps
+slew pins SS / TT / FF         67 / 67 / 67                1 / 0 / 7
+capacitance pins               0                           0
+cell area                      10,317 um2                  10,288 um2
+placed cells                   73,790                      73,569
+routed wire                    787,427 um                  785,692 um
+port registers, clock slew     48.7 ps, 39.4 ps            48.5 ps, 38.3 ps
+IR drop VDD / VSS              2.10% / 1.97%               2.10% / 1.97%
+power at TT                    68.9 mW                     68.8 mW
+SLVT share                     23.27%                      23.28%
+=============================  ==========================  =========================
 
 Own checks (in ``make signoff``, after its stopped sign-off run): scan shift
 through all nine chains (10,613 flops), reset X-check on the RTL and the

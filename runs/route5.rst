@@ -33,16 +33,16 @@ and the eight tag RAM clock pins, hung on one leaf net, loaded it with
 number of registers, gave every macro clock pin a buffer of its own, and set
 the leaf clustering.
 
-=====  ================================  ==============  ==============  =========
-trial  tree                              gated groups    free registers  setup WNS
-                                         (mean, ps)      (10-90%, ps)    (ps)
-=====  ================================  ==============  ==============  =========
-A      stock, gates moved, low Vt        416 to 504      468 to 488      -37.3
-C1     clones, two trees                 337 to 511      352 to 371      -141.4
-C3     clones and leaf buffers, one tree 349 to 459      377 to 393      -149.4
-C5     as C3, sized, macro buffers       351 to 461      377 to 391      -152.3
-C7     as C5, leaves of 6 within 15 um   311 to 408      361 to 380      -152.3
-=====  ================================  ==============  ==============  =========
+=====  =================================  ============  ==============  =========
+trial  tree                               gated groups  free registers  setup WNS
+                                          (mean, ps)    (10-90%, ps)    (ps)
+=====  =================================  ============  ==============  =========
+A      stock, gates moved, low Vt         416 to 504    468 to 488      -37.3
+C1     clones, two trees                  337 to 511    352 to 371      -141.4
+C3     clones and leaf buffers, one tree  349 to 459    377 to 393      -149.4
+C5     as C3, sized, macro buffers        351 to 461    377 to 391      -152.3
+C7     as C5, leaves of 6 within 15 um    311 to 408    361 to 380      -152.3
+=====  =================================  ============  ==============  =========
 
 The setup misses of the clone trials are the enables of the cloned gates,
 which now reach every clone; the tree step's repair after the tree is meant

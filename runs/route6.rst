@@ -43,19 +43,19 @@ through the lookup's zero test, way state, least-recently-used choice and
 victim way back to the increment of a count. It runs through 22 cells in one
 cycle. The clock on the saved global route (``make clock-quality``):
 
-======================================  =========  =========  =========
-figure                                  SS         TT         FF
-======================================  =========  =========  =========
-insertion at registers (min/mean/max)   339/374/   251/277/   200/224/
-                                        413 ps     315 ps     261 ps
-SRAM clock pins (mean)                  349 ps     259 ps     210 ps
-port-register spread from the mean      30.0 ps    30.4 ps    30.5 ps
-port registers outside +-62.5 ps        0          0          0
-worst register clock-pin slew           49.4 ps    32.6 ps    23.8 ps
-worst gate group offset                 +40.1 ps   +39.4 ps   +38.9 ps
-clock buffers, gates                    750, 1,712
-hold buffers                            2,495
-======================================  =========  =========  =========
+=====================================  ==========  ========  ========
+figure                                 SS          TT        FF
+=====================================  ==========  ========  ========
+insertion at registers (min/mean/max)  339/374/    251/277/  200/224/
+                                       413 ps      315 ps    261 ps
+SRAM clock pins (mean)                 349 ps      259 ps    210 ps
+port-register spread from the mean     30.0 ps     30.4 ps   30.5 ps
+port registers outside +-62.5 ps       0           0         0
+worst register clock-pin slew          49.4 ps     32.6 ps   23.8 ps
+worst gate group offset                +40.1 ps    +39.4 ps  +38.9 ps
+clock buffers, gates                   750, 1,712
+hold buffers                           2,495
+=====================================  ==========  ========  ========
 
 The picture of the tree is ``doc/clock_tree.png``.
 
@@ -81,16 +81,16 @@ Timing ECO
 The ECO's repair on the routed and extracted block (``flow/scripts/eco_timing.tcl``,
 every unchanged cell locked) took 6 minutes:
 
-=====================  ============================================
-step                   result
-=====================  ============================================
-slew                   34 nets, 27 buffers, 1 resize
-setup, 1,129 endpoints -100.3 ps to +5.6 ps (5 ps margin): 73 resizes
-                       (61 Vt swaps), 25 pin swaps, 1 buffer
-hold, 89 endpoints     90 hold buffers, +5.0 ps
-changed                185 cells; 9,257 nets on them and their
-                       neighbours lost their wires
-=====================  ============================================
+======================  ============================================
+step                    result
+======================  ============================================
+slew                    34 nets, 27 buffers, 1 resize
+setup, 1,129 endpoints  -100.3 ps to +5.6 ps (5 ps margin): 73 resizes
+                        (61 Vt swaps), 25 pin swaps, 1 buffer
+hold, 89 endpoints      90 hold buffers, +5.0 ps
+changed                 185 cells; 9,257 nets on them and their
+                        neighbours lost their wires
+======================  ============================================
 
 Its detailed route failed twice before it ran:
 

@@ -13,17 +13,17 @@ The ECO now bars the flow's don't-use cells and repairs setup once more after
 hold repair. On the extracted routed block (setup -100.3 ps, TNS -40.3 ns,
 hold -1.6 ps at the slow corner):
 
-=====================  ============================================
-step                   result
-=====================  ============================================
-slew                   34 nets, 26 buffers, 1 resize
-setup, 1,129 endpoints -100.3 ps to +5.6 ps: 73 resizes (61 Vt swaps),
-                       27 pin swaps, 1 buffer
-hold, 89 endpoints     90 hold buffers
-setup after hold       no endpoint below the 5 ps margin
-end of repair          setup +5.6 ps, hold +5.0 ps (old wires)
-changed                183 cells; 9,267 nets lost their wires
-=====================  ============================================
+======================  ===============================================
+step                    result
+======================  ===============================================
+slew                    34 nets, 26 buffers, 1 resize
+setup, 1,129 endpoints  -100.3 ps to +5.6 ps: 73 resizes (61 Vt swaps),
+                        27 pin swaps, 1 buffer
+hold, 89 endpoints      90 hold buffers
+setup after hold        no endpoint below the 5 ps margin
+end of repair           setup +5.6 ps, hold +5.0 ps (old wires)
+changed                 183 cells; 9,267 nets lost their wires
+======================  ===============================================
 
 The whole block was then routed again from its guides and ended with no
 violation. The finishing step's report of the rerouted block read setup
