@@ -256,3 +256,17 @@ Where rel6 leaves the two misses
   signal nets or with a priority that the congestion rounds respect, or
   easing the crowding between tag RAM 2 and the task queue's FIFO that the
   net crosses.
+
+Trial grt7: the whole global route again on rel6's repaired block
+------------------------------------------------------------------
+
+On ``rel6``'s saved global-route database (after every repair), a new
+session ran the flow's global route from scratch (the platform's layer
+settings, 100 congestion rounds, 12 threads, about 20 minutes):
+``clknet_5_22_0_clk_root`` came out with 161.3 um of guides (312.9 before,
+177.3 in ``rel4``), but setup read -165.9 ps (TNS -15.3 ns) and hold
+-43.5 ps on the new estimate. A route from scratch mends that net and
+undoes what the repairs had fitted to the incremental routes, so it is no
+remedy on its own at the end of the repairs; whether routing the tree's
+nets first, before the signal nets are placed in the route, keeps them
+short has not been tried.

@@ -73,6 +73,8 @@ rel6         routed, swaps (ECO's       +8.2       0         +3.7       0       
              (DPL-0036), no sign-off
 pt6          patch legalisation with    -          -         -          -         -    -                ``rel6.rst``
              the wider reach, trial
+grt7         whole global route again   -165.9     -15,285   -43.5      -         -    -                ``rel6.rst``
+             on rel6's repaired block
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
