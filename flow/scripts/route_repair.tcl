@@ -153,6 +153,111 @@ proc report_electrical { file_name } {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# clock nets routed again where the global route detoured them
+# the global router routes the clock nets first, but its rounds that remove
+# overflow rip up and detour them like any other net. In run rel6 the
+# initial global route gave clknet_5_22_0_clk_root 189.8 um of wire for a
+# 78.7 um box (down to the core's lower edge, under RAM bank 15, and up
+# again) and the root net clknet_0_clk_root 188.7 um for 70.1 um; the tree
+# cells are held in place after it, so these routes stayed, and on that
+# global route the port registers spread 67.1 ps at SS (limit 62.5) with a
+# mean arrival of 375.4 ps. Routed again after the first global route, 14
+# such nets (trial reroute1, on rel6's clock tree) brought the spread to
+# 30.0 ps and the mean arrival to 336.2 ps.
+#
+# A net's wire is read from its guides: each guide box is one gcell wide
+# across its run, so its longer side less its shorter one is the run's
+# length, and a via stack counts nothing. A net is detoured when that wire
+# exceeds 1.3 times its pins' half perimeter by more than the limit.
+proc clock_net_detours { limit } {
+  set detours {}
+  set total 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set wire 0.0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set wire [expr {$wire + (max([$rect dx], [$rect dy]) - min([$rect dx], [$rect dy])) / 1000.0}]
+    }
+    set total [expr {$total + $wire}]
+    set excess [expr {$wire - 1.3 * $box}]
+    if {$excess > $limit} {
+      lappend detours [list [$net getName] $wire $box $excess]
+    }
+  }
+  return [list [lsort -real -decreasing -index 3 $detours] $total]
+}
+
+# the incremental global route routes a changed net again only when one of
+# its pins has moved to another gcell, so each net's driver is moved by 3 um
+# (towards the core's middle) and the nets are routed; then the drivers go
+# back and the nets are routed again from their own pins, against the usage
+# of every other net.
+proc reroute_by_driver { names } {
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+  set moved {}
+  global_route -start_incremental
+  foreach name $names {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    set shift [expr {$x < $middle ? 3000 : -3000}]
+    $inst setLocation [expr {$x + $shift}] $y
+    lappend moved [list $inst $x $y]
+  }
+  global_route -end_incremental
+  global_route -start_incremental
+  foreach entry $moved {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+  }
+  global_route -end_incremental
+  return [llength $moved]
+}
+
+# one round: a second one on rel6's clock tree (trial reroute1) gave the 8
+# nets left over the limit the same routes, which follow their 11 to 19 pins
+proc reroute_clock_detours { stage } {
+  lassign [clock_net_detours 15.0] detours total
+  set before [llength $detours]
+  if {$before == 0} {
+    utl::info FLW 995 [format "Clock nets detoured %s: 0, clock wire %.1f um." $stage $total]
+    return 0
+  }
+  set worst [lindex $detours 0]
+  reroute_by_driver [lmap entry $detours {lindex $entry 0}]
+  lassign [clock_net_detours 15.0] detours total_after
+  utl::info FLW 995 [format "Clock nets detoured %s: %d (worst %s, %.1f um for a %.1f um box);\
+    routed again: %d left, clock wire %.1f um against %.1f um." \
+    $stage $before {*}[lrange $worst 0 2] [llength $detours] $total_after $total]
+  foreach entry [lrange $detours 0 9] {
+    utl::info FLW 996 [format "Clock net over the limit %s: %s, %.1f um for a %.1f um box." $stage {*}[lrange $entry 0 2]]
+  }
+  return [llength $detours]
+}
+
+reroute_clock_detours "after the global route"
+
 source $::env(PROJECT_DIR)/flow/scripts/cts_wire_rc.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -383,6 +488,10 @@ for {set tail 1} {$tail <= 3 && $slew_pins + $load_pins > 0} {incr tail} {
 }
 check_placement
 
+# the incremental routes of the passes reroute nets through congested gcells,
+# clock nets among them, so the clock nets are judged again
+set clock_detours [reroute_clock_detours "after the repairs"]
+
 # figures before detailed routing
 # detailed routing should start with setup at SS at least the setup margin,
 # hold at least 0 at both corners and no pin over its slew or load limit; the
@@ -403,5 +512,6 @@ puts $gate [format "hold_ps %.1f target 0.0" $hold_worst]
 puts $gate "slew_pins $slew_pins target 0"
 puts $gate "load_pins $load_pins target 0"
 puts $gate "input_delay_cells $hold_cells"
+puts $gate "clock_nets_detoured $clock_detours"
 puts $gate "met [expr {$setup_worst >= $::env(SETUP_SLACK_MARGIN) && $hold_worst >= 0.0 && $slew_pins == 0 && $load_pins == 0}]"
 close $gate
