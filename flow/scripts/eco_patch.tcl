@@ -41,8 +41,14 @@ unset_case_analysis [get_ports scan_en]
 # targets: hold in ps at every corner; slew and capacitance as a share of
 # the limit below it. The margins cover what the new short wires and the
 # rerouted nets can change; in run rel3 sign-off read hold and slew within
-# 0.1 ps of the swaps' reading on the same wires.
-set hold_target 4.0
+# 0.1 ps of the swaps' reading on the same wires, and in run rel5 within
+# 0.63 ps on the 100 worst hold endpoints (runs/eco_signoff_rel5.txt).
+# The hold target lies below the swaps' own (3 ps), so that the patch takes
+# only what they could not bring near it: with 4 ps, run rel6's patch took
+# two endpoints that the swaps had left at 3.70 ps, its route stopped three
+# times on pins without an access point (55 min) and was dropped, and
+# sign-off then passed slack on the swapped block without it.
+set hold_target 2.0
 set setup_keep 60.0
 set limit_margin 0.03
 set max_hold_cells 64
