@@ -75,6 +75,15 @@ pt6          patch legalisation with    -          -         -          -       
              the wider reach, trial
 grt7         whole global route again   -165.9     -15,285   -43.5      -         -    -                ``rel6.rst``
              on rel6's repaired block
+reroute1     clock nets routed again    -          -         -          0         -    -                ``rel7.rst``
+             on rel6's first global
+             route, trial
+reroute2     detoured nets of failing   +12.6      0         -4.5       -         -    -                ``rel7.rst``
+             paths routed again on
+             rel6's global route,
+             trial
+rel6b        ECO stage again on rel6's  +8.2       0         +3.6       0         0    10,609           ``rel7.rst``
+             build, whole sign-off run
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
