@@ -153,10 +153,13 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   but setup read -53.9 ps and hold -4.4 ps, and it went on; in `rel6`
   setup read -86.2 ps, and it went on.
 - Trials run in a new session on a saved global route (`tail5`, `tail6`,
-  `se6`) had no global route of their own, and their incremental route
-  printed no router message: the nets that they changed were most likely
-  not routed, so their figures for those nets rest on the timer's fallback
-  estimate (`runs/rel6.rst`).
+  `se6`) took their figures in the same session after an incremental
+  route. The incremental route takes a net again only when one of its pins
+  has moved to another gcell, and in such a session the timer can read a
+  partial estimate after it: one trial read setup +212.0 ps in its session
+  and -290.6 ps when its saved database was read in another
+  (`runs/rel7.rst`). Those trials' figures are therefore weak evidence;
+  trials from `reroute1` on take theirs from the saved database read again.
 - The bench's check that accesses during a long core reset end without wait
   states fails on a copy of the APB slave that answers them one cycle late
   (`tests/cases/apb_wait_state_in_core_reset.patch`, run by
@@ -195,7 +198,9 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   Each route attempt of the patch visits the whole block (about 17 minutes
   at 8 threads); on `drt2` the first stopped on DRT-1231 at a scan-enable
   pin of a net that the patch had not touched, and the second finished, so
-  a patch costs about 45 minutes. The drop of a patch whose route is not
+  a patch costs about 45 minutes; in run `rel6b` three attempts took 55
+  minutes and the patch was dropped (`runs/rel7.rst`), which is why the
+  patch now takes only endpoints below 2 ps, under the swaps' 3 ps target. The drop of a patch whose route is not
   clean ran once on a bad input (trial `drop1`, `runs/rel5.rst`: `patch2`'s
   edit routed with one router iteration, 14 violations, the patch dropped
   and the swapped database taken as it was); the drops on unrouted nets and
@@ -224,7 +229,7 @@ yet; it judges the rows, which keep them out afterwards.
 | --- | --- |
 | `make signoff` | the flow to a routed database, the timing ECO on it (`make flow-eco`) with its GDS, the hand-off views, the whole `signoff run signoff/ivrea_srl.toml` and the own checks |
 | `make flow-route` | the flow to a routed database (`build/flow/results/asap7/ivrea_srl/base`) |
-| `make flow-eco` | the timing ECO on the routed database into the `eco` variant: swaps of cells between the kit's threshold-voltage flavours of one outline, which keep every wire, so no route follows: faster cells on setup paths and on drivers over the slew limit, slower ones on hold paths, each round checked against the other check (`flow/scripts/eco_vt.tcl`, list of swaps as `eco_vt_swaps.txt` in the ECO's reports), applied to the routed database in a session of its own (`flow/scripts/eco_vt_apply.tcl`); then a kept-wire patch for the hold endpoints that the swaps leave below 4 ps: a delay cell before each, only the changed nets routed again, every other net's wire compared before and after, and the patch dropped if its route is not clean (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_patch_route.tcl`, edits as `eco_patch_changes.txt`); then finishing and GDS |
+| `make flow-eco` | the timing ECO on the routed database into the `eco` variant: swaps of cells between the kit's threshold-voltage flavours of one outline, which keep every wire, so no route follows: faster cells on setup paths and on drivers over the slew limit, slower ones on hold paths, each round checked against the other check (`flow/scripts/eco_vt.tcl`, list of swaps as `eco_vt_swaps.txt` in the ECO's reports), applied to the routed database in a session of its own (`flow/scripts/eco_vt_apply.tcl`); then a kept-wire patch for the hold endpoints that the swaps leave below 2 ps: a delay cell before each, only the changed nets routed again, every other net's wire compared before and after, and the patch dropped if its route is not clean (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_patch_route.tcl`, edits as `eco_patch_changes.txt`); then finishing and GDS |
 | `make flow-eco-buffers` | the earlier timing ECO, outside the chain: repair with buffers and resizes on the extracted routed block, then a new route of the whole block, into the `eco_buffers` variant (not run since it left the chain) |
 | `make views` | the hand-off views of the ECO's final database into `build/views` (`views-check` compares them with flat timing and the pin plan, `views-update` copies the abstract and models into `views/`) |
 | `make notes-tables NOTES_RUN=NAME` | the generated tables of the floorplan note, from the ECO's final database |
