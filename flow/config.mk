@@ -52,6 +52,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_power_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# detoured clock nets, and detoured nets of failing paths, routed again after
+# the global route and before each closing pass (flow/scripts/route_repair.tcl);
+# off in the release flow until a whole run with them passes (runs/rel7.rst)
+export ROUTE_DETOUR_REROUTE = 0
 
 # finishing
 # the register file macro has no layout of its own

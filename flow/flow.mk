@@ -93,8 +93,18 @@ $(FLOW_STAMPS)/cts.outputs: $(FLOW_STAMPS)/cts.done
 $(FLOW_STAMPS)/route.inputs: $(FLOW_STAMPS)/cts.outputs FORCE
 	$(call flow_hash,$< $(wildcard flow/scripts/route_*.tcl) $(FLOW_BACKEND_INPUTS))
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
-	$(ORFS) do-route
+# global route with its repair, and detailed routing with the filler cells,
+# have a stamp each: together they take about 3.5 hours, and a run stopped in
+# detailed routing goes on from the saved global route
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/route.inputs
+	$(ORFS) do-5_1_grt
+	@touch $@
+
+$(FLOW_STAMPS)/grt.outputs: $(FLOW_STAMPS)/grt.done
+	$(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc)
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.outputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 $(FLOW_STAMPS)/route.outputs: $(FLOW_STAMPS)/route.done

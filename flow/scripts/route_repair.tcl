@@ -310,11 +310,22 @@ proc reroute_path_detours { stage slack_limit } {
     $setup_before [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-reroute_clock_detours "after the global route"
+# the two reroutes above are switched by ROUTE_DETOUR_REROUTE (flow/config.mk).
+# Their first whole run, route8 (runs/rel7.rst), read setup -27.5 ps and 6
+# pins over the slew limit before detailed routing, where the flow without
+# them (rel6, same tree) read -86.2 ps and none, and reached sign-off's limits
+# after the swaps (run rel6b). The release flow keeps them off until a whole
+# run with them passes; off, this stage runs as in rel6.
+set reroute_detours [expr {[info exists ::env(ROUTE_DETOUR_REROUTE)] && $::env(ROUTE_DETOUR_REROUTE) == 1}]
+if {$reroute_detours} {
+  reroute_clock_detours "after the global route"
+}
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_wire_rc.tcl
 estimate_parasitics -global_routing
-reroute_path_detours "after the global route" 20
+if {$reroute_detours} {
+  reroute_path_detours "after the global route" 20
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -501,7 +512,9 @@ set ::env(SLEW_MARGIN) 30
 set ::env(HOLD_SLACK_MARGIN) 15
 for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -global_routing
-  reroute_path_detours "before pass $pass" $::env(SETUP_SLACK_MARGIN)
+  if {$reroute_detours} {
+    reroute_path_detours "before pass $pass" $::env(SETUP_SLACK_MARGIN)
+  }
   repair_design_with_scan_enable
   estimate_parasitics -global_routing
   repair_timing_helper -setup -skip_gate_cloning
