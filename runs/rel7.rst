@@ -145,3 +145,85 @@ extracted block. It leaves two things: its clock nets keep their detours
 (the margin to the port-skew limit, 7.6 ps, rests on them), and the 55
 minutes of the patch's failed routes, which commit 510ebf8 removes by
 setting the patch's hold target (2 ps) below the swaps' own (3 ps).
+
+Run route8: the reroutes in the whole global-route stage
+---------------------------------------------------------
+
+``make signoff`` at commit dc7f9e0 (both reroutes, the patch's hold target
+still 4 ps) in a clean clone whose build folder held ``rel6``'s databases
+up to the tree step (the stages' inputs are the same files, so only global
+route and what follows ran), started at 07:08 UTC at the flow's 12 threads.
+A make signoff from an empty build of commit 510ebf8 (the same route stage)
+started at 08:17 repeated ``route8``'s figures to the last digit through the
+first repair after global route and was then stopped, since ``route8``
+showed its course two hours ahead. ``route8``'s global-route stage took
+3 h 32 min (``rel6``: 2 h 34 min); its detailed routing was still running
+when these records were written.
+
+===============================  ===========================  ============================
+step                             ``rel6``                     ``route8``
+===============================  ===========================  ============================
+first global route               1,238 s                      1,161 s, the same route
+clock nets routed again          -                            14, 9 left over the limit;
+                                                              clock wire 24,769.9 to
+                                                              24,375.5 um
+detoured path nets routed again  -                            43 (25 left): setup
+                                                              -287.7 to -237.4 ps, TNS
+                                                              -218.0 to -103.5 ns, hold
+                                                              -14.9 ps
+first timing repair              1,631 s                      1,795 s
+input delay cells                391                          258
+setup after that legalisation,   -98.2 ps (9 endpoints),      -109.3 ps (112 endpoints),
+and its repair                   331 s                        2,871 s
+closing pass 1 (slew pins,       67, -41.6, +6.8              52, -128.2, +9.3
+setup, hold)
+before pass 2: path nets         -                            29 (26 left): setup
+routed again                                                  -128.2 to -154.0 ps, hold
+                                                              -1.2 ps
+pass 2                           10, -3.0, +14.3              9, +14.8, +14.1
+pass 3                           45 (and 1 load pin),         25 (and 1 load pin),
+                                 -37.4, +15.0                 -69.6, +15.0
+before pass 4: path nets         -                            2 (0 left): setup -69.6
+routed again                                                  to +7.0 ps
+pass 4                           4, -86.2, +15.0              8 (and 1 load pin), +3.4,
+                                                              +15.0
+slew and load passes after       1: 0, -86.2, +15.0           1: 7, -72.0, +14.6;
+them                                                          2: 10, -161.1, +12.6;
+                                                              3: 6, -27.5, +13.3
+gate figures before              setup -86.2 ps (TNS          setup -27.5 ps (TNS
+detailed routing                 -20.5 ns), hold +15.0 ps,    -0.23 ns), hold +13.3 ps,
+                                 0 slew / 0 load pins         6 slew / 0 load pins; 9
+                                                              clock nets over the limit
+port registers of ``clk`` at     67.1 ps (37 outside)         26.8 ps (0 outside)
+SS on the global route
+(``make clock-quality``)
+===============================  ===========================  ============================
+
+What this run shows:
+
+- The clock reroute holds through the whole stage: the port registers of
+  ``clk`` spread 26.8 ps at SS on the final global route, against 67.1 ps
+  in ``rel6`` (gated groups: worst offset 44.9 ps, none outside).
+- The path reroute helps where a pass's legalisation and incremental route
+  have just detoured a few nets (before pass 4: two nets, setup -69.6 to
+  +7.0 ps) and hurts where many nets cross crowded gcells (before pass 2:
+  29 nets, 26 still over the limit, setup -128.2 to -154.0 ps). The
+  legalisation and incremental route of every pass and slew pass still
+  cost tens of ps (pass 4 ended at +3.4 ps, the slew passes after it at
+  -72.0, -161.1 and -27.5 ps), and the slew passes have no reroute after
+  them.
+- The stage took an hour longer, mostly in the setup repair after the
+  input delay cells (2,871 s, against 331 s).
+
+Before detailed routing ``route8`` read setup -27.5 ps and 6 pins over the
+slew limit; ``rel6`` read -86.2 ps and none, and its routed block met every
+limit of sign-off after the swaps (``rel6b``). Commit 2dfc52a therefore
+switches both reroutes off in the release flow (``ROUTE_DETOUR_REROUTE =
+0`` in ``flow/config.mk``), so that the stage runs as in ``rel6``, and
+keeps them for a later run: routing the detoured nets again after the
+last slew pass too, and a reroute limited to nets that come under the
+limit, are the next steps for them.
+
+Commit 2dfc52a also gives global route and detailed routing a stamp each:
+together they take about 3.5 hours, and a run stopped during detailed
+routing now goes on from the saved global route.

@@ -84,6 +84,9 @@ reroute2     detoured nets of failing   +12.6      0         -4.5       -       
              trial
 rel6b        ECO stage again on rel6's  +8.2       0         +3.6       0         0    10,609           ``rel7.rst``
              build, whole sign-off run
+route8       reroutes in the global-    -27.5      -225      +13.3      0         -    -                ``rel7.rst``
+             route stage, from rel6's
+             tree step
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -108,5 +111,6 @@ rel5    -53.9            -4.4            0 / 0
 tail6   +18.4            +14.8           0 / 0
 se6     -53.8            -4.1            0 / 0
 rel6    -86.2            +15.0           0 / 0
+route8  -27.5            +13.3           6 / 0
 ======  ===============  ==============  =========================
 
