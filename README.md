@@ -98,6 +98,36 @@ database, so no sign-off run was made on it and release 1.2 stands. Commit
 85a15f8 retries that legalisation within 80 x 60 um (trial `pt6` placed
 both cells on `rel6`'s swapped database).
 
+Run `rel6b` (`runs/rel7.rst`) was `make signoff` at commit b7001ca in
+`rel6`'s clone and build, so only the ECO stage (with 85a15f8's wider
+legalisation) and the views ran again; it is not a release run. The patch's
+route stopped three times (55 minutes) and the patch was dropped. The whole
+sign-off run read `SIGNOFF FAIL ... 26 passed; failed: clocks, electrical,
+rebuilt`, where `clocks` and `electrical` failed only because their pending
+rows no longer cover a failure (every other item of both passed: port
+registers of `clk` at 54.9 ps, no pin over a slew or capacitance limit),
+and `rebuilt` failed on the committed timing views, which are `rel5`'s.
+Setup was +8.2 ps at SS and hold +3.6 ps at FF; `slack` and `record`
+passed.
+
+Study `detour1` (`runs/rel7.rst`) found why `rel6`'s clock net stayed long:
+the global route's rounds that remove overflow detour clock and signal nets
+alike, and nothing routed them again. Commits 207290a and dc7f9e0 route
+detoured clock nets again after the global route, and detoured nets of
+failing paths before each closing pass. In their first whole global-route
+stage, run `route8` from `rel6`'s tree step, the port registers of `clk`
+spread 26.8 ps at SS on the global route (67.1 ps in `rel6`), but the gate
+before detailed routing read setup -27.5 ps and 6 pins over the slew limit
+(`rel6`: -86.2 ps and none), and the stage took an hour longer. Commit
+2dfc52a switches both off in the flow (`ROUTE_DETOUR_REROUTE = 0` in
+`flow/config.mk`), so that the flow runs as in `rel6`, whose routed block
+met every limit after the swaps; commit 510ebf8 sets the patch's hold target
+to 2 ps, under the swaps' 3 ps, so that the patch no longer takes the
+endpoints that cost `rel6b` 55 minutes. A release run of that flow, `make
+signoff` of commit 2dfc52a from an empty build (run `rel8`), had started and
+not finished when this was written; the block is signed off only by its
+`SIGNOFF PASS`.
+
 ## Targets and results
 
 Figures are from release run `rel5` (`signoff run --release` on the build of
