@@ -157,8 +157,9 @@ A make signoff from an empty build of commit 510ebf8 (the same route stage)
 started at 08:17 repeated ``route8``'s figures to the last digit through the
 first repair after global route and was then stopped, since ``route8``
 showed its course two hours ahead. ``route8``'s global-route stage took
-3 h 32 min (``rel6``: 2 h 34 min); its detailed routing was still running
-when these records were written.
+3 h 32 min (``rel6``: 2 h 34 min); its detailed routing was stopped
+unfinished (at 60% of the first iteration) to leave the machine to the
+release run ``rel8``.
 
 ===============================  ===========================  ============================
 step                             ``rel6``                     ``route8``
