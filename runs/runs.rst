@@ -87,6 +87,9 @@ rel6b        ECO stage again on rel6's  +8.2       0         +3.6       0       
 route8       reroutes in the global-    -27.5      -225      +13.3      0         -    -                ``rel7.rst``
              route stage, from rel6's
              tree step
+rel8         release run of rel6's      +8.2       0         +3.6       0         0    10,609           ``rel8.rst``
+             flow from an empty build,
+             whole sign-off runs
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -112,5 +115,6 @@ tail6   +18.4            +14.8           0 / 0
 se6     -53.8            -4.1            0 / 0
 rel6    -86.2            +15.0           0 / 0
 route8  -27.5            +13.3           6 / 0
+rel8    -86.2            +15.0           0 / 0
 ======  ===============  ==============  =========================
 

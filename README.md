@@ -14,146 +14,108 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of release run `rel5` (`runs/rel5.rst`),
+The picture is the routed database of release run `rel8` (`runs/rel8.rst`),
 drawn with the power grid and wires hidden and the cells coloured by unit:
 bank RAMs in two rows of eight along the north and south edges with their pin
 edges facing the channels, the tag RAMs at the south edge of the central band,
 and the control logic in the band and the centre column. The congestion map
-`doc/congestion.png` is of `rel5` too. The clock-tree picture
-`doc/clock_tree.png`, drawn from the tree step's database, is `rel3`'s; the
-tree step's database of `rel5` is the same file byte for byte as `rel4`'s,
-which matched `rel3`'s synthesis to clock tree stage by stage. The placement
+`doc/congestion.png` is of `rel8` too. The clock-tree picture
+`doc/clock_tree.png` was drawn again from `rel8`'s tree-step database and is
+the same file byte for byte as the one drawn from `rel3`. The placement
 picture `doc/placement.png` is of run `place9`.
 
-**Status: release 1.2, not signed off.** Release 1.2 is commit 815d34d,
-which records run `rel5`. Its flow is that of commit f3df2d2, which `rel5` ran as
-`make signoff` in a clean clone with an empty build folder, end to end; the
-release commit adds the timing models, `runs/signoff.csv`, pictures, tables
-and records that the run produced, and changes no flow input. `signoff run
+**Status: release 1.3, signed off.** Release 1.3 is the commit that
+records run `rel8`. Its flow is that of commit 2dfc52a, which `rel8` ran as
+`make signoff` in a clean clone with an empty build folder, end to end (a
+stop of the session ended it once in the global-route stage; the same
+command in the same clone went on from the stamps that the same commit had
+written, and ran that stage again from its start). The release commit adds
+the timing models, `runs/signoff.csv`, pictures, tables and records that
+the run produced, removes the two rows of `signoff/pending` that no longer
+cover a failure, and changes no flow input. `signoff run
 signoff/ivrea_srl.toml --release` on that build:
 
-    SIGNOFF FAIL ivrea_srl (not signed off): 27 passed; failed: clocks,
-      electrical; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS ivrea_srl: 29 passed; not applicable: lock, frozen,
+      antenna, levels, faults
 
-- `slack` passes every item, in both modes at every corner: setup +8.0 ps
-  at SS in `func` (`u_lookup/l2_task[51]` to a reference-count clock gate's
-  enable), hold +4.4 ps at FF (input `axi_rdata[31]` into
-  `u_dma/u_beat_fifo`), +16.2 ps at TT and +28.8 ps at SS. Its pending
-  row is removed in the release commit.
-- `electrical`: SS and TT pass; 14 pins over the 0.32 ns slew limit at FF
-  in both modes, worst 0.3336 ns. All are SE pins of clock-gate clones in
-  `u_dma/u_program_buffer` on one net (72 loads on a BUFx16f that
-  repair_design made, already in the fastest flavour); no pin is over its
-  capacitance limit. The row stays in `signoff/pending`. The net belongs to
-  the scan enable's tree, which the flow holds constant, so nothing after
-  placement repaired it; commit cf90178 splits the enable's nets over 32
-  loads and repairs slew with the enable free. On `rel6`'s routed block an
-  OpenSTA reading with sign-off's libraries and constraints (not the
-  sign-off command) found no pin over at any corner, the worst SE pin at
-  188.3 ps at FF.
-- `clocks`: port-register skew of `clk` in `func` is 69.0 / 66.2 / 64.9 ps
-  at SS / TT / FF against the 62.5 ps window (16 to 22 of 2,406 port
-  registers over), the latest being the registers of entry 4 of
-  `u_task_queue.u_fifo`. The tree step's database is `rel4`'s, whose check
-  passed (53.7 ps). Study `skew1` (`runs/rel6.rst`) found the cause: the
-  slew pass after the closing passes moved one clock buffer one row, and
-  its input clock net was routed again with twice the wire, 91 ps slower at
-  SS. A new row in `signoff/pending` carries it; commit cf90178 holds the
-  tree's cells in place during every legalisation after global route. Run
-  `rel6` showed that this is not enough: with no tree cell moved, the net
-  keeps the detour of its initial global route, and the port registers
-  read 67.1 ps at SS on `rel6`'s global route (`make clock-quality`).
-- `record` passed: the quick and whole `--record` runs had written
-  `runs/signoff.csv` first.
+- `slack` passes every item, in both modes at every corner: setup +8.2 ps
+  at SS in `func`, hold +3.6 ps at FF (input `axi_rdata[19]` into
+  `u_dma/u_beat_fifo`), +15.5 ps at TT and +29.1 ps at SS.
+- `electrical`: no pin over the 0.32 ns slew limit at any corner (worst
+  0.3106 ns at FF) and none over its capacitance limit.
+- `clocks`: the port registers of `clk` lie within 54.9 / 51.9 / 50.4 ps
+  of their mean at SS / TT / FF (window 62.5 ps, none outside); clock slew
+  36.5 ps.
+- `rtl` proves 10,753 of 10,768 registers' next states; 15 of 34,275
+  compare points rest on the 64 random runs, as the command notes.
+- `lock` is not applicable in the clean clone, which has no locked copy
+  beside it to compare; `antenna` (the kit has no antenna rules), `levels`
+  (no hardened block), `frozen` and `faults` (none configured) are not
+  applicable either.
+
+A first `--release` run, side by side with the whole `--record` run, failed
+`rtl` on a second, optimising reading of the RTL that the command switched
+to after 35 minutes, and was stopped; the record run at the same time, and
+the second `--release` run (alone, `-j 8`, 26 minutes) proved it on the
+first reading (`runs/rel8.rst`). The verdict above is the second run's.
 
 make signoff's own whole sign-off run was stopped so that the record and
-release runs had the machine; the stop ended its recipe too, so the own
-checks and the views check were run by `make own-checks views-check` on the
-same build. `signoff run --record` on the same build wrote
-`runs/signoff.csv`. Own checks on `rel5`: scan shift through all nine chains
-(10,613 flops), reset X-check on the RTL and the netlist, SLVT share 22.46%
-(at most 32%) and the views check pass. Against release 1.1 (`rel3`) hold at
-FF went from -3.6 ps on two endpoints to +4.4 ps, setup at SS from +6.7 to
-+8.0 ps, and slew from 1 / 0 / 7 pins at SS / TT / FF to 0 / 0 / 14; port
-skew went from 48.5 ps (pass) to 69.0 ps (fail).
+release runs had the machine; the own checks and the views check that
+follow it in its recipe ran and passed: scan shift through all nine chains
+(10,613 flops), reset X-check on the RTL and the netlist, SLVT share 23.51%
+(at most 32%), the abstract's pins and the timing models at both corners.
+`signoff run --record` on the same build (first with `--only` for the
+checks whose figures had moved, then whole) wrote `runs/signoff.csv`.
 
-The figures before detailed routing were not met in `rel5`: the slew and
-load pass after the closing passes (commit e1151c0) left no pin over, but
-its judge read setup -53.9 ps and hold -4.4 ps, where the same edits in
-trial `tail5` (a new session on `rel4`'s saved global route) read +20.3 and
-+13.0 ps. Both figures are paths through the clock net that the pass sent
-round the crowded area (study `skew1`); a new session on `rel5`'s own saved
-global route reads them again to 0.1 ps. The ECO's swaps and the kept-wire
-patch (3 delay cells, routed clean with every other wire kept) closed
-timing on the routed block.
+The flow of `rel8` is `rel6`'s, and `rel8` repeated it stage for stage:
+the databases of floorplan, placement and tree step byte for byte, the
+repair after global route line for line, the six iterations of detailed
+routing violation for violation (811,082 um of wire) and the flavour swaps
+swap for swap (911 for setup, 4 for hold). Against release 1.2 (`rel5`):
+hold at FF from +4.4 to +3.6 ps, setup at SS from +8.0 to +8.2 ps, slew
+at FF from 14 pins over to none, and the port registers of `clk` from
+69.0 ps (missed) to 54.9 ps at SS. Commit cf90178 carried the fixes for
+both misses of release 1.2: the scan enable's nets are split over 32 loads
+and repaired with the enable free, and the tree's cells are held in place
+during every legalisation after global route.
 
-Run `rel6` (`runs/rel6.rst`), `make signoff` of commit cf90178 from an
-empty build, carried the two fixes for these misses. Before detailed
-routing setup read -86.2 ps (the same clock net), hold +15.0 ps and no pin
-over a slew or load limit; detailed routing ended with 0 violations; the
-flavour swaps took setup from -92.1 to +8.2 ps and hold to +3.7 ps in the
-ECO's reading. Then the kept-wire patch could not legalise its two delay
-cells within 20 x 10 um (DPL-0036) and the run stopped before its final
-database, so no sign-off run was made on it and release 1.2 stands. Commit
-85a15f8 retries that legalisation within 80 x 60 um (trial `pt6` placed
-both cells on `rel6`'s swapped database).
-
-Run `rel6b` (`runs/rel7.rst`) was `make signoff` at commit b7001ca in
-`rel6`'s clone and build, so only the ECO stage (with 85a15f8's wider
-legalisation) and the views ran again; it is not a release run. The patch's
-route stopped three times (55 minutes) and the patch was dropped. The whole
-sign-off run read `SIGNOFF FAIL ... 26 passed; failed: clocks, electrical,
-rebuilt`, where `clocks` and `electrical` failed only because their pending
-rows no longer cover a failure (every other item of both passed: port
-registers of `clk` at 54.9 ps, no pin over a slew or capacitance limit),
-and `rebuilt` failed on the committed timing views, which are `rel5`'s.
-Setup was +8.2 ps at SS and hold +3.6 ps at FF; `slack` and `record`
-passed.
-
-Study `detour1` (`runs/rel7.rst`) found why `rel6`'s clock net stayed long:
-the global route's rounds that remove overflow detour clock and signal nets
-alike, and nothing routed them again. Commits 207290a and dc7f9e0 route
-detoured clock nets again after the global route, and detoured nets of
-failing paths before each closing pass. In their first whole global-route
-stage, run `route8` from `rel6`'s tree step, the port registers of `clk`
-spread 26.8 ps at SS on the global route (67.1 ps in `rel6`), but the gate
-before detailed routing read setup -27.5 ps and 6 pins over the slew limit
-(`rel6`: -86.2 ps and none), and the stage took an hour longer. Commit
-2dfc52a switches both off in the flow (`ROUTE_DETOUR_REROUTE = 0` in
-`flow/config.mk`), so that the flow runs as in `rel6`, whose routed block
-met every limit after the swaps; commit 510ebf8 sets the patch's hold target
-to 2 ps, under the swaps' 3 ps, so that the patch no longer takes the
-endpoints that cost `rel6b` 55 minutes. A release run of that flow, `make
-signoff` of commit 2dfc52a from an empty build (run `rel8`), had started and
-not finished when this was written; the block is signed off only by its
-`SIGNOFF PASS`.
+The figures before detailed routing are still not met: `rel8` read setup
+-86.2 ps at SS, hold +15.0 ps and no pin over a slew or load limit on the
+global-route estimate, and went on. The setup miss is on paths through
+clock and signal nets that the global route's overflow rounds detoured
+(study `detour1`, `runs/rel7.rst`); the flavour swaps on the routed block
+took setup from -92.1 to +8.2 ps. The reroutes of detoured nets (commits
+207290a and dc7f9e0) are in the flow and switched off
+(`ROUTE_DETOUR_REROUTE = 0`): in their one whole stage, run `route8`, the
+port registers spread 26.8 ps at SS instead of 67.1, but the gate read
+-27.5 ps and 6 slew pins and the stage took an hour longer.
 
 ## Targets and results
 
-Figures are from release run `rel5` (`signoff run --release` on the build of
-`make signoff` at commit f3df2d2) unless another run is named.
+Figures are from release run `rel8` (`signoff run --release` on the build of
+`make signoff` at commit 2dfc52a) unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` | WNS >= 0 | +8.0 ps | `rel5`, sign-off `slack` |
-| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +489.2 ps (SS `shift`), +235.2 ps (TT), +348.7 ps (FF) | `rel5`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | +4.4 ps (input `axi_rdata[31]` into `u_dma/u_beat_fifo`) | `rel5`, sign-off `slack` |
-| hold, typical corner (TT) | no violation | +16.2 ps | `rel5`, sign-off `slack` |
-| hold, slow corner (SS) | no violation | +28.8 ps | `rel5`, sign-off `slack` |
-| slew, every corner | at most 0.32 ns | none over at SS and TT (worst 0.3190 ns at TT), 14 pins over at FF (worst 0.3336 ns, SE pins of clock-gate clones in `u_dma/u_program_buffer` on one net) | `rel5`, sign-off `electrical` |
-| capacitance | Liberty limits | no pin over | `rel5`, sign-off `electrical` |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route and after the patch's route; sign-off `routing`, `drc` and `lvs` pass | `rel5` |
-| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers of `clk` within 69.0 ps of their mean at SS (missed; 66.2 at TT, 64.9 at FF); clock slew 38.1 ps | `rel5`, sign-off `clocks` |
-| hit issue rate | 1.0 | 1.0 | `rel5`, `+test=workload` |
-| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel5`, `+test=latency` |
-| pass-through latency | exactly 2 cycles | 2 | `rel5`, `+test=latency`, `+test=workload` |
-| reference-count update | 1 cycle | 1 | `rel5`, `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel5`, sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel5`, sign-off `mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 77,070 placed and routed, `NUM_BANKS` = 16 | `rel5`, sign-off `size` and `placement` |
-| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel5`, sign-off `goals` |
-| static IR drop | 3% per rail | 2.11% VDD (14.7 mV), 1.98% VSS (13.8 mV) | `rel5`, sign-off `ir` |
-| power at the workload | recorded | 69.1 mW at TT (54.4 mW in the macros, 6.7 mW in the clock) | `rel5`, sign-off `power` |
+| setup, slow corner (SS), `func` | WNS >= 0 | +8.2 ps (`u_lookup/u_refcount/gen_entry[93].count[2]` to a reference-count clock gate's enable) | `rel8`, sign-off `slack` |
+| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +475.1 ps (SS `shift`), +258.1 ps (TT), +357.5 ps (FF) | `rel8`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | +3.6 ps (input `axi_rdata[19]` into `u_dma/u_beat_fifo`) | `rel8`, sign-off `slack` |
+| hold, typical corner (TT) | no violation | +15.5 ps | `rel8`, sign-off `slack` |
+| hold, slow corner (SS) | no violation | +29.1 ps | `rel8`, sign-off `slack` |
+| slew, every corner | at most 0.32 ns | no pin over; worst 0.2988 / 0.2972 / 0.3106 ns at SS / TT / FF (`u_lookup/_18808_/A`) | `rel8`, sign-off `electrical` |
+| capacitance | Liberty limits | no pin over (worst 17.4 of 23.0 fF) | `rel8`, sign-off `electrical` |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route (the patch had no endpoint and routed nothing); sign-off `routing`, `drc` and `lvs` pass | `rel8` |
+| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers of `clk` within 54.9 ps of their mean at SS (51.9 at TT, 50.4 at FF); clock slew 36.5 ps | `rel8`, sign-off `clocks` |
+| hit issue rate | 1.0 | 1.0 | `rel8`, `+test=workload` |
+| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel8`, `+test=latency` |
+| pass-through latency | exactly 2 cycles | 2 | `rel8`, `+test=latency`, `+test=workload` |
+| reference-count update | 1 cycle | 1 | `rel8`, `+test=workload` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel8`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel8`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 76,846 placed and routed, `NUM_BANKS` = 16 | `rel8`, sign-off `size` and `placement` |
+| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel8`, sign-off `goals` |
+| static IR drop | 3% per rail | 2.11% VDD (14.7 mV), 1.98% VSS (13.8 mV) | `rel8`, sign-off `ir` |
+| power at the workload | recorded | 69.1 mW at TT (54.4 mW in the macros, 6.7 mW in the clock) | `rel8`, sign-off `power` |
 
 The testbench figures come from the whole sign-off run on the RTL of the run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
@@ -165,9 +127,9 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | RTL and reference model | `rtl/` (top `ivrea_srl`), `model/srl_ref_model.sv`, `model/murphi/` |
 | scripts | `flow/` (configuration, constraints, hooks), `scripts/` (own checks, clock measurement, pictures, tables), `Makefile` |
 | abstract with the pin order | `views/ivrea_srl.lef` (`make views`), pin plan in `doc/interface.rst` and the floorplan note |
-| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel5`, checked by `make views-check` and by sign-off `rebuilt` |
+| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel8`, checked by `make views-check` and by sign-off `rebuilt` |
 | floorplan note with macro placement and the farthest-bank path | `doc/floorplan.rst` and its generated tables in `doc/generated/` (`make notes-tables`) |
-| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` and `+test=workload` runs in the release run `rel5`) |
+| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` and `+test=workload` runs in the release run `rel8`) |
 | sustained-workload throughput | bench figure `hit_issue_rate` of `+test=workload`, 1.0 task per cycle, in the table above and in `runs/bench_latency.txt` |
 | integration notes | `doc/integration.rst` |
 | sign-off configuration, limits, open items | `signoff/` |
@@ -181,7 +143,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   detailed routing went on; in `rel4` slew was not met (31 pins over; setup
   +20.3 ps, hold +14.8 ps), and it went on too; in `rel5` no pin was over
   but setup read -53.9 ps and hold -4.4 ps, and it went on; in `rel6`
-  setup read -86.2 ps, and it went on.
+  and in the release run `rel8` setup read -86.2 ps, and it went on (the
+  flavour swaps on the routed block closed it).
 - Trials run in a new session on a saved global route (`tail5`, `tail6`,
   `se6`) took their figures in the same session after an incremental
   route. The incremental route takes a net again only when one of its pins
@@ -236,6 +199,13 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   and the swapped database taken as it was); the drops on unrouted nets and
   on a stop in the last attempt have not run on a bad input. The comparison of kept wires did flag one
   net there (`u_lookup/_03510_`, moved by the router).
+- Two mutants of the sign-off mutant check survive the bench, both in the
+  allocator's stamp clamp (`rtl/srl_alloc.sv`, the clamp of an old recency
+  stamp: the entry compare stuck at 1, and the clamp stuck at 1), in the
+  record run of `rel8`; the control-logic share (18 of 20, 90%) is above
+  its 70% bar, so the check passes. Catching them needs a run long enough
+  for recency stamps to age past the clamp's limit before a reclaim, with a
+  check of the victim chosen; that test is not written.
 - The views check compares the timing models with flat timing whose arcs they
   were written from, so it shows that the models are read back as written, not
   that the arcs are right; the clock ports and the 21 ports under exceptions or
