@@ -30,7 +30,7 @@ flow-eco: $(FLOW_STAMPS)/eco.done
 
 $(FLOW_STAMPS)/eco.inputs: $(FLOW_STAMPS)/route.outputs FORCE
 	$(call flow_hash,$< flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl \
-	  flow/scripts/eco_patch.tcl flow/scripts/eco_patch_route.tcl \
+	  flow/scripts/eco_patch.tcl flow/scripts/eco_patch_route.tcl flow/scripts/cts_scan_enable.tcl \
 	  $(filter-out %/final_layout_picture.tcl,$(wildcard flow/scripts/final_*.tcl)) flow/eco.mk \
 	  $(FLOW_BACKEND_INPUTS))
 

@@ -40,7 +40,11 @@ module srl_regs #(
   localparam logic [9:0] WORD_ENTRY_INFO = 10'h005;
   localparam logic [9:0] WORD_FIRST_COUNTER = 10'h008;
 
+  localparam int STALE_LIMIT = 63;
+
   logic request_seen;
+  logic request_fresh;
+  logic [5:0] stale_count;
   logic access;
   logic [9:0] word;
   logic aligned;
@@ -50,9 +54,11 @@ module srl_regs #(
   logic [31:0] read_value;
   logic read_error;
 
-  // request crossing
+  // request crossing. The synchroniser resets to a held request, so that its
+  // own reset never hides a request that the slave still holds
   srl_sync #(
-    .WIDTH(1)
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
   ) u_req_sync (
     .clk     (clk),
     .rst     (rst),
@@ -60,7 +66,25 @@ module srl_regs #(
     .sync_out(request_seen)
   );
 
-  assign access = request_seen & ~ack;
+  // after a core reset a request is taken only once req has been seen low, so
+  // that a request that the slave raised before the reset ended is never
+  // performed after it. A request still held STALE_LIMIT cycles after the
+  // reset is taken all the same: the slave drops a held request across a core
+  // reset of the minimum length long before, so this serves only a shorter
+  // reset that the slave missed, whose access would otherwise never end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_fresh <= 1'b0;
+      stale_count <= '0;
+    end else if (!request_fresh) begin
+      if (!request_seen || stale_count == 6'(STALE_LIMIT)) begin
+        request_fresh <= 1'b1;
+      end
+      stale_count <= stale_count + 6'd1;
+    end
+  end
+
+  assign access = request_seen & request_fresh & ~ack;
   assign word = req_addr[11:2];
   assign aligned = req_addr[1:0] == 2'b00;
   assign register_write = access & req_write & aligned;

@@ -1,5 +1,6 @@
 module srl_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -11,8 +12,8 @@ module srl_sync #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage <= '0;
-      sync_out <= '0;
+      stage <= RESET_VALUE;
+      sync_out <= RESET_VALUE;
     end else begin
       stage <= async_in;
       sync_out <= stage;

@@ -86,7 +86,7 @@ reason = "access fields held stable by the slave while its request is high; the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
-reason = "response held stable by the core while its acknowledge is high; the slave samples it only after its synchronised acknowledge"
+reason = "response loaded only when the core takes a request, which needs req seen low since the slave last sampled it, across a core reset too; the slave samples it after its synchronised acknowledge, at the edge at which it drops req"
 
 # outputs fixed by the interface, and inputs that it leaves unused
 [[allow]]

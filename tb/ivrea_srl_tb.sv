@@ -2691,6 +2691,142 @@ module ivrea_srl_tb;
     audit("after both resets across APB reads");
   endtask
 
+  // the pclk edge that samples the setup phase of the access just started
+  task automatic wait_setup_phase_sampled();
+    do @(posedge pclk); while (!(apb_psel && !apb_penable));
+  endtask
+
+  // a write of 5e to ENTRY_SELECT, which holds 11, set up on the pclk edge Ps; delay_ns after Ps
+  // both reset pins fall, apart_ns apart (positive: presetn falls later). Whether the core
+  // performed the write before its reset or not, the core reset leaves ENTRY_SELECT at 0
+  task automatic write_held_across_both_resets(real core_ns, real apb_ns, real apart_ns, real delay_ns);
+    bit [31:0] unused = 0;
+    bit [31:0] select = 0;
+    bit error = 0;
+    bit aborted = 0;
+    string what = $sformatf("write of 5e to ENTRY_SELECT across both resets (rst_n low %0.2f ns, presetn low %0.2f ns, %0.2f ns after the setup edge, presetn %0.1f ns after rst_n)",
+                            core_ns, apb_ns, delay_ns, apart_ns);
+
+    apb_write_ok(REG_ENTRY_SELECT, 32'h11);
+    fork
+      u_apb.access(1, REG_ENTRY_SELECT, 32'h5e, unused, error, aborted);
+      begin
+        wait_setup_phase_sampled();
+        #(delay_ns);
+        fork
+          begin
+            if (apart_ns < 0) #(-apart_ns);
+            core_reset_request = 1;
+            rst_n = 0;
+            #(core_ns);
+            rst_n = 1;
+            core_reset_request = 0;
+          end
+          begin
+            if (apart_ns > 0) #(apart_ns);
+            presetn = 0;
+            #(apb_ns);
+            presetn = 1;
+          end
+        join
+      end
+    join
+    forget_store();
+    if (!aborted) srl_report::fail({what, ": the master did not abandon it"});
+
+    repeat (6) @(posedge pclk);
+    apb_read(REG_ENTRY_SELECT, select, error);
+    if (error) srl_report::fail({what, ": ENTRY_SELECT read after both resets ended with PSLVERR"});
+    else if (select != 0) srl_report::fail($sformatf("%s: ENTRY_SELECT reads %02h after both resets", what, select));
+  endtask
+
+  // a read of ENTRY_SELECT, which holds 6d, set up on the pclk edge Ps; rst_n falls fall_ns after Ps.
+  // It ends OKAY with 6d or PSLVERR with 0, never OKAY with what the core reads after its reset
+  task automatic read_held_across_core_reset(real core_ns, real fall_ns);
+    bit [31:0] data = 0;
+    bit error = 0;
+    bit aborted = 0;
+    string what = $sformatf("read of ENTRY_SELECT holding 6d across a core reset (rst_n low %0.2f ns from %0.2f ns after the setup edge)",
+                            core_ns, fall_ns);
+
+    apb_write_ok(REG_ENTRY_SELECT, 32'h6d);
+    fork
+      u_apb.access(0, REG_ENTRY_SELECT, 0, data, error, aborted);
+      begin
+        wait_setup_phase_sampled();
+        #(fall_ns);
+        core_reset_request = 1;
+        rst_n = 0;
+        #(core_ns);
+        rst_n = 1;
+        core_reset_request = 0;
+      end
+    join
+    forget_store();
+    if (aborted) srl_report::fail({what, ": aborted without an APB reset"});
+    else if (!error && data != 32'h6d) srl_report::fail($sformatf("%s: ended OKAY with %08h", what, data));
+    else if (error && data != 0) srl_report::fail($sformatf("%s: ended with PSLVERR and %08h", what, data));
+
+    wait_apb_out_of_core_reset();
+    apb_expect(REG_ENTRY_SELECT, 0, {what, ": ENTRY_SELECT after the reset"});
+  endtask
+
+  // a core reset shorter than the minimum, which no pclk edge samples, just after the slave
+  // has raised its request: the slave never sees it, and the access still ends
+  task automatic read_across_missed_core_reset(int cycles, real fall_ns);
+    bit [31:0] data = 0;
+    bit error = 0;
+    bit aborted = 0;
+    string what = $sformatf("read of ENTRY_SELECT holding 6d across a core reset of %0d cycles from %0.2f ns after the setup edge",
+                            cycles, fall_ns);
+
+    apb_write_ok(REG_ENTRY_SELECT, 32'h6d);
+    fork
+      u_apb.access(0, REG_ENTRY_SELECT, 0, data, error, aborted);
+      begin
+        wait_setup_phase_sampled();
+        #(fall_ns);
+        core_reset_request = 1;
+        rst_n = 0;
+        #(clk_period_ns * cycles);
+        rst_n = 1;
+        core_reset_request = 0;
+      end
+    join
+    forget_store();
+    if (aborted) srl_report::fail({what, ": did not end"});
+    else if (!error && data != 32'h6d && data != 0) srl_report::fail($sformatf("%s: ended OKAY with %08h", what, data));
+    else if (error && data != 0) srl_report::fail($sformatf("%s: ended with PSLVERR and %08h", what, data));
+    wait_apb_out_of_core_reset();
+  endtask
+
+  // APB accesses held by the slave across resets at the minimum lengths and one edge short,
+  // and across the core reset of 10 and 11 cycles at which a held request was once performed
+  // again after the reset
+  task automatic test_reset_held_access();
+    int core_cycles[4] = '{10, 11, 19, 20};
+    int apb_cycles[2] = '{3, 4};
+    real apart[5] = '{-10.0, -5.0, 0.0, 5.0, 10.0};
+
+    foreach (core_cycles[c]) begin
+      foreach (apb_cycles[a]) begin
+        foreach (apart[p]) begin
+          write_held_across_both_resets(clk_period_ns * core_cycles[c], pclk_period_ns * apb_cycles[a], apart[p],
+                                        0.2 + 0.1 * srl_random::range(0, 30));
+        end
+      end
+    end
+    foreach (core_cycles[c]) begin
+      for (int step = 0; step <= 16; step++) begin
+        read_held_across_core_reset(clk_period_ns * core_cycles[c], 6.0 + 0.5 * step);
+      end
+    end
+    for (int step = 0; step < 4; step++) begin
+      read_across_missed_core_reset(3, 0.2 + 0.25 * step);
+    end
+    audit("after accesses held across resets");
+  endtask
+
   // random traffic against the model, with APB reads and invalidates on the side
   task automatic test_random();
     bit [31:0] data = 0;
@@ -2763,6 +2899,7 @@ module ivrea_srl_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "reset_held_access": test_reset_held_access();
       "apb_regs": test_apb_regs();
       "conflicts": test_conflicts();
       "random": test_random();

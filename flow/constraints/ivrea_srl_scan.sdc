@@ -15,7 +15,8 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$pclk_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[8]}]
 
-# the tester launches the scan enable with the core clock. Its pclk loads are
-# then reached through the bounded crossing.
+# the tester launches the scan enable with the core clock. Both clocks come
+# from the tester at one period and phase in this mode, so its pclk loads are
+# timed against pclk's edges.
 set_input_delay {*}$clk_outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]

@@ -8,8 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# the scan enable is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# the scan enable is not held by case analysis: its paths to the scan flops'
+# SE pins and the clock gates' test enables are timed in this mode, against
+# the input budget of ivrea_srl_scan.sdc
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -10,6 +10,7 @@ read_sdc $::env(TIMING_SDC)
 # switch off with scan_en. Freeing it here lets hold repair cover the shift
 # paths too.
 unset_case_analysis [get_ports scan_en]
+source $::env(PROJECT_DIR)/flow/scripts/cts_scan_enable.tcl
 
 # setup and hold repair at both corners
 # with the platform's wire values this step read +3.2 ps in run rel1, and

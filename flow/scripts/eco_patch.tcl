@@ -37,6 +37,7 @@ read_sdc $::env(TIMING_SDC)
 # the shift paths go through the scan inputs, which the functional
 # constraints switch off with scan_en
 unset_case_analysis [get_ports scan_en]
+source $::env(PROJECT_DIR)/flow/scripts/cts_scan_enable.tcl
 
 # targets: hold in ps at every corner; slew and capacitance as a share of
 # the limit below it. The margins cover what the new short wires and the

@@ -45,6 +45,7 @@ read_sdc $::env(TIMING_SDC)
 # the shift paths go through the scan inputs, which the functional
 # constraints switch off with scan_en
 unset_case_analysis [get_ports scan_en]
+source $::env(PROJECT_DIR)/flow/scripts/cts_scan_enable.tcl
 
 # targets in ps: what the swaps aim at. The wires do not change, so they
 # cover only the difference between this extraction and sign-off's.
