@@ -24,6 +24,13 @@ bad-inputs:
 	tests/cases/bad_rtl.sh tests/cases/apb_wait_state_in_core_reset.patch "in a long core reset took" +test=reset_core
 	tests/cases/bad_rtl.sh tests/cases/lookup_without_l1_forward.patch "cycles apart" \
 	  +test=lookup_hazards +case=new_state_pairs
+	tests/cases/bad_rtl.sh tests/cases/apb_request_taken_after_core_reset.patch "reads 5e after both resets" \
+	  +test=reset_held_access +case=write
+	tests/cases/bad_rtl.sh tests/cases/apb_request_taken_after_core_reset.patch "ended OKAY with 00000000" \
+	  +test=reset_held_access +case=read
+	tests/cases/bad_rtl.sh tests/cases/apb_held_request_never_taken.patch "got no pready" \
+	  +test=reset_held_access +case=missed
+	tests/cases/scan_enable_held.sh $(FLOW_RESULTS)/3_3_place_gp.odb
 
 placed-checks: $(FLOW_STAMPS)/gp.done
 	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
@@ -41,12 +48,18 @@ model:
 # the project's own checks, beside the sign-off command
 CHECKS_DB ?= $(FLOW_ECO_RESULTS)/6_final.odb
 
-.PHONY: own-checks scan-shift reset-xcheck vt-share
+.PHONY: own-checks scan-shift scan-enable reset-xcheck vt-share
 
-own-checks: scan-shift reset-xcheck vt-share
+own-checks: scan-shift scan-enable reset-xcheck vt-share
 
 scan-shift:
 	scripts/scan_shift.sh $(CHECKS_DB)
+
+# scan_en reaches every test enable in the shift mode, for setup and hold;
+# the tree is built on every database but the placed one
+scan-enable:
+	SCAN_ENABLE_DB=$(CHECKS_DB) SCAN_ENABLE_TREE=$(if $(findstring place_gp,$(CHECKS_DB)),0,1) \
+	  openroad -no_splash -threads 2 -exit scripts/check_scan_enable.tcl
 
 reset-xcheck:
 	scripts/reset_xcheck.sh rtl

@@ -78,7 +78,6 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_held_access",
       "+test=apb_regs",
       "+test=conflicts",
       "+test=random +seed=1",

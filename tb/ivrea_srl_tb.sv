@@ -20,6 +20,8 @@ module ivrea_srl_tb;
 
   localparam bit [23:0] PROGRAM_PTR_BASE = 24'hF0_0000;
   localparam int DATA_LIMIT = 'h1_C000;
+  // the APB reset's minimum, and a core reset of half its minimum of 20 cycles that the slave
+  // still sees; the held-access test also drives the core reset's minimum and one edge short
   localparam int RESET_CORE_CYCLES = 10;
   localparam int RESET_APB_CYCLES = 4;
 
@@ -925,8 +927,8 @@ module ivrea_srl_tb;
     else srl_report::info($sformatf("audit %s: counters, status and entries agree (%0d granules in use)", what, data[8:0]));
   endtask
 
-  // resets of the minimum length are held one period short, as the first edge
-  // after an asynchronous fall may miss it, so exactly cycles - 1 edges see them
+  // a reset of the given length is held one period short, as the first edge
+  // after an asynchronous fall may miss it, so exactly cycles - 1 edges see it
   task automatic pulse_core_reset(int cycles = RESET_CORE_CYCLES);
     core_reset_request = 1;
     @(posedge clk);
@@ -2439,7 +2441,8 @@ module ivrea_srl_tb;
       wait_apb_out_of_core_reset();
       apb_read(REG_ENTRY_SELECT, select, error);
       if (error) srl_report::fail("ENTRY_SELECT read ended with PSLVERR after the core reset");
-      // a write refused for the reset is still held, so the core may perform it once it leaves the reset
+      // these core resets are shorter than the minimum, so a write set up after the core has left
+      // reset, before the slave's copy of the reset has risen, can take effect and still be refused
       if (write_error && select != 0 && select != 32'h55) begin
         srl_report::fail($sformatf("ENTRY_SELECT %02h after a write refused for a core reset %0d cycles in", select, offset));
       end
@@ -2689,6 +2692,8 @@ module ivrea_srl_tb;
     end
     forget_store();
     audit("after both resets across APB reads");
+
+    test_reset_held_access();
   endtask
 
   // the pclk edge that samples the setup phase of the access just started
@@ -2801,28 +2806,38 @@ module ivrea_srl_tb;
   endtask
 
   // APB accesses held by the slave across resets at the minimum lengths and one edge short,
-  // and across the core reset of 10 and 11 cycles at which a held request was once performed
-  // again after the reset
+  // and across core resets of 10 and 11 cycles, shorter than the minimum but seen by the slave.
+  // The core never performs after its reset a request that the slave raised before it ended
   task automatic test_reset_held_access();
     int core_cycles[4] = '{10, 11, 19, 20};
     int apb_cycles[2] = '{3, 4};
     real apart[5] = '{-10.0, -5.0, 0.0, 5.0, 10.0};
+    string only = "";
 
-    foreach (core_cycles[c]) begin
-      foreach (apb_cycles[a]) begin
-        foreach (apart[p]) begin
-          write_held_across_both_resets(clk_period_ns * core_cycles[c], pclk_period_ns * apb_cycles[a], apart[p],
-                                        0.2 + 0.1 * srl_random::range(0, 30));
+    // +case=write, read or missed runs one part alone
+    void'($value$plusargs("case=%s", only));
+    if (only != "" && only != "write" && only != "read" && only != "missed") srl_report::fail($sformatf("unknown case %s", only));
+    if (only == "" || only == "write") begin
+      foreach (core_cycles[c]) begin
+        foreach (apb_cycles[a]) begin
+          foreach (apart[p]) begin
+            write_held_across_both_resets(clk_period_ns * core_cycles[c], pclk_period_ns * apb_cycles[a], apart[p],
+                                          0.2 + 0.1 * srl_random::range(0, 30));
+          end
         end
       end
     end
-    foreach (core_cycles[c]) begin
-      for (int step = 0; step <= 16; step++) begin
-        read_held_across_core_reset(clk_period_ns * core_cycles[c], 6.0 + 0.5 * step);
+    if (only == "" || only == "read") begin
+      foreach (core_cycles[c]) begin
+        for (int step = 0; step <= 16; step++) begin
+          read_held_across_core_reset(clk_period_ns * core_cycles[c], 6.0 + 0.5 * step);
+        end
       end
     end
-    for (int step = 0; step < 4; step++) begin
-      read_across_missed_core_reset(3, 0.2 + 0.25 * step);
+    if (only == "" || only == "missed") begin
+      for (int step = 0; step < 4; step++) begin
+        read_across_missed_core_reset(3, 0.2 + 0.25 * step);
+      end
     end
     audit("after accesses held across resets");
   endtask

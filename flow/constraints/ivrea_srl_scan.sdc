@@ -15,8 +15,15 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$pclk_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[8]}]
 
-# the tester launches the scan enable with the core clock. Both clocks come
-# from the tester at one period and phase in this mode, so its pclk loads are
-# timed against pclk's edges.
+# the scan enable has the same budget against each clock, so that its paths
+# to the test enables of each clock are checked for hold against that clock's
+# edges. The clocks are asynchronous, so each delay also reaches the other
+# clock's loads across the crossing, which keeps a bound and no hold check.
+# For the scan enable that bound is the budget plus one core period instead of
+# the crossings' one period, which the budget alone would exceed. It covers
+# the paths to the loads of the same clock too, in place of their setup check.
 set_input_delay {*}$clk_outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
+set_max_delay 6250 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk pclk}]
