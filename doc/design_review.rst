@@ -121,12 +121,19 @@ the runs.
        synchroniser catches it, and the core is then reset. Data and
        acknowledge clear, and the slave completes with zero data and OKAY.
      - serious
-     - The core's read-data holding register has no reset.
-     - ``+test=reset_core`` (a core reset in each cycle of a read of a
-       non-zero register: the value, or PSLVERR with data 0, never zero with
-       OKAY)
-     - ``+test=reset_core`` passes (a read of ID across a core reset at every
-       cycle).
+     - The core's read-data holding register has no reset. After a core
+       reset the core takes a request only once it has seen ``req`` low, so
+       it never reloads that register for a request that the slave still
+       holds.
+     - ``+test=reset_both``, whose last part runs alone as
+       ``+test=reset_held_access`` (reads of ENTRY_SELECT holding 6d across a
+       core reset falling 6 to 14 ns after the setup edge, ``rst_n`` low for
+       10, 11, 19 and 20 ``clk`` cycles: 6d with OKAY or 0 with PSLVERR,
+       never another value with OKAY), ``+test=reset_core`` (a core reset in
+       each cycle of a read of ID)
+     - ``+test=reset_held_access`` fails on the RTL without the rule that
+       ``req`` must be seen low (a read ends OKAY with 0) and passes on the
+       present RTL; ``+test=reset_core`` passes (run ``fn9``).
    * - R9
      - The count rules disagreed at zero. A stray free meeting a hit on an
        idle entry left count 0 under a running task, and an issue from the

@@ -49,13 +49,14 @@ logic behind it is in reset.
 =============  ==================  ==================================================
 pin            minimum low time    clears
 =============  ==================  ==================================================
-``rst_n``      10 ``clk`` cycles   the whole ``clk`` domain, SRAM contents excepted
+``rst_n``      20 ``clk`` cycles   the whole ``clk`` domain, SRAM contents excepted
 ``presetn``    4 ``pclk`` cycles   the APB slave only
 =============  ==================  ==================================================
 
 The core reset must be long enough for the APB slave's copy of it, which
-crosses into ``pclk`` through two flip-flops, so that a waiting APB access
-ends with PSLVERR. The APB reset must clear the slave and let the handshake
+crosses into ``pclk`` through two flip-flops, to have risen before the first
+``pclk`` edge after ``rst_n`` rises, so that a waiting APB access ends with
+PSLVERR and an access set up at that edge has no effect. The APB reset must clear the slave and let the handshake
 fall idle. Both lengths are derived in the specification, "Minimum reset
 lengths". What the scheduler, the execution cluster and the memory
 interconnect must do at a core reset is given in the interface specification,
@@ -86,9 +87,12 @@ ports                       edge   budget       clock        mode
 ==========================  =====  ===========  ===========  ==============
 
 Every output leaves from a register. ``task_in_ready``, ``rpN_ready``,
-``axi_rready``, ``axi_arvalid`` and ``rpN_rvalid`` pass one further gate, the
-mask that holds them low in the first cycle of a core reset. In ``func`` the
-scan ports carry no data and are bounded by one core period. The reset pins
+``axi_rready``, ``axi_arvalid``, ``rpN_rvalid`` and ``task_out_valid`` pass
+one further gate, the mask that holds them low in the first cycle of a core
+reset. In ``func`` the
+scan ports carry no data and are bounded by one core period. In ``shift``
+``scan_en`` is bounded by its budget plus one core period, and its hold is
+checked against the clock of each load. The reset pins
 end at the synchronisers and are bounded by one core period as well, with no
 hold check.
 
@@ -170,7 +174,8 @@ Scan
 mode           settings
 =============  ====================================================
 ``func``       ``scan_en`` held at 0, ``scan_in`` ignored
-``shift``      ``scan_en`` held at 1, both clocks at 10 ns
+``shift``      both clocks at 10 ns; ``scan_en`` at 1 while shifting,
+               timed by the constraints, not held by case analysis
 =============  ====================================================
 
 There are nine chains of mux-D flip-flops, each from ``scan_in[N]`` to
@@ -270,8 +275,14 @@ clock-to-output delays are in the ``_min`` file, which is read with
 and follow ``write_timing_model``'s slope at other loads. The models are
 written without drivers, so every arc starts at the block's pin. ``rst_n``,
 ``presetn``, ``scan_in`` and ``scan_out`` are bounded by ``set_max_delay`` in
-the block's constraints, and ``scan_en`` is held by case analysis. Their arcs
-are ``write_timing_model``'s own, and the top must carry these exceptions.
+the block's functional constraints, and ``scan_en`` is held at 0 by case
+analysis there. Their arcs are ``write_timing_model``'s own, and the top must
+carry these exceptions. The models are of the ``func`` mode only. In
+``shift`` the top times the block flat, with the hand-off ``shift``
+constraints, which hold no port by case analysis: ``scan_en`` has its 5 ns
+budget against each clock, its paths to every scan flip-flop and clock gate
+are bounded by the budget plus one core period (6.25 ns, clock latency
+ignored), and their hold is checked against the clock of each load.
 
 Checks of the views
 -------------------

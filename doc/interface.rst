@@ -181,10 +181,12 @@ AXI use
 
 Only the read channels are used. Every burst is INCR with 16-byte beats, has
 at most 16 beats and never crosses a 4 KB boundary. The program fetch is one
-burst of 16 beats. A copy is split into as many bursts as these rules need.
+burst of 16 beats. A copy goes out in address order, in bursts of 16 beats
+except where the copy ends or a 4 KB boundary comes first.
 Each ID carries at most one outstanding burst, so at most 32 bursts are
 outstanding. The program fetch uses ID 0, and each data burst takes the
-lowest free ID. Beats of different IDs may be
+lowest free ID. An ID is free again once the last beat of its burst has left
+the beat buffer. Beats of different IDs may be
 interleaved, and the beats of one ID must arrive in order with ``axi_rlast``
 on the last. ``axi_rready`` is low in reset and while the engine's two-entry
 beat buffer is full, which happens when the store's write lane holds back.
@@ -217,7 +219,8 @@ Registers
 
 Registers are 32 bits at word-aligned byte offsets. An access to an idle core
 ends after three wait states (``apb_pready`` is sampled high in the fourth
-cycle of the access phase). An access that follows at once waits longer, until
+cycle of the access phase). One idle ``pclk`` cycle after the previous access
+is enough. An access that follows at once waits longer, until
 the previous access's acknowledge has fallen. ``apb_prdata`` is 0 for writes
 and for failed accesses. Outside an APB reset it changes only in the cycle in
 which ``apb_pready`` rises, and it holds the last response between accesses.
@@ -235,6 +238,7 @@ offset      name                  access      content
 ``0x010``   ENTRY_SELECT          RW          [6:0] entry shown in ENTRY_INFO
 ``0x014``   ENTRY_INFO            RO          [7:0] count, [9:8] state (0 FREE, 1 LOADING,
                                               2 READY, 3 FAILED), [10] current,
+                                              undefined for a FREE entry,
                                               [23:16] base granule, [27:24] ``granules_m1``,
                                               both 0 for a FREE entry
 ``0x020``   HIT_COUNT             RO, W clr   hits in L2, on READY or LOADING entries
@@ -436,8 +440,11 @@ A domain is in reset while its synchronised reset is high. That is from the
 second edge after the pin falls (the third if the fall comes too close to an
 edge) to the second edge after the pin rises. In every cycle of that time the
 ports behave as follows. ``task_in_ready``, ``rpN_ready``, ``axi_rready``,
-``axi_arvalid`` and ``rpN_rvalid`` are each a register ANDed with the inverse
-of the synchronised reset, so they are low from the first cycle of the reset.
+``axi_arvalid``, ``rpN_rvalid`` and ``task_out_valid`` are each a register
+ANDed with the inverse of the synchronised reset, so they are low from the
+first cycle of the reset. ``task_in_ready``, ``rpN_ready`` and ``axi_rready``
+are also low in the first cycle after the reset, because their registers rise
+only at its first edge.
 
 =================================  ===========================================
 port                               during its domain's reset
@@ -445,12 +452,10 @@ port                               during its domain's reset
 ``task_in_ready``, ``rpN_ready``,  low, nothing is taken
 ``axi_rready``
 ``axi_arvalid``, ``rpN_rvalid``    low
-``task_out_valid``                 low from the first edge of the reset on.
-                                   An issue presented before that edge can
-                                   still be taken at it, and counts as issued
-                                   before the reset
+``task_out_valid``                 low, nothing is issued
 ``task_free_valid``                ignored
-``apb_pready``                     low during the APB reset. During a core
+``apb_pready``                     low from the first edge of the APB reset
+                                   on. During a core
                                    reset every access ends with PSLVERR. Once
                                    the slave's copy of the reset has risen it
                                    ends without wait states, with
@@ -460,28 +465,30 @@ port                               during its domain's reset
                                    reset
 =================================  ===========================================
 
-The minimum lengths are 10 ``clk`` cycles low for ``rst_n`` and 4 ``pclk``
-cycles low for ``presetn``. They are derived in the Ivrea-SRL specification,
+The minimum lengths are 20 ``clk`` cycles (25 ns) low for ``rst_n`` and 4
+``pclk`` cycles low for ``presetn``. They are derived in the Ivrea-SRL specification,
 "Minimum reset lengths". Either reset may come alone or with the other, in
 any order, and an access may start in the first cycle after each reset ends.
 
 A core reset meets an APB access with these outcomes. The slave sees the core
-reset through two ``pclk`` flip-flops, and at the minimum length it always
-sees it.
+reset through two ``pclk`` flip-flops, and at the minimum length its copy has
+risen before the first ``pclk`` edge after ``rst_n`` rises. After its reset
+the core takes a request only once it has seen ``req`` low, so it never
+performs a request that the slave raised before the reset ended.
 
 =========================================  ==========================================
 point of the access                        outcome
 =========================================  ==========================================
 setup phase while the slave sees the core  the access ends at once, without wait
 reset                                      states, with PSLVERR, and has no effect
-request raised, acknowledge not yet seen   PSLVERR with read data 0. The request is
-by the slave                               still held when the core leaves reset, so
-                                           the core may perform it after the reset
-                                           and a write may take effect then. An
-                                           effect from before the reset is cleared
-                                           by it
+request raised, acknowledge not yet seen   PSLVERR with read data 0, and no effect:
+by the slave                               the core does not perform the request
+                                           after the reset. An effect from before
+                                           the reset is cleared by it
 acknowledge seen by the slave              the access ends normally, and a read
-                                           returns the value read before the reset
+                                           returns the value read before the
+                                           reset. A write performed before the
+                                           reset is cleared by it
 access already ended                       no effect
 =========================================  ==========================================
 
@@ -501,10 +508,17 @@ an access held on the bus through the      served after the reset ends
 reset
 =========================================  ==========================================
 
-During an APB reset ``apb_pready`` is low and nothing is accepted. With both
-resets the access is abandoned, and whatever it did in the core is cleared by
-the core reset. A read never ends with OKAY and a value that the register did
-not hold, because the core's read-data holding register is not reset.
+``apb_pready`` is low from the first edge of the APB reset on, and nothing is
+accepted. With both resets the access is abandoned, and whatever it did in the
+core is cleared by the core reset. A read never ends with OKAY and a value
+that the register did not hold: the core's read-data holding register is not
+reset, and it is loaded only when the core takes a request, never while the
+slave may still sample it.
+
+A core reset shorter than the minimum can fall between two ``pclk`` edges, so
+that the slave does not see it. The core then performs a request that the
+slave holds 64 ``clk`` cycles after the reset ends, and the access ends
+normally.
 
 After a core reset the slave answers PSLVERR until its copy of the reset has
 fallen. An access sees the copy as it was just before the ``pclk`` edge that
@@ -538,6 +552,6 @@ periods after ``rst_n`` rises, plus flip-flop delays (22.5 ns here), and an
 access is served normally when its setup phase is sampled by a later ``pclk``
 edge. The fourth edge comes more than 30 ns after the rise, so it always
 qualifies. If the slave had dropped a request for the reset, its next request
-waits until a late acknowledge of the dropped request has fallen. After an APB
+waits until the acknowledge that it sees is low. After an APB
 reset of at least the minimum length, an access in the first cycle raises its
 request at once.

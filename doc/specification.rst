@@ -112,7 +112,7 @@ A hit is a tag match on an entry that is READY or LOADING and whose
   buffer. This is the reader stall on writes in flight, applied to tasks whose
   state is still loading.
 * A miss takes a victim way in the set. The victim must have count zero and
-  must not be LOADING. A FREE way is taken first, otherwise the least recently
+  must not be LOADING. The lowest-numbered FREE way is taken first, otherwise the least recently
   used of the READY, FAILED or non-current ways. If the victim still holds
   granules, they are released. The miss then allocates a run of
   ``granules_m1 + 1`` granules, writes the tag, marks the entry LOADING with
@@ -251,7 +251,7 @@ Reclaim
 When a FREE way exists but no run fits, L2 wants a reclaim. The candidate is
 the least recently used entry in the whole table that is READY, current and at
 count zero. Recency is counted in allocations. Every use of an entry (a hit or
-its allocation) stamps it with the number of allocations made so far, in 6
+its allocation) stamps it with the number of allocations made before it, in 6
 bits. A sweep reads one entry's stamp per cycle and, in the next cycle, moves
 it to exactly 16 allocations old if it is older than that, so such entries
 count as equally old and no stamp ages past half its range. The move is left
@@ -427,14 +427,25 @@ passes two flip-flops after they have settled. The core's read-data holding
 register has no reset, so that an acknowledge already on its way to the slave
 when the core is reset still returns the value read.
 
+After a core reset the core takes a request only once it has seen ``req``
+low. Its request synchroniser resets to a held request, so that its own reset
+hides none. A request that the slave raised before the reset ended is
+therefore never performed after it, and the holding register, which is loaded
+only when the core takes a request, never changes while the slave may still
+sample it: the slave samples it at the edge at which it drops ``req``, and the
+core takes the next request only after seeing that fall through its two
+flip-flops. A request still held 64 cycles after the reset is taken all the
+same. At the minimum reset length the slave has dropped a held request long
+before, so this serves only a core reset too short for the slave to see,
+whose access would otherwise never end.
+
 The slave also sees the core reset through two flip-flops of its own. While
 that copy is high, every access ends at once with PSLVERR and read data 0,
-including one that was waiting for ``ack`` when the reset began. A request
-dropped this way can still be high when a short core reset ends, so the core
-may perform it and acknowledge it late. The slave raises a new request only
-while its synchronised ``ack`` is low, and a late acknowledge reaches that
-synchroniser no later than the idle cycle after the PSLVERR response, so it is
-never taken for the acknowledge of the next access. The copy falls two or
+including one that was waiting for ``ack`` when the reset began. The core
+may still see a request dropped this way high when it leaves reset, and does
+not take it. The slave raises a new request only while its synchronised
+``ack`` is low, so an acknowledge raised before the reset is never taken for
+the acknowledge of the next access. The copy falls two or
 three ``pclk`` edges after ``rst``. The first access that is served normally
 after a core reset is derived in the interface specification, "Resets". Neither of the slave's
 synchronisers is reset, so after an APB reset the slave still sees an
@@ -487,14 +498,12 @@ access is given in the interface specification.
 
 No port accepts a transfer while the logic behind it is in reset. The
 registers behind ``task_in_ready``, ``rpN_ready``, ``axi_rready``,
-``axi_arvalid`` and ``rpN_rvalid`` clear at the first edge on which ``rst`` is
+``axi_arvalid``, ``rpN_rvalid`` and ``task_out_valid`` clear at the first edge on which ``rst`` is
 high, one cycle too late for the first cycle of the reset. Each of these
 outputs is therefore its register ANDed with the inverse of ``rst``, one gate
 after the register, and is low in every cycle in which ``rst`` is high. The
-store's ``wr_ready`` is masked in the same way. ``task_out_valid`` is not
-masked. It is low from the first edge of the reset on, and an issue that it
-presents in the first cycle of the reset can still be taken at that edge. Such
-a task counts as issued before the reset.
+store's ``wr_ready`` is masked in the same way. So no task is issued in any
+cycle of a core reset.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -512,18 +521,31 @@ what                                     time needed with ``rst`` high
 every ``clk`` register with a reset,     1 cycle
 gated groups included
 the core side of the handshake (``req``  1 cycle
-synchroniser, ``ack``)
-the APB slave's copy of the core reset   more than one ``pclk`` period
-(two ``pclk`` flops)                     (10 ns) plus the flop's
-                                         aperture, so 9 cycles (11.25 ns)
+synchroniser set to a held request,
+``ack`` and the flag of a request seen
+low cleared)
+the APB slave's copy of the core reset   two ``pclk`` edges that sample
+(two ``pclk`` flops), risen before the   ``rst`` high before ``rst_n``
+first ``pclk`` edge after ``rst_n``      rises: more than two ``pclk``
+rises                                    periods (20 ns) plus the flop's
+                                         aperture
 =======================================  ================================
 
-The slave's copy sets the length, because without it a waiting access cannot
-end with PSLVERR. ``rst`` must be high for at least 9 cycles,
-so ``rst_n`` must be low for at least 9 + 1 = **10 clk cycles** (12.5 ns).
-At 8 cycles ``rst`` can be high for only 7 cycles (8.75 ns), which can fall
-between two ``pclk`` edges. The slave would then miss the reset, and an access
-waiting at that time would be performed after the reset and end normally.
+The slave's copy sets the length. Without it a waiting access cannot end with
+PSLVERR, and an access whose setup phase the first ``pclk`` edge after the
+rise of ``rst_n`` samples must find the copy high, so that it ends with
+PSLVERR without wait states and has no effect. The copy rises at the second
+``pclk`` edge that samples ``rst`` high, so two such edges must come before
+``rst_n`` rises. ``rst`` takes up to three ``clk`` edges (3.75 ns) to rise,
+and two ``pclk`` edges need more than two ``pclk`` periods (20 ns) plus the
+aperture, so ``rst_n`` must be low for at least **20 clk cycles** (25 ns).
+
+With a shorter reset the copy can rise after that first edge, and an access
+set up at it can be performed by the core and still end with PSLVERR. Below
+10 cycles ``rst`` can be high for no more than one ``pclk`` period (10 ns),
+which can fall between two ``pclk`` edges. The slave then misses the reset, and the core
+performs a request that the slave holds 64 cycles after the reset ends, so
+that the access ends normally.
 
 The APB reset must clear the slave and leave the handshake idle, so that an
 access in the first cycle after the reset starts its request at once:
@@ -544,8 +566,8 @@ The first edge of ``prst`` drops ``req``. ``ack`` is low 5 ns later, well
 before the second edge, which samples it into the first flip-flop, and the
 third edge passes it to the second. ``prst`` must be high for these 3 edges,
 so ``presetn`` must be low for at least 3 + 1 = **4 pclk cycles** (40 ns).
-A shorter APB reset is still safe, because the slave waits for ``ack`` to be
-low, but the first access after it then waits.
+A shorter APB reset that a ``pclk`` edge samples is still safe, because the
+slave waits for ``ack`` to be low, but the first access after it then waits.
 
 Clock tree
 ~~~~~~~~~~
@@ -606,6 +628,12 @@ mode         ``scan_en``  clocks
 ``func``     0            ``clk`` 1.25 ns, ``pclk`` 10 ns
 ``shift``    1            both 10 ns (100 MHz)
 ===========  ===========  ==========================================
+
+The tester holds ``scan_en`` at 1 while the chains shift. The constraints of
+the ``shift`` mode do not hold it by case analysis but time it: its 5 ns
+budget counts against each clock, its paths are bounded by the budget plus
+one core period (6.25 ns, clock latency ignored), and their hold is checked
+against the clock of each load. The functional constraints hold it at 0.
 
 Every register group of eight or more bits with a common load enable is
 clocked through an ``srl_clock_gate`` instance, whose integrated clock gate
@@ -825,12 +853,15 @@ ports                       budget       left inside the block (period less
 ``rp*``                     560 ps       650 ps
 ``tex_*``                   625 ps       585 ps
 ``apb_*``                   5 ns         4.7 ns
-``scan_*`` (``shift``)      5 ns         4.7 ns
+``scan_in``, ``scan_out``   5 ns         4.7 ns
+(``shift``)
+``scan_en`` (``shift``)     5 ns         1.25 ns, the bound of its
+                                         paths less the budget
 ==========================  ===========  =======================================
 
 Every output leaves from a register, through at most the reset mask of
-``task_in_ready``, ``rpN_ready``, ``axi_rready``, ``axi_arvalid`` and
-``rpN_rvalid`` (see "Clocks and resets"). Inputs reach their first register
+``task_in_ready``, ``rpN_ready``, ``axi_rready``, ``axi_arvalid``,
+``rpN_rvalid`` and ``task_out_valid`` (see "Clocks and resets"). Inputs reach their first register
 through little logic. The longest such paths are the read-port bank decode
 ahead of the port input register and the free, whose entry decode, 8-bit
 decrement and zero test complete in the cycle the free arrives. Port registers
