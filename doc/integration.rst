@@ -91,8 +91,8 @@ Every output leaves from a register. ``task_in_ready``, ``rpN_ready``,
 one further gate, the mask that holds them low in the first cycle of a core
 reset. In ``func`` the
 scan ports carry no data and are bounded by one core period. In ``shift``
-``scan_en`` is bounded by its budget plus one core period, and its hold is
-checked against the clock of each load. The reset pins
+``scan_en`` is bounded by one shift period, its budget included, and its
+hold is checked against the clock of each load. The reset pins
 end at the synchronisers and are bounded by one core period as well, with no
 hold check.
 
@@ -281,7 +281,7 @@ carry these exceptions. The models are of the ``func`` mode only. In
 ``shift`` the top times the block flat, with the hand-off ``shift``
 constraints, which hold no port by case analysis: ``scan_en`` has its 5 ns
 budget against each clock, its paths to every scan flip-flop and clock gate
-are bounded by the budget plus one core period (6.25 ns, clock latency
+are bounded by one shift period (10 ns, the budget included, clock latency
 ignored), and their hold is checked against the clock of each load.
 
 Checks of the views

@@ -631,9 +631,9 @@ mode         ``scan_en``  clocks
 
 The tester holds ``scan_en`` at 1 while the chains shift. The constraints of
 the ``shift`` mode do not hold it by case analysis but time it: its 5 ns
-budget counts against each clock, its paths are bounded by the budget plus
-one core period (6.25 ns, clock latency ignored), and their hold is checked
-against the clock of each load. The functional constraints hold it at 0.
+budget counts against each clock, its paths are bounded by one shift period
+(10 ns, the budget included, clock latency ignored), and their hold is
+checked against the clock of each load. The functional constraints hold it at 0.
 
 Every register group of eight or more bits with a common load enable is
 clocked through an ``srl_clock_gate`` instance, whose integrated clock gate
@@ -855,8 +855,8 @@ ports                       budget       left inside the block (period less
 ``apb_*``                   5 ns         4.7 ns
 ``scan_in``, ``scan_out``   5 ns         4.7 ns
 (``shift``)
-``scan_en`` (``shift``)     5 ns         1.25 ns, the bound of its
-                                         paths less the budget
+``scan_en`` (``shift``)     5 ns         5 ns, the bound of its paths
+                                         (10 ns) less the budget
 ==========================  ===========  =======================================
 
 Every output leaves from a register, through at most the reset mask of

@@ -19,11 +19,12 @@ set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[8]}]
 # to the test enables of each clock are checked for hold against that clock's
 # edges. The clocks are asynchronous, so each delay also reaches the other
 # clock's loads across the crossing, which keeps a bound and no hold check.
-# For the scan enable that bound is the budget plus one core period instead of
-# the crossings' one period, which the budget alone would exceed. It covers
-# the paths to the loads of the same clock too, in place of their setup check.
+# For the scan enable that bound is one shift period, as for the functional
+# ports in this mode, instead of the crossings' one core period, which its
+# budget alone would exceed. It covers its paths to the loads of the same
+# clock too, in place of their setup check.
 set_input_delay {*}$clk_outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$pclk_outside -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
-set_max_delay 6250 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk pclk}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk pclk}]
