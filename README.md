@@ -220,8 +220,9 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants) and, beside them (`make -j2`), the flow through global placement, the
 early constraint check on the globally placed database, the floorplan and scan
-rules, the project's own checks (scan shift through every chain, four-state
-reset, SLVT share) and the unit benches. The floorplan check does not judge
+rules, the project's own checks (scan shift through every chain, the scan
+enable timed to every test enable in the `shift` mode, four-state reset, SLVT
+share) and the unit benches. The floorplan check does not judge
 cells against macro halos on a global placement, since they are not legalised
 yet; it judges the rows, which keep them out afterwards.
 
@@ -237,7 +238,7 @@ yet; it judges the rows, which keep them out afterwards.
 | `make clock-picture` | the picture of the tree (`doc/clock_tree.png`) from the tree step's database |
 | `make flow-reports` | the layout and congestion pictures and the worst-path excerpts in `runs/` |
 | `make model` | the Murphi models (outside CI, about 4 minutes) |
-| `make bad-inputs` | the bench on the patched RTL copies that must fail |
+| `make bad-inputs` | the bench on the patched RTL copies that must fail, and the scan enable check on `shift` constraints that hold `scan_en` at 1, which must fail too |
 
 ## Tools
 
