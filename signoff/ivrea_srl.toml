@@ -88,6 +88,16 @@ scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
 reason = "response loaded only when the core takes a request, which needs req seen low since the slave last sampled it, across a core reset too; the slave samples it after its synchronised acknowledge, at the edge at which it drops req"
 
+# the chains shift with scan_en at 1, which selects every scan flip-flop's
+# scan input, so no functional input or reset reaches a register while they
+# shift. The shift constraints leave scan_en free only to time it, which
+# shows these inputs' paths to the functional D inputs in that mode.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["task_in_valid", "task_in_data", "task_out_ready", "task_free_valid", "task_free_entry", "axi_arready", "axi_rvalid", "axi_rdata", "axi_rid", "axi_rresp", "axi_rlast", "rp*_valid", "rp*_addr", "tex_in", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata", "rst_n", "presetn", "u_core_reset_sync.rst"]
+reason = "in the shift mode scan_en is 1 while the chains shift and deselects every functional D input, so these inputs and the resets reach no register then; scan_en is left free in that mode's constraints only so that its own paths are timed"
+
 # outputs fixed by the interface, and inputs that it leaves unused
 [[allow]]
 what = "constant_output"
