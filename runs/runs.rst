@@ -90,6 +90,11 @@ route8       reroutes in the global-    -27.5      -225      +13.3      0       
 rel8         release run of rel6's      +8.2       0         +3.6       0         0    10,609           ``rel8.rst``
              flow from an empty build,
              whole sign-off runs
+rel9         make signoff of 1d7f875    +5.7       0         +4.4       0         0    10,534           ``rel9.rst``
+             from an empty build,
+             sign-off runs at 3e64732
+pl10         detailed placement, input  -          -         -          -         -    -                ``rel9.rst``
+             buffer on scan_en, trial
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -116,5 +121,6 @@ se6     -53.8            -4.1            0 / 0
 rel6    -86.2            +15.0           0 / 0
 route8  -27.5            +13.3           6 / 0
 rel8    -86.2            +15.0           0 / 0
+rel9    +20.5            +15.0           0 / 0
 ======  ===============  ==============  =========================
 

@@ -14,108 +14,105 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of release run `rel8` (`runs/rel8.rst`),
-drawn with the power grid and wires hidden and the cells coloured by unit:
-bank RAMs in two rows of eight along the north and south edges with their pin
+The picture is the routed database of run `rel9` (`runs/rel9.rst`), drawn
+with the power grid and wires hidden and the cells coloured by unit: bank
+RAMs in two rows of eight along the north and south edges with their pin
 edges facing the channels, the tag RAMs at the south edge of the central band,
 and the control logic in the band and the centre column. The congestion map
-`doc/congestion.png` is of `rel8` too. The clock-tree picture
-`doc/clock_tree.png` was drawn again from `rel8`'s tree-step database and is
-the same file byte for byte as the one drawn from `rel3`. The placement
-picture `doc/placement.png` is of run `place9`.
+`doc/congestion.png` and the clock-tree picture `doc/clock_tree.png` are of
+`rel9` too. The placement picture `doc/placement.png` is of run `place9`.
 
-**Status: release 1.3, signed off.** Release 1.3 is the commit that
-records run `rel8`. Its flow is that of commit 2dfc52a, which `rel8` ran as
-`make signoff` in a clean clone with an empty build folder, end to end (a
-stop of the session ended it once in the global-route stage; the same
-command in the same clone went on from the stamps that the same commit had
-written, and ran that stage again from its start). The release commit adds
-the timing models, `runs/signoff.csv`, pictures, tables and records that
-the run produced, removes the two rows of `signoff/pending` that no longer
-cover a failure, and changes no flow input. `signoff run
-signoff/ivrea_srl.toml --release` on that build:
+**Status: not signed off.** Release 1.3 (commit a567199, run `rel8`) is
+the last signed-off release, and it is of the earlier RTL. Since then the
+RTL and the shift constraints have been repaired:
 
-    SIGNOFF PASS ivrea_srl: 29 passed; not applicable: lock, frozen,
-      antenna, levels, faults
+- After a core reset the core takes an APB request only once it has seen
+  `req` low, so it never performs a request that the slave raised before the
+  reset ended (`rtl/srl_regs.sv`, commit 338f4dc). A request still held 64
+  cycles after a reset that the slave did not see is taken, so that such an
+  access ends. The bench's `reset_both` run ends with the held-access cases
+  (`+test=reset_held_access`), which fail on a copy of the RTL without the
+  rule (`tests/cases/bad_inputs.rst`).
+- The shift mode no longer holds `scan_en` by case analysis: its 5 ns budget
+  counts against each clock, its paths are bounded by one shift period, and
+  their hold is checked against each load's clock (commits 1d7f875,
+  56aa569). The own check `make scan-enable` requires every scan flip-flop's
+  SE pin and every clock gate's test enable to be timed from `scan_en`.
+- The minimum core reset is 20 `clk` cycles (25 ns), not 10, and the
+  documents state the reset behaviour of `task_out_valid`, the ready outputs
+  and `apb_pready` as the RTL has it (commit b103443).
 
-- `slack` passes every item, in both modes at every corner: setup +8.2 ps
-  at SS in `func`, hold +3.6 ps at FF (input `axi_rdata[19]` into
-  `u_dma/u_beat_fifo`), +15.5 ps at TT and +29.1 ps at SS.
-- `electrical`: no pin over the 0.32 ns slew limit at any corner (worst
-  0.3106 ns at FF) and none over its capacitance limit.
-- `clocks`: the port registers of `clk` lie within 54.9 / 51.9 / 50.4 ps
-  of their mean at SS / TT / FF (window 62.5 ps, none outside); clock slew
-  36.5 ps.
-- `rtl` proves 10,753 of 10,768 registers' next states; 15 of 34,275
-  compare points rest on the 64 random runs, as the command notes.
-- `lock` is not applicable in the clean clone, which has no locked copy
-  beside it to compare; `antenna` (the kit has no antenna rules), `levels`
-  (no hardened block), `frozen` and `faults` (none configured) are not
-  applicable either.
+Run `rel9` laid the new RTL out: `make signoff` of commit 1d7f875 in a clean
+clone with an empty build folder (`runs/rel9.rst`). Its gate figures before
+detailed routing were met (setup +20.5 ps at SS against the 20 ps target,
+hold +15.0 ps, no slew or load pin), detailed routing ended with 0
+violations, and the flavour swaps took setup from -29.1 to +5.7 ps with 31
+swaps. The shift constraints changed after that commit, and no stage of the
+flow reads them, so the sign-off runs read `rel9`'s build from a clone of a
+later commit. The whole `signoff run --record` on that build at commit
+3e64732 (`whole9`) read:
 
-A first `--release` run, side by side with the whole `--record` run, failed
-`rtl` on a second, optimising reading of the RTL that the command switched
-to after 35 minutes, and was stopped; the record run at the same time, and
-the second `--release` run (alone, `-j 8`, 26 minutes) proved it on the
-first reading (`runs/rel8.rst`). The verdict above is the second run's.
+    SIGNOFF FAIL ivrea_srl (not signed off): 26 passed; failed: crossings;
+      open: electrical; not applicable: lock, frozen, antenna, levels,
+      faults, record
 
-make signoff's own whole sign-off run was stopped so that the record and
-release runs had the machine; the own checks and the views check that
-follow it in its recipe ran and passed: scan shift through all nine chains
-(10,613 flops), reset X-check on the RTL and the netlist, SLVT share 23.51%
-(at most 32%), the abstract's pins and the timing models at both corners.
-`signoff run --record` on the same build (first with `--only` for the
-checks whose figures had moved, then whole) wrote `runs/signoff.csv`.
+- `crossings` failed on the shift mode alone: with `scan_en` free there, the
+  functional inputs and resets reach the functional D inputs, 3,313
+  crossings with no entry. `signoff/ivrea_srl.toml` now lists them for that
+  mode with scheme `other` (the chains shift with `scan_en` at 1), and
+  `signoff run --only crossings` on the same build with that entry passes
+  (`cross9`, 11 of 11). No whole run has been made with it.
+- `slack` passes all 36 items, in both modes at every corner: setup +5.7 ps
+  at SS, hold +4.4 ps at FF; `rtl` proves 10,760 of 10,775 registers'
+  next states (15 on the random runs); `clocks`, `drc`, `lvs`, `gatesim`,
+  `mutants`, `coverage`, `bench`, `rebuilt` and the rest pass.
+- `electrical` fails one item, which `signoff/pending` lists: the `scan_en`
+  port drives a hold buffer and two clock gates' test enables with no input
+  buffer between. Global placement's port buffering left `scan_en` alone
+  while the constraints held it constant; now that the shift mode times it,
+  the port switches and is judged. Commit 3e64732 inserts an input buffer on
+  `scan_en` at the start of the placement repair (trial `pl10`: on the
+  placed database the port drives only that buffer). No routed run has it,
+  so the block is not signed off until a run of the flow at 3e64732 or later
+  passes.
+- `make signoff` of 1d7f875 itself did not give a verdict: its own whole
+  sign-off run was stopped so that the record and sign-off runs had the
+  machine; its own checks and the views check that follow passed.
 
-The flow of `rel8` is `rel6`'s, and `rel8` repeated it stage for stage:
-the databases of floorplan, placement and tree step byte for byte, the
-repair after global route line for line, the six iterations of detailed
-routing violation for violation (811,082 um of wire) and the flavour swaps
-swap for swap (911 for setup, 4 for hold). Against release 1.2 (`rel5`):
-hold at FF from +4.4 to +3.6 ps, setup at SS from +8.0 to +8.2 ps, slew
-at FF from 14 pins over to none, and the port registers of `clk` from
-69.0 ps (missed) to 54.9 ps at SS. Commit cf90178 carried the fixes for
-both misses of release 1.2: the scan enable's nets are split over 32 loads
-and repaired with the enable free, and the tree's cells are held in place
-during every legalisation after global route.
-
-The figures before detailed routing are still not met: `rel8` read setup
--86.2 ps at SS, hold +15.0 ps and no pin over a slew or load limit on the
-global-route estimate, and went on. The setup miss is on paths through
-clock and signal nets that the global route's overflow rounds detoured
-(study `detour1`, `runs/rel7.rst`); the flavour swaps on the routed block
-took setup from -92.1 to +8.2 ps. The reroutes of detoured nets (commits
-207290a and dc7f9e0) are in the flow and switched off
-(`ROUTE_DETOUR_REROUTE = 0`): in their one whole stage, run `route8`, the
-port registers spread 26.8 ps at SS instead of 67.1, but the gate read
--27.5 ps and 6 slew pins and the stage took an hour longer.
+Release 1.3's record (`runs/rel8.rst`) stands as it was: `signoff run
+--release` on `rel8`'s build read SIGNOFF PASS, 29 passed. Its views,
+pictures, tables and figures in this tree are replaced by `rel9`'s.
 
 ## Targets and results
 
-Figures are from release run `rel8` (`signoff run --release` on the build of
-`make signoff` at commit 2dfc52a) unless another run is named.
+Figures are from run `rel9` (the sign-off command on the build of `make
+signoff` at commit 1d7f875: `rec9` for the layout checks, `whole9` for the
+rest) unless another run is named. `rel9` is not signed off (see the status
+above).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` | WNS >= 0 | +8.2 ps (`u_lookup/u_refcount/gen_entry[93].count[2]` to a reference-count clock gate's enable) | `rel8`, sign-off `slack` |
-| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +475.1 ps (SS `shift`), +258.1 ps (TT), +357.5 ps (FF) | `rel8`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | +3.6 ps (input `axi_rdata[19]` into `u_dma/u_beat_fifo`) | `rel8`, sign-off `slack` |
-| hold, typical corner (TT) | no violation | +15.5 ps | `rel8`, sign-off `slack` |
-| hold, slow corner (SS) | no violation | +29.1 ps | `rel8`, sign-off `slack` |
-| slew, every corner | at most 0.32 ns | no pin over; worst 0.2988 / 0.2972 / 0.3106 ns at SS / TT / FF (`u_lookup/_18808_/A`) | `rel8`, sign-off `electrical` |
-| capacitance | Liberty limits | no pin over (worst 17.4 of 23.0 fF) | `rel8`, sign-off `electrical` |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route (the patch had no endpoint and routed nothing); sign-off `routing`, `drc` and `lvs` pass | `rel8` |
-| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers of `clk` within 54.9 ps of their mean at SS (51.9 at TT, 50.4 at FF); clock slew 36.5 ps | `rel8`, sign-off `clocks` |
-| hit issue rate | 1.0 | 1.0 | `rel8`, `+test=workload` |
-| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel8`, `+test=latency` |
-| pass-through latency | exactly 2 cycles | 2 | `rel8`, `+test=latency`, `+test=workload` |
-| reference-count update | 1 cycle | 1 | `rel8`, `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel8`, sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel8`, sign-off `mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,877 synthesised, 76,846 placed and routed, `NUM_BANKS` = 16 | `rel8`, sign-off `size` and `placement` |
-| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel8`, sign-off `goals` |
-| static IR drop | 3% per rail | 2.11% VDD (14.7 mV), 1.98% VSS (13.8 mV) | `rel8`, sign-off `ir` |
-| power at the workload | recorded | 69.1 mW at TT (54.4 mW in the macros, 6.7 mW in the clock) | `rel8`, sign-off `power` |
+| setup, slow corner (SS), `func` | WNS >= 0 | +5.7 ps (`u_lookup/release_phase[2]` to `u_lookup/entry_info[7]`) | `rel9`, sign-off `slack` |
+| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +441.8 ps (SS `shift`), +262.3 ps (TT), +378.2 ps (FF) | `rel9`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | +4.4 ps (`u_lookup/l2_task[11]` into tag RAM 3) | `rel9`, sign-off `slack` |
+| hold, typical corner (TT) | no violation | +10.3 ps | `rel9`, sign-off `slack` |
+| hold, slow corner (SS) | no violation | +12.9 ps | `rel9`, sign-off `slack` |
+| scan enable in `shift`, every corner | 5 ns budget, setup and hold | timed to all 12,217 test enables (own check); hold +14.3 ps at FF and +36.5 ps at SS on the clock gates of `u_apb.u_request_gate`, which sit on the port net | `rel9`, sign-off `slack`, `make scan-enable` |
+| slew, every corner | at most 0.32 ns | no pin over; worst 0.2910 / 0.2709 / 0.2826 ns at SS / TT / FF (`u_store/u_crossbar/u_half_west`) | `rel9`, sign-off `electrical` |
+| capacitance | Liberty limits | no pin over (worst 19.1 of 23.0 fF) | `rel9`, sign-off `electrical` |
+| a buffer at each switching port | every port | not met: `scan_en` (listed in `signoff/pending`) | `rel9`, sign-off `electrical` |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route (the patch had no endpoint and routed nothing); sign-off `routing`, `drc` and `lvs` pass | `rel9` |
+| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers of `clk` within 44.7 ps of their mean at SS (36.7 at TT, 31.5 at FF); clock slew 35.9 ps | `rel9`, sign-off `clocks` |
+| hit issue rate | 1.0 | 1.0 | `rel9`, `+test=workload` |
+| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel9`, `+test=latency` |
+| pass-through latency | exactly 2 cycles | 2 | `rel9`, `+test=latency`, `+test=workload` |
+| reference-count update | 1 cycle | 1 | `rel9`, `+test=workload` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel9`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel9`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,845 synthesised, 76,104 placed and routed, `NUM_BANKS` = 16 | `rel9`, sign-off `size` and `placement` |
+| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel9`, sign-off `goals` |
+| static IR drop | 3% per rail | 2.10% (14.7 mV) on the worse rail | `rel9`, sign-off `ir` |
+| power at the workload | recorded | 69.0 mW at TT (54.4 mW in the macros, 6.9 mW in the clock) | `rel9`, sign-off `power` |
 
 The testbench figures come from the whole sign-off run on the RTL of the run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
@@ -127,9 +124,9 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | RTL and reference model | `rtl/` (top `ivrea_srl`), `model/srl_ref_model.sv`, `model/murphi/` |
 | scripts | `flow/` (configuration, constraints, hooks), `scripts/` (own checks, clock measurement, pictures, tables), `Makefile` |
 | abstract with the pin order | `views/ivrea_srl.lef` (`make views`), pin plan in `doc/interface.rst` and the floorplan note |
-| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel8`, checked by `make views-check` and by sign-off `rebuilt` |
+| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel9`, checked by `make views-check` and by sign-off `rebuilt` |
 | floorplan note with macro placement and the farthest-bank path | `doc/floorplan.rst` and its generated tables in `doc/generated/` (`make notes-tables`) |
-| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` and `+test=workload` runs in the release run `rel8`) |
+| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` and `+test=workload` runs in the whole sign-off run `whole9` of `rel9`) |
 | sustained-workload throughput | bench figure `hit_issue_rate` of `+test=workload`, 1.0 task per cycle, in the table above and in `runs/bench_latency.txt` |
 | integration notes | `doc/integration.rst` |
 | sign-off configuration, limits, open items | `signoff/` |
@@ -144,7 +141,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   +20.3 ps, hold +14.8 ps), and it went on too; in `rel5` no pin was over
   but setup read -53.9 ps and hold -4.4 ps, and it went on; in `rel6`
   and in the release run `rel8` setup read -86.2 ps, and it went on (the
-  flavour swaps on the routed block closed it).
+  flavour swaps on the routed block closed it). In `rel9` they were met
+  (setup +20.5 ps, hold +15.0 ps, no pin over).
 - Trials run in a new session on a saved global route (`tail5`, `tail6`,
   `se6`) took their figures in the same session after an incremental
   route. The incremental route takes a net again only when one of its pins
@@ -202,10 +200,27 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 - Two mutants of the sign-off mutant check survive the bench, both in the
   allocator's stamp clamp (`rtl/srl_alloc.sv`, the clamp of an old recency
   stamp: the entry compare stuck at 1, and the clamp stuck at 1), in the
-  record run of `rel8`; the control-logic share (18 of 20, 90%) is above
+  whole sign-off run `whole9` of `rel9`, as in `rel8`; the control-logic share (18 of 20, 90%) is above
   its 70% bar, so the check passes. Catching them needs a run long enough
   for recency stamps to age past the clamp's limit before a reclaim, with a
   check of the victim chosen; that test is not written.
+- The shift constraints bound every path of `scan_en` by one shift period
+  (`set_max_delay -ignore_clock_latency`, the 5 ns budget counted in its
+  input delays), so the sign-off command's constrained check notes `scan_en`
+  as timed by a maximum delay alone and does not hold its input delays to the
+  `scan_*` budget. Its pclk loads lie across the asynchronous crossing, and
+  its same-clock loads are held to that bound instead of a setup check
+  against their clock. The shift mode's crossings from the functional inputs
+  and resets, which the free scan enable shows, are listed with scheme
+  `other` on the reason that the chains shift with `scan_en` at 1; the
+  command takes that entry without verifying it.
+- The scan enable's tree, as the repair steps build it, reaches its farthest
+  SE pin through a chain of about 37 buffers: 1.71 ns at SS on `rel9`'s
+  tree-step database without wire parasitics, within the 5 ns that the bound
+  leaves but slower than a balanced tree.
+- The bench's core resets are 10 `clk` cycles, half the specification's
+  minimum of 20 and still seen by the slave; `+test=reset_held_access` also
+  drives 11, 19 and 20 cycles and a 3-cycle reset that the slave misses.
 - The views check compares the timing models with flat timing whose arcs they
   were written from, so it shows that the models are read back as written, not
   that the arcs are right; the clock ports and the 21 ports under exceptions or
