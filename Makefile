@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/ivrea_srl.toml
 SIGNOFF_CORES ?= 8
+# further options of the whole sign-off run of make signoff, such as --record
+SIGNOFF_FLAGS ?=
 MODEL_WORK := build/model
 
 .PHONY: all test function unit-tests bad-inputs early placed-checks model signoff
@@ -72,7 +74,7 @@ vt-share:
 # whole sign-off from a clean checkout: the flow and its timing eco to gds, the command, then the
 # own checks
 signoff: flow-eco views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory --keep-going own-checks views-check CHECKS_DB=$(FLOW_ECO_RESULTS)/6_final.odb || status=1; \
 	  exit $$status
 

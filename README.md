@@ -243,10 +243,10 @@ yet; it judges the rows, which keep them out afterwards.
 
 | command | what it does |
 | --- | --- |
-| `make signoff` | the flow to a routed database, the timing ECO on it (`make flow-eco`) with its GDS, the hand-off views, the whole `signoff run signoff/ivrea_srl.toml` and the own checks |
+| `make signoff` | the flow to a routed database, the timing ECO on it (`make flow-eco`) with its GDS, the hand-off views, the whole `signoff run signoff/ivrea_srl.toml` and the own checks (`SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv`) |
 | `make flow-route` | the flow to a routed database (`build/flow/results/asap7/ivrea_srl/base`) |
 | `make flow-eco` | the timing ECO on the routed database into the `eco` variant: swaps of cells between the kit's threshold-voltage flavours of one outline, which keep every wire, so no route follows: faster cells on setup paths and on drivers over the slew limit, slower ones on hold paths, each round checked against the other check (`flow/scripts/eco_vt.tcl`, list of swaps as `eco_vt_swaps.txt` in the ECO's reports), applied to the routed database in a session of its own (`flow/scripts/eco_vt_apply.tcl`); then a kept-wire patch for the hold endpoints that the swaps leave below 2 ps: a delay cell before each, only the changed nets routed again, every other net's wire compared before and after, and the patch dropped if its route is not clean (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_patch_route.tcl`, edits as `eco_patch_changes.txt`); then finishing and GDS |
-| `make flow-eco-buffers` | the earlier timing ECO, outside the chain: repair with buffers and resizes on the extracted routed block, then a new route of the whole block, into the `eco_buffers` variant (not run since it left the chain) |
+| `make flow-eco-buffers` | the earlier timing ECO, outside the chain: repair with buffers and resizes on the extracted routed block, then a new route of the whole block, into the `eco_buffers` variant (outside the chain and CI; last run in run `rel1`, at commit 7e27e5d) |
 | `make views` | the hand-off views of the ECO's final database into `build/views` (`views-check` compares them with flat timing and the pin plan, `views-update` copies the abstract and models into `views/`) |
 | `make notes-tables NOTES_RUN=NAME` | the generated tables of the floorplan note, from the ECO's final database |
 | `make clock-quality` | the clock at SS, TT and FF on the saved global route (`CLOCK_DB`, `CLOCK_SPEF` for another database): port registers against the 62.5 ps window, clock slew, insertion delay, gate groups, hold buffers |
