@@ -256,7 +256,7 @@ file                                                    contents                
 
 ``make views-update`` copies the abstract and the models into ``views/``, and
 sign-off compares the committed copies with the views just built. The
-committed views are from run ``rel9``.
+committed views are from run ``rel10``.
 
 The abstract obstructs M1 to M8 over the whole outline. M8 is obstructed
 because it carries the block's own straps. M9 has no obstruction, and its
@@ -307,7 +307,7 @@ slow    2,488            0.001 ps setup, 0.000 hold
 fast    2,488            0.001 ps setup, 0.000 hold
 ======  ===============  ============================
 
-The figures are from run ``rel9``. Of the 1,267 ports, 1,244 are compared.
+The figures are from run ``rel10``. Of the 1,267 ports, 1,244 are compared.
 The bad inputs were run on the views of run ``route4``: the fast model on slow
 timing put 2,371 slacks beyond 5 ps, up to 460 ps (setup, ``rp3_rvalid``).
 An early comparison with the raw ``write_timing_model`` arcs differed by up to

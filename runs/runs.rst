@@ -95,6 +95,9 @@ rel9         make signoff of 1d7f875    +5.7       0         +4.4       0       
              sign-off runs at 3e64732
 pl10         detailed placement, input  -          -         -          -         -    -                ``rel9.rst``
              buffer on scan_en, trial
+rel10        make signoff of 2a83c34    +5.9          0         +6.1          0         0    10,572            ``rel10.rst``
+             from an empty build, make
+             signoff at 797f8ff
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -122,5 +125,6 @@ rel6    -86.2            +15.0           0 / 0
 route8  -27.5            +13.3           6 / 0
 rel8    -86.2            +15.0           0 / 0
 rel9    +20.5            +15.0           0 / 0
+rel10   +20.0            +15.0           0 / 0
 ======  ===============  ==============  =========================
 
