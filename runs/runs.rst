@@ -95,9 +95,9 @@ rel9         make signoff of 1d7f875    +5.7       0         +4.4       0       
              sign-off runs at 3e64732
 pl10         detailed placement, input  -          -         -          -         -    -                ``rel9.rst``
              buffer on scan_en, trial
-rel10        make signoff of 2a83c34    +5.9          0         +6.1          0         0    10,572            ``rel10.rst``
-             from an empty build, make
-             signoff at 797f8ff
+rel10        make signoff of 2a83c34    +5.9       0         +6.1       0         0    10,572           ``rel10.rst``
+             from an empty build,
+             sign-off runs on it
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing

@@ -124,9 +124,9 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | RTL and reference model | `rtl/` (top `ivrea_srl`), `model/srl_ref_model.sv`, `model/murphi/` |
 | scripts | `flow/` (configuration, constraints, hooks), `scripts/` (own checks, clock measurement, pictures, tables), `Makefile` |
 | abstract with the pin order | `views/ivrea_srl.lef` (`make views`), pin plan in `doc/interface.rst` and the floorplan note |
-| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel9`, checked by `make views-check` and by sign-off `rebuilt` |
+| timing model | `views/ivrea_srl_slow.lib`, `views/ivrea_srl_fast.lib` and their `_min` companions from run `rel10`, each corner written in a session of its own, checked by `make views-check` and by sign-off `rebuilt` |
 | floorplan note with macro placement and the farthest-bank path | `doc/floorplan.rst` and its generated tables in `doc/generated/` (`make notes-tables`) |
-| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` and `+test=workload` runs in the whole sign-off run `whole9` of `rel9`) |
+| per-port and per-bank latency report of the testbench | `runs/bench_latency.txt` (from the bench's `+test=latency` and `+test=workload` runs in the record run `rec10` of `rel10`) |
 | sustained-workload throughput | bench figure `hit_issue_rate` of `+test=workload`, 1.0 task per cycle, in the table above and in `runs/bench_latency.txt` |
 | integration notes | `doc/integration.rst` |
 | sign-off configuration, limits, open items | `signoff/` |
@@ -141,8 +141,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   +20.3 ps, hold +14.8 ps), and it went on too; in `rel5` no pin was over
   but setup read -53.9 ps and hold -4.4 ps, and it went on; in `rel6`
   and in the release run `rel8` setup read -86.2 ps, and it went on (the
-  flavour swaps on the routed block closed it). In `rel9` they were met
-  (setup +20.5 ps, hold +15.0 ps, no pin over).
+  flavour swaps on the routed block closed it). In `rel9` and `rel10` they
+  were met (setup +20.5 and +20.0 ps, hold +15.0 ps, no pin over).
 - Trials run in a new session on a saved global route (`tail5`, `tail6`,
   `se6`) took their figures in the same session after an incremental
   route. The incremental route takes a net again only when one of its pins
@@ -200,7 +200,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 - Two mutants of the sign-off mutant check survive the bench, both in the
   allocator's stamp clamp (`rtl/srl_alloc.sv`, the clamp of an old recency
   stamp: the entry compare stuck at 1, and the clamp stuck at 1), in the
-  whole sign-off run `whole9` of `rel9`, as in `rel8`; the control-logic share (18 of 20, 90%) is above
+  record run `rec10` of `rel10`, as in `rel8` and `rel9`; the control-logic share (18 of 20, 90%) is above
   its 70% bar, so the check passes. Catching them needs a run long enough
   for recency stamps to age past the clamp's limit before a reclaim, with a
   check of the victim chosen; that test is not written.
@@ -214,10 +214,13 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
   and resets, which the free scan enable shows, are listed with scheme
   `other` on the reason that the chains shift with `scan_en` at 1; the
   command takes that entry without verifying it.
-- The scan enable's tree, as the repair steps build it, reaches its farthest
-  SE pin through a chain of about 37 buffers: 1.71 ns at SS on `rel9`'s
-  tree-step database without wire parasitics, within the 5 ns that the bound
-  leaves but slower than a balanced tree.
+- The scan enable's tree, as the repair steps build it, is a chain rather
+  than a balanced tree: on `rel10`'s final database its deepest test enable
+  lies behind 46 buffers and inverters (35 on `rel9`'s), counted by an
+  odb walk from the port (`scripts/scan_enable_depth.tcl`). The own check, without wire parasitics, reads the
+  worst setup slack from `scan_en` there as +2,581.7 ps at SS (`se10`,
+  `SCAN_ENABLE_CORNER=SS`) and +3,775.6 ps at FF (`make signoff`'s own
+  check), so the chain fits the bound with room.
 - The bench's core resets are 10 `clk` cycles, half the specification's
   minimum of 20 and still seen by the slave; `+test=reset_held_access` also
   drives 11, 19 and 20 cycles and a 3-cycle reset that the slave misses.
