@@ -81,5 +81,31 @@ passed``; it wrote ``runs/signoff.csv``. ``make signoff
 SIGNOFF_FLAGS=--release`` in another clean clone of 797f8ff (flow stages
 taken from their stamps, views rebuilt): 28 passed, ``record`` failed on
 one item against ``rel9``'s record, ``excepted_endpoints: 41296, recorded
-as 41303``; ``--release`` against the new record has not been run.
+as 41303``; the release run below compares with the new record.
 
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10`` in a clean clone
+of 7214d1e, whose ``runs/signoff.csv`` is ``rec10``'s, on the same build
+(``release10``, 15:54 to 17:02 UTC on 28 December): the flow stages were
+taken from their stamps, the views were written again from the final
+database, one corner a session, and the whole sign-off run read::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ivrea_srl: 29 passed; not applicable: lock, frozen,
+      antenna, levels, faults
+
+Its figures equal ``rec10``'s (setup +5.893 ps at SS, hold +6.125 ps at FF,
+41,296 excepted endpoints, 69.094 mW). The own checks and the views check
+that follow passed as in ``rel10``, and make exited 0. This is release 1.4.
+
+Scan enable tree
+----------------
+
+``scripts/scan_enable_depth.tcl`` on the final database: 12,217 test
+enables, the deepest behind 46 buffers and inverters (841 nets); on
+``rel9``'s final database 35 (609 nets). The own check at SS on the same
+database (``se10``: ``SCAN_ENABLE_CORNER=SS``, without wire parasitics):
+setup +2,581.7 ps, hold +97.8 ps, 0 of 12,217 test enables not reached.

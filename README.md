@@ -14,105 +14,92 @@ clock. The block is one flat ASAP7 level with 16 `fakeram_256x64` bank RAMs,
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed database of run `rel9` (`runs/rel9.rst`), drawn
+The picture is the routed database of run `rel10` (`runs/rel10.rst`), drawn
 with the power grid and wires hidden and the cells coloured by unit: bank
 RAMs in two rows of eight along the north and south edges with their pin
 edges facing the channels, the tag RAMs at the south edge of the central band,
 and the control logic in the band and the centre column. The congestion map
 `doc/congestion.png` and the clock-tree picture `doc/clock_tree.png` are of
-`rel9` too. The placement picture `doc/placement.png` is of run `place9`.
+`rel10` too. The placement picture `doc/placement.png` is of run `place9`.
 
-**Status: not signed off.** Release 1.3 (commit a567199, run `rel8`) is
-the last signed-off release, and it is of the earlier RTL. Since then the
-RTL and the shift constraints have been repaired:
+**Status: signed off, release 1.4 (run `rel10`).** `make signoff` of commit
+2a83c34 in a clean clone with an empty build folder laid the block out
+(`runs/rel10.rst`). On its build, with the views, records and pending list
+of the later commits:
+
+    signoff run signoff/ivrea_srl.toml --record      (rec10, commit 797f8ff)
+    SIGNOFF PASS ivrea_srl: 28 passed
+
+    make signoff SIGNOFF_FLAGS=--release             (release10, commit 7214d1e)
+    SIGNOFF PASS ivrea_srl: 29 passed; not applicable: lock, frozen,
+      antenna, levels, faults
+
+`release10` compared the run with the record of `rec10` (`record`, 20 of
+20) and exited 0. `signoff/pending` is empty. The own checks that `make
+signoff` runs after the sign-off command passed in `release10` on `rel10`'s
+final database: scan shift through all 9 chains (10,620 flops), the scan
+enable timed to all 12,217 test enables, the four-state reset check on the
+RTL and the netlist, the SLVT share (22.24%), the abstract's pins and both
+timing models against flat timing.
+
+Against release 1.3 (commit a567199, run `rel8`, of the earlier RTL) this
+release carries these repairs:
 
 - After a core reset the core takes an APB request only once it has seen
   `req` low, so it never performs a request that the slave raised before the
-  reset ended (`rtl/srl_regs.sv`, commit 338f4dc). A request still held 64
-  cycles after a reset that the slave did not see is taken, so that such an
-  access ends. The bench's `reset_both` run ends with the held-access cases
-  (`+test=reset_held_access`), which fail on a copy of the RTL without the
-  rule (`tests/cases/bad_inputs.rst`).
+  reset ended (`rtl/srl_regs.sv`). A request still held 64 cycles after a
+  reset that the slave did not see is taken, so that such an access ends.
+  The bench's `reset_both` run ends with the held-access cases
+  (`+test=reset_held_access`: writes of ENTRY_SELECT across both resets,
+  with core resets of 10, 11, 19 and 20 `clk` cycles, APB resets of 3 and 4
+  `pclk` cycles and the pins falling together or up to 10 ns apart in either
+  order; reads of ENTRY_SELECT across a core reset alone of the same
+  lengths, falling 6 to 14 ns after the setup edge; and reads across a
+  3-cycle core reset that the slave misses), which fail on copies of the
+  RTL without the rule and without the 64-cycle release
+  (`tests/cases/bad_inputs.rst`).
 - The shift mode no longer holds `scan_en` by case analysis: its 5 ns budget
   counts against each clock, its paths are bounded by one shift period, and
-  their hold is checked against each load's clock (commits 1d7f875,
-  56aa569). The own check `make scan-enable` requires every scan flip-flop's
-  SE pin and every clock gate's test enable to be timed from `scan_en`.
+  their hold is checked against each load's clock. The own check `make
+  scan-enable` requires every scan flip-flop's SE pin and every clock gate's
+  test enable to be timed from `scan_en`. The placement repair puts an input
+  buffer on `scan_en` (`flow/scripts/place_scan_enable.tcl`), so that the
+  port drives one cell.
 - The minimum core reset is 20 `clk` cycles (25 ns), not 10, and the
   documents state the reset behaviour of `task_out_valid`, the ready outputs
-  and `apb_pready` as the RTL has it (commit b103443).
+  and `apb_pready` as the RTL has it.
 
-Run `rel9` laid the new RTL out: `make signoff` of commit 1d7f875 in a clean
-clone with an empty build folder (`runs/rel9.rst`). Its gate figures before
-detailed routing were met (setup +20.5 ps at SS against the 20 ps target,
-hold +15.0 ps, no slew or load pin), detailed routing ended with 0
-violations, and the flavour swaps took setup from -29.1 to +5.7 ps with 31
-swaps. The shift constraints changed after that commit, and no stage of the
-flow reads them, so the sign-off runs read `rel9`'s build from a clone of a
-later commit. The whole `signoff run --record` on that build at commit
-3e64732 (`whole9`) read:
-
-    SIGNOFF FAIL ivrea_srl (not signed off): 26 passed; failed: crossings;
-      open: electrical; not applicable: lock, frozen, antenna, levels,
-      faults, record
-
-- `crossings` failed on the shift mode alone: with `scan_en` free there, the
-  functional inputs and resets reach the functional D inputs, 3,313
-  crossings with no entry. `signoff/ivrea_srl.toml` now lists them for that
-  mode with scheme `other` (the chains shift with `scan_en` at 1), and
-  `signoff run --only crossings` on the same build with that entry passes
-  (`cross9`, 11 of 11). No whole run has been made with it.
-- `slack` passes all 36 items, in both modes at every corner: setup +5.7 ps
-  at SS, hold +4.4 ps at FF; `rtl` proves 10,760 of 10,775 registers'
-  next states (15 on the random runs); `clocks`, `drc`, `lvs`, `gatesim`,
-  `mutants`, `coverage`, `bench`, `rebuilt` and the rest pass.
-- `electrical` fails one item, which `signoff/pending` lists: the `scan_en`
-  port drives a hold buffer and two clock gates' test enables with no input
-  buffer between. Global placement's port buffering left `scan_en` alone
-  while the constraints held it constant; now that the shift mode times it,
-  the port switches and is judged. Commit 3e64732 inserts an input buffer on
-  `scan_en` at the start of the placement repair (trial `pl10`: on the
-  placed database the port drives only that buffer). No routed run has it,
-  so the block is not signed off until a run of the flow at 3e64732 or later
-  passes.
-- `make signoff` of 1d7f875 itself did not give a verdict: its own whole
-  sign-off run was stopped so that the record and sign-off runs had the
-  machine; its own checks and the views check that follow passed.
-
-Release 1.3's record (`runs/rel8.rst`) stands as it was: `signoff run
---release` on `rel8`'s build read SIGNOFF PASS, 29 passed. Its views,
-pictures, tables and figures in this tree are replaced by `rel9`'s.
+Release 1.3's record (`runs/rel8.rst`) stands as it was. Its views,
+pictures, tables and figures in this tree are replaced by `rel10`'s.
 
 ## Targets and results
 
-Figures are from run `rel9` (the sign-off command on the build of `make
-signoff` at commit 1d7f875: `rec9` for the layout checks, `whole9` for the
-rest) unless another run is named. `rel9` is not signed off (see the status
-above).
+Figures are from run `rel10`: the sign-off command's record run `rec10` on
+its build, unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner (SS), `func` | WNS >= 0 | +5.7 ps (`u_lookup/release_phase[2]` to `u_lookup/entry_info[7]`) | `rel9`, sign-off `slack` |
-| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +441.8 ps (SS `shift`), +262.3 ps (TT), +378.2 ps (FF) | `rel9`, sign-off `slack` |
-| hold, fast corner (FF), `func` and `shift` | no violation | +4.4 ps (`u_lookup/l2_task[11]` into tag RAM 3) | `rel9`, sign-off `slack` |
-| hold, typical corner (TT) | no violation | +10.3 ps | `rel9`, sign-off `slack` |
-| hold, slow corner (SS) | no violation | +12.9 ps | `rel9`, sign-off `slack` |
-| scan enable in `shift`, every corner | 5 ns budget, setup and hold | timed to all 12,217 test enables (own check); hold +14.3 ps at FF and +36.5 ps at SS on the clock gates of `u_apb.u_request_gate`, which sit on the port net | `rel9`, sign-off `slack`, `make scan-enable` |
-| slew, every corner | at most 0.32 ns | no pin over; worst 0.2910 / 0.2709 / 0.2826 ns at SS / TT / FF (`u_store/u_crossbar/u_half_west`) | `rel9`, sign-off `electrical` |
-| capacitance | Liberty limits | no pin over (worst 19.1 of 23.0 fF) | `rel9`, sign-off `electrical` |
-| a buffer at each switching port | every port | not met: `scan_en` (listed in `signoff/pending`) | `rel9`, sign-off `electrical` |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route (the patch had no endpoint and routed nothing); sign-off `routing`, `drc` and `lvs` pass | `rel9` |
-| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers of `clk` within 44.7 ps of their mean at SS (36.7 at TT, 31.5 at FF); clock slew 35.9 ps | `rel9`, sign-off `clocks` |
-| hit issue rate | 1.0 | 1.0 | `rel9`, `+test=workload` |
-| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rel9`, `+test=latency` |
-| pass-through latency | exactly 2 cycles | 2 | `rel9`, `+test=latency`, `+test=workload` |
-| reference-count update | 1 cycle | 1 | `rel9`, `+test=workload` |
-| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rel9`, sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rel9`, sign-off `mutants` |
-| cells, `NUM_BANKS` | about 50,000 | 66,845 synthesised, 76,104 placed and routed, `NUM_BANKS` = 16 | `rel9`, sign-off `size` and `placement` |
-| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rel9`, sign-off `goals` |
-| static IR drop | 3% per rail | 2.10% (14.7 mV) on the worse rail | `rel9`, sign-off `ir` |
-| power at the workload | recorded | 69.0 mW at TT (54.4 mW in the macros, 6.9 mW in the clock) | `rel9`, sign-off `power` |
+| setup, slow corner (SS), `func` | WNS >= 0 | +5.9 ps (`u_lookup/l2_set_onehot[13]` to `u_lookup/u_alloc/stamp[12][1]`) | `rec10`, sign-off `slack` |
+| setup, SS in `shift`, TT and FF in `func` | WNS >= 0 | +449.2 ps (SS `shift`), +256.8 ps (TT), +370.9 ps (FF) | `rec10`, sign-off `slack` |
+| hold, fast corner (FF), `func` and `shift` | no violation | +6.1 ps (`u_lookup/l2_task[29]` to `u_lookup/load_program_ptr[5]`) | `rec10`, sign-off `slack` |
+| hold, typical corner (TT) | no violation | +15.1 ps | `rec10`, sign-off `slack` |
+| hold, slow corner (SS) | no violation | +24.3 ps | `rec10`, sign-off `slack` |
+| scan enable in `shift`, every corner | 5 ns budget, setup and hold | timed to all 12,217 test enables; worst setup +2,581.7 ps and hold +97.8 ps at SS, +3,775.6 ps and +44.2 ps at FF (own check, without wire parasitics); the sign-off `slack` items of `shift` pass at SS, TT and FF | `rel10` and `se10`, `make scan-enable`; `rec10`, sign-off `slack` |
+| slew, every corner | at most 0.32 ns | no pin over; worst 0.2781 / 0.2698 / 0.2739 ns at SS / TT / FF | `rec10`, sign-off `electrical` |
+| capacitance | Liberty limits | no pin over (worst 16.3 of 23.0 fF) | `rec10`, sign-off `electrical` |
+| a buffer at each switching port | every port | met: no port meets logic without a buffer | `rec10`, sign-off `electrical` |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed route (the patch had no endpoint and routed nothing); sign-off `routing`, `drc` and `lvs` pass | `rel10`, `rec10` |
+| skew of port registers, clock slew | within 62.5 ps of the mean, at most 60 ps | port registers of `clk` within 42.2 ps of their mean at SS (34.1 at TT, 29.4 at FF); clock slew 34.1 ps | `rec10`, sign-off `clocks` |
+| hit issue rate | 1.0 | 1.0 | `rec10`, `+test=workload` |
+| read latency, every port to every bank, no conflict | at most 6 cycles | 5 | `rec10`, `+test=latency` |
+| pass-through latency | exactly 2 cycles | 2 | `rec10`, `+test=latency`, `+test=workload` |
+| reference-count update | 1 cycle | 1 | `rec10`, `+test=workload` |
+| RTL line and branch coverage | 90% | 99.5% lines, 98.8% branches | `rec10`, sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 100%, and 90% in control logic | `rec10`, sign-off `mutants` |
+| cells, `NUM_BANKS` | about 50,000 | 66,845 synthesised, 76,707 placed and routed, `NUM_BANKS` = 16 | `rec10`, sign-off `size` and `placement` |
+| outline | 32,770 to 32,780 um2 | 32,774.3 um2 (221.508 x 147.96 um) | `rec10`, sign-off `goals` |
+| static IR drop | 3% per rail | 2.11% (14.7 mV) on the worse rail | `rec10`, sign-off `ir` |
+| power at the workload | recorded | 69.1 mW at TT (54.4 mW in the macros, 6.9 mW in the clock) | `rec10`, sign-off `power` |
 
 The testbench figures come from the whole sign-off run on the RTL of the run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
@@ -250,6 +237,7 @@ yet; it judges the rows, which keep them out afterwards.
 | `make flow-route` | the flow to a routed database (`build/flow/results/asap7/ivrea_srl/base`) |
 | `make flow-eco` | the timing ECO on the routed database into the `eco` variant: swaps of cells between the kit's threshold-voltage flavours of one outline, which keep every wire, so no route follows: faster cells on setup paths and on drivers over the slew limit, slower ones on hold paths, each round checked against the other check (`flow/scripts/eco_vt.tcl`, list of swaps as `eco_vt_swaps.txt` in the ECO's reports), applied to the routed database in a session of its own (`flow/scripts/eco_vt_apply.tcl`); then a kept-wire patch for the hold endpoints that the swaps leave below 2 ps: a delay cell before each, only the changed nets routed again, every other net's wire compared before and after, and the patch dropped if its route is not clean (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_patch_route.tcl`, edits as `eco_patch_changes.txt`); then finishing and GDS |
 | `make flow-eco-buffers` | the earlier timing ECO, outside the chain: repair with buffers and resizes on the extracted routed block, then a new route of the whole block, into the `eco_buffers` variant (outside the chain and CI; last run in run `rel1`, at commit 7e27e5d) |
+| `ECO_DB=X.odb openroad -exit flow/scripts/eco_root_name.tcl` | the rename of the clock root buffer in a database built before the tree hook named it `clk_root_buffer` (outside the chain and CI; last run on run `route1`'s final database, at commit b4ca6d7) |
 | `make views` | the hand-off views of the ECO's final database into `build/views` (`views-check` compares them with flat timing and the pin plan, `views-update` copies the abstract and models into `views/`) |
 | `make notes-tables NOTES_RUN=NAME` | the generated tables of the floorplan note, from the ECO's final database |
 | `make clock-quality` | the clock at SS, TT and FF on the saved global route (`CLOCK_DB`, `CLOCK_SPEF` for another database): port registers against the 62.5 ps window, clock slew, insertion delay, gate groups, hold buffers |
