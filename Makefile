@@ -32,6 +32,10 @@ bad-inputs:
 	  +test=reset_held_access +case=read
 	tests/cases/bad_rtl.sh tests/cases/apb_held_request_never_taken.patch "got no pready" \
 	  +test=reset_held_access +case=missed
+	tests/cases/bad_rtl.sh tests/cases/dma_done_valid_not_reset.patch "LOAD_COUNT reads 1 after a core reset" \
+	  +test=reset_core
+	tests/cases/bad_rtl.sh tests/cases/dma_done_valid_not_reset.patch "counter after the first reset: 034 read 00000001" \
+	  +test=reset_core +verilator+rand+reset+1
 	tests/cases/scan_enable_held.sh $(FLOW_RESULTS)/3_3_place_gp.odb
 
 placed-checks: $(FLOW_STAMPS)/gp.done

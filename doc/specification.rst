@@ -948,11 +948,14 @@ run                         what it covers
                             program for several states, overlapping copies whose
                             first copy is slow, 32 bursts outstanding, interleaved
                             beats with address and data back-pressure
-``+test=reset_core``        core resets at the minimum length in mid-traffic, a
-                            task, a read on every port and an APB read in the
-                            first cycle after each, APB accesses during a long
-                            core reset, a core reset at every cycle of an APB read
-                            and of an APB write
+``+test=reset_core``        every counter 0 after the first reset, core resets at
+                            the minimum length in mid-traffic, a task, a read on
+                            every port and an APB read in the first cycle after
+                            each, APB accesses during a long core reset, a core
+                            reset at every cycle of an APB read and of an APB
+                            write, and a core reset begun 0 to 16 cycles before a
+                            good and a failing load's task would issue, after
+                            each of which every counter must read 0
 ``+test=reset_apb``         an APB reset at every cycle of a read and of a write
                             with the core busy, and an access held on the bus
                             through the APB reset
@@ -997,15 +1000,16 @@ figure                                run                            limit      
 Results
 ~~~~~~~
 
-``signoff run --only lock,design,bench,coverage`` has been run on the RTL of
-this revision. The bench check passes with all 16 of its items, every one of
-the 12 runs above included. Coverage passes with 98.7% of lines and 98.0% of
-branches against a limit of 90%. The case of a free that reaches a loading
-entry was added to ``+test=lookup_hazards`` after that run. The mutant check
-has not passed. In its reference run without mutants, ``+test=reset_core``
-failed on the design as Yosys reads it (an APB write to ENTRY_SELECT ended with
-PSLVERR), and the cause is not yet known. The testbench has not been run on a
-netlist.
+``make function`` (``signoff run --only lock,design,bench,coverage,mutants``)
+has been run on the RTL and bench of this revision (run ``fn10``). The bench
+check passes with all 16 of its items, every one of the 12 runs above
+included. Coverage passes with 99.5% of lines (804 of 808) and 98.8% of
+branches (343 of 347) against a limit of 90%. The mutant check passes with
+30 of 30 mutants caught, and 18 of 20 in control logic; the two survivors lie
+in the allocator's clamp of an old recency stamp. The sign-off command's
+gatesim check, which repeats the runs on the synthesised and the final
+netlist, last ran in the record run ``rec10``, before the core resets around
+the end of a load were added to ``+test=reset_core``.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -2454,6 +2454,79 @@ module ivrea_srl_tb;
     forget_store();
   endtask
 
+  // A core reset around the end of a load, one cycle later in each pass, for a load that
+  // succeeds and one that fails: the reset of every counter must win over the load's end
+  // event, so all nine counters read 0 after the reset. Each pass loads the same state from
+  // an idle core just out of reset, with fixed memory timing, so that every load takes as
+  // long as a calibration load of that state. The passes begin the reset 16 cycles before
+  // down to 0 cycles before the calibrated issue of the load's task, so that the
+  // synchronised reset meets each of the cycles in which the load's end reaches the counters.
+  task automatic sweep_core_reset_over_load_end();
+    string names[9] = '{"HIT_COUNT", "MISS_COUNT", "ISSUE_COUNT", "FREE_COUNT", "STRAY_FREE_COUNT", "LOAD_COUNT",
+                        "LOAD_ERROR_COUNT", "RANGE_READ_COUNT", "STALL_COUNT"};
+    int kinds[2] = '{KIND_SINGLE, KIND_COPY_SLVERR};
+    bit [31:0] values[9];
+    int index = 0;
+    int id = 0;
+    int fetches = 0;
+    longint fetched = 0;
+    int duration = 0;
+
+    u_memory.latency_min = 24;
+    u_memory.latency_max = 24;
+    u_memory.reorder = 0;
+    u_memory.interleave = 0;
+    u_memory.arready_percent = 100;
+    u_memory.rvalid_percent = 100;
+    task_valid_percent = 100;
+    ready_forced = 1;
+    ready_forced_value = 1;
+    foreach (kinds[k]) begin
+      string outcome = kinds[k] == KIND_SINGLE ? "good" : "failing";
+      index = create_state(13, 1, kinds[k]);
+      for (int lead = -1; lead <= 16; lead++) begin
+        pulse_core_reset();
+        forget_store();
+        wait_apb_out_of_core_reset();
+        fetches = fetches_of(index);
+        @(negedge clk);
+        id = send_task(index);
+        while (fetches_of(index) == fetches) @(negedge clk);
+        // the first pass calibrates
+        if (lead < 0) begin
+          fetched = cycle;
+          wait_issued();
+          duration = int'(issue_log[id].cycle - fetched);
+          if (issue_log[id].error != (kinds[k] == KIND_COPY_SLVERR)) begin
+            srl_report::fail($sformatf("the calibration load of a %s state issued its task with the wrong error flag", outcome));
+          end
+          wait_quiet();
+          continue;
+        end
+        fetched = cycle;
+        repeat (duration - lead) @(negedge clk);
+        pulse_core_reset();
+        // the load's task issues at its calibrated cycle or is dropped by the reset
+        if (issued(id) ? issue_log[id].cycle != fetched + duration : lead == 0) begin
+          srl_report::fail($sformatf("a %s load's task %0s, its calibration load's %0d cycles after the program fetch", outcome,
+                                     issued(id) ? $sformatf("issued %0d cycles", issue_log[id].cycle - fetched) : "never issued",
+                                     duration));
+        end
+        forget_store();
+        wait_apb_out_of_core_reset();
+        read_counters(values);
+        foreach (values[i]) begin
+          if (values[i] != 0) begin
+            srl_report::fail($sformatf("%s reads %0d after a core reset begun %0d cycles before a %s load's task would issue",
+                                       names[i], values[i], lead, outcome));
+          end
+        end
+      end
+    end
+    ready_forced = 0;
+    u_memory.reorder = 1;
+  endtask
+
   // an access set up on a given pclk edge after rst_n rises, counting the first edge after the rise as 1
   task automatic access_on_edge_after_core_reset(int edge_number, bit write, real rise_delay);
     bit [31:0] data = 0;
@@ -2530,6 +2603,11 @@ module ivrea_srl_tb;
     bit error = 0;
     int fresh = 0;
 
+    // every counter reads 0 after the first reset, whatever its registers held before it
+    for (int offset = REG_HIT_COUNT; offset <= REG_STALL_COUNT; offset += 4) begin
+      apb_expect(12'(offset), 0, "counter after the first reset");
+    end
+
     make_traffic_pool(20);
     for (int round = 0; round < 4; round++) begin
       randomize_traffic();
@@ -2579,6 +2657,8 @@ module ivrea_srl_tb;
       end
     end
     audit("after core resets across APB accesses");
+    sweep_core_reset_over_load_end();
+    audit("after core resets around the end of a load");
   endtask
 
   task automatic test_reset_apb();

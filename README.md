@@ -42,6 +42,19 @@ enable timed to all 12,217 test enables, the four-state reset check on the
 RTL and the netlist, the SLVT share (22.24%), the abstract's pins and both
 timing models against flat timing.
 
+Since release 1.4 only the bench has changed. `+test=reset_core` now opens
+by reading every counter as 0 after the first reset, and ends with a core
+reset begun 0 to 16 cycles before a good and a failing load's task would
+issue, after each of which all nine counters must read 0. The sweep fails on a
+copy of the load engine whose completion flag keeps its value through a core
+reset, and so do the opening reads when every register of that copy starts
+at 1 (`tests/cases/dma_done_valid_not_reset.patch`, `make bad-inputs`,
+messages in `tests/cases/bad_inputs.rst`). `make function` passes with it
+(run `fn10`: bench 16 of 16 items, 99.5% of lines and 98.8% of branches
+covered, mutants 30 of 30 and 18 of 20 in control logic). The release runs
+above ran the earlier bench, so the sign-off command's gatesim check has not
+run the new cases on the netlists.
+
 Against release 1.3 (commit a567199, run `rel8`, of the earlier RTL) this
 release carries these repairs:
 
