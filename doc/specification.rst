@@ -1008,8 +1008,9 @@ branches (343 of 347) against a limit of 90%. The mutant check passes with
 30 of 30 mutants caught, and 18 of 20 in control logic; the two survivors lie
 in the allocator's clamp of an old recency stamp. The sign-off command's
 gatesim check, which repeats the runs on the synthesised and the final
-netlist, last ran in the record run ``rec10``, before the core resets around
-the end of a load were added to ``+test=reset_core``.
+netlist, passes with the runs of this revision on the netlists of run
+``rel11`` (run ``gatesim11``: 24 of 24 items, each run from three random
+starts and from all ones).
 
 Protocol models
 ~~~~~~~~~~~~~~~

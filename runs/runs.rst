@@ -98,6 +98,9 @@ pl10         detailed placement, input  -          -         -          -       
 rel10        make signoff of 2a83c34    +5.9       0         +6.1       0         0    10,572           ``rel10.rst``
              from an empty build,
              sign-off runs on it
+rel11        make signoff of 5787064    +5.9       0         +6.1       0         -    -                ``rel11.rst``
+             from an empty build,
+             gatesim on it
 ===========  =========================  =========  ========  =========  ========  ===  ===============  =======================
 
 Figures before detailed routing
@@ -126,5 +129,6 @@ route8  -27.5            +13.3           6 / 0
 rel8    -86.2            +15.0           0 / 0
 rel9    +20.5            +15.0           0 / 0
 rel10   +20.0            +15.0           0 / 0
+rel11   +20.0            +15.0           0 / 0
 ======  ===============  ==============  =========================
 

@@ -52,8 +52,13 @@ at 1 (`tests/cases/dma_done_valid_not_reset.patch`, `make bad-inputs`,
 messages in `tests/cases/bad_inputs.rst`). `make function` passes with it
 (run `fn10`: bench 16 of 16 items, 99.5% of lines and 98.8% of branches
 covered, mutants 30 of 30 and 18 of 20 in control logic). The release runs
-above ran the earlier bench, so the sign-off command's gatesim check has not
-run the new cases on the netlists.
+above ran the earlier bench. Run `rel11` (`runs/rel11.rst`) laid out commit
+5787064, whose RTL and flow are `rel10`'s, from an empty build, with the
+same gate figures, swaps and final slacks; on it the sign-off command's
+gatesim check passed the new bench on the synthesised and the final netlist
+(`gatesim11`: 24 of 24 items, every run from three random starts and from
+all ones). The whole sign-off run on `rel11` had not ended when this was
+written, and its verdict is not recorded.
 
 Against release 1.3 (commit a567199, run `rel8`, of the earlier RTL) this
 release carries these repairs:
